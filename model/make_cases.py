@@ -1,0 +1,912 @@
+"""Generate the SCE bench cases from the reference model.
+
+Usage: python3 model/make_cases.py OUTPUT_FOLDER
+
+Every case folder holds the files of the verification contract and three more:
+
+- record_shifts<k>.hex: for each line of records<k>.hex, the index of its
+  failing shift within the run (16 hex digits).
+- pauses.hex: lane pauses for the controller model, 16 hex digits each,
+  {lane[63:56], stream[55:48], word[47:32], shifts[31:16], clocks[15:0]}.
+  Word `word` of that stream and every later one is held until slice `lane`
+  has made `shifts` shifts in this run and `clocks` more clocks have passed.
+  The list ends with a line of all ones.
+- apb.hex: a scripted APB sequence, 22 hex digits each, {op[87:84],
+  strobe[83:80], addr[79:64], data[63:32], mask[31:0]}. Op 1 writes data
+  with those strobes, op 2 reads and expects (prdata & mask) == data with
+  pslverr low, op f ends the script.
+
+A stream or record file without entries holds one zero line, which counts.hex
+does not count. In a halt case line 50 of counts.hex is one more than the
+index of the shift whose fail raised the first halt request. Records of the
+shifts below it are certain, and the strip makes at least that many shifts.
+Steps, loads and records past the halt are listed as if the run went on.
+
+The runs use their cases in this order, from the bench's reset:
+
+- workload, literal, starve, signature, reset_apb, backpressure: one case.
+- halt: halt_0 to halt_10, each after a FLUSH but the first. halt_0 fails in
+  every slice at once, halt_1 to halt_8 in slice 0 to 7 while shifting,
+  halt_9 in slice 3 while its lane is starved, halt_10 in slice 6 just
+  before a capture step.
+- reset_core: reset_core_a, core reset, reset_core_b.
+- restart: restart_a (halts), FLUSH, restart_b.
+- registers: the APB script alone, with pat_source_ready high and no words.
+
+Map offsets stay within -16 to 15, so the results hold for any XBAR_REACH
+from 32 to 64.
+"""
+
+import os
+import random
+import sys
+
+import sce_model as model
+
+MASK64 = model.MASK64
+TERMINATOR = 0xFFFF00000000
+PAUSE_END = (1 << 64) - 1
+OFFSET_RANGE = (-16, 15)
+
+
+# REGISTER VALUES
+
+def step(kind, clocks, capture=0):
+    return (capture << 20) | (kind << 16) | (clocks - 1)
+
+
+def loop(first, last, end):
+    return first | (last << 8) | (end << 16)
+
+
+def field(offset):
+    return offset & 0x3F
+
+
+def configuration(ctrl, steps, loop_value, passes, load_maps, unload_maps, polys=None, seeds=None):
+    table = steps + [0] * (16 - len(steps))
+    result = []
+    for number in range(model.SLICES):
+        values = {
+            model.CTRL: ctrl,
+            model.LOOP: loop_value,
+            model.PASSES: passes,
+            model.MISR_POLY: polys[number] if polys else model.POLY_RESET,
+            model.MISR_SEED: seeds[number] if seeds else model.SEED_RESET,
+        }
+        for index in range(16):
+            values[model.STEP + 4 * index] = table[index]
+        for channel in range(model.CHANNELS):
+            values[model.LOAD_MAP + 4 * channel] = field(load_maps[number][channel])
+            values[model.UNLOAD_MAP + 4 * channel] = field(unload_maps[number][channel])
+        result.append(values)
+    return result
+
+
+def config_writes(engine, desired):
+    writes = []
+    for offset in desired[0]:
+        values = [desired[number][offset] for number in range(model.SLICES)]
+        current = [engine.slices[number].read(offset, engine.state) for number in range(model.SLICES)]
+        if values == current:
+            continue
+        if len(set(values)) == 1:
+            writes.append(((model.BROADCAST_WINDOW << 12) | offset, values[0]))
+            continue
+        for number in range(model.SLICES):
+            if values[number] != current[number]:
+                writes.append((((number + 1) << 12) | offset, values[number]))
+    return writes
+
+
+# CROSSBAR MAPS
+
+def unload_plan(rng, swaps, cycles):
+    offsets = [0] * model.CHANNELS
+    used = set()
+
+    def place(distances):
+        for _ in range(1000):
+            start = rng.randrange(model.CHANNELS)
+            chains = [start]
+            for distance in distances:
+                chains.append((chains[-1] + distance) % model.CHANNELS)
+            if used.isdisjoint(chains):
+                break
+        else:
+            raise RuntimeError("no room for a map cycle")
+        used.update(chains)
+        total = 0
+        for chain, distance in zip(chains, distances):
+            offsets[chain] = distance
+            total += distance
+        offsets[chains[-1]] = -total
+
+    place([5, 3])
+    offsets_wrap = [rng.randint(2, 9)]
+    for _ in range(100):
+        start = rng.randint(model.CHANNELS - offsets_wrap[0], model.CHANNELS - 1)
+        other = (start + offsets_wrap[0]) % model.CHANNELS
+        if start not in used and other not in used:
+            used.update([start, other])
+            offsets[start] = offsets_wrap[0]
+            offsets[other] = -offsets_wrap[0]
+            break
+    for _ in range(swaps):
+        place([rng.randint(1, 15)])
+    for _ in range(cycles):
+        first = rng.randint(1, 8)
+        place([first, rng.randint(1, 16 - first)])
+    return offsets
+
+
+def load_plan(rng, entries):
+    offsets = [0] * model.CHANNELS
+    offsets[0] = -rng.randint(1, 16)
+    offsets[model.CHANNELS - 1] = rng.randint(1, 15)
+    channels = rng.sample(range(1, model.CHANNELS - 1), entries)
+    for channel in channels:
+        offset = 0
+        while offset == 0:
+            offset = rng.randint(*OFFSET_RANGE)
+        offsets[channel] = offset
+    return offsets
+
+
+def unload_inverse(logical, offsets):
+    word = 0
+    for chain in range(model.CHANNELS):
+        channel = (chain + offsets[chain]) % model.CHANNELS
+        word |= ((logical >> chain) & 1) << channel
+    return word
+
+
+def check_permutation(offsets):
+    targets = {(chain + offsets[chain]) % model.CHANNELS for chain in range(model.CHANNELS)}
+    if len(targets) != model.CHANNELS:
+        raise RuntimeError("unload map is not a permutation")
+
+
+def slice_maps(rng, load_entries, swaps, cycles, shared=True):
+    if shared:
+        load_maps = [load_plan(rng, load_entries)] * model.SLICES
+        unload_maps = [unload_plan(rng, swaps, cycles)] * model.SLICES
+    else:
+        load_maps = [load_plan(rng, load_entries) for _ in range(model.SLICES)]
+        unload_maps = [unload_plan(rng, swaps, cycles) for _ in range(model.SLICES)]
+    for offsets in unload_maps:
+        check_permutation(offsets)
+    return load_maps, unload_maps
+
+
+# STREAM BUILDER
+
+def dense(rng):
+    return rng.getrandbits(64)
+
+
+def sparse(rng):
+    return rng.getrandbits(64) & rng.getrandbits(64) & rng.getrandbits(64)
+
+
+class Stream:
+    def __init__(self, rng):
+        self.rng = rng
+        self.words = []
+        self.slices = []
+        self.last = 0
+
+    def control(self, kind, count):
+        ignored = self.rng.getrandbits(46) if self.rng.random() < 0.3 else 0
+        self.words.append(model.control_word(kind, count, ignored))
+
+    def repeat(self, count):
+        self.control(model.REPEAT, count)
+        self.slices += [self.last] * count
+
+    def fill(self, value, count):
+        self.control(model.FILL1 if value else model.FILL0, count)
+        self.last = MASK64 if value else 0
+        self.slices += [self.last] * count
+
+    def literal(self, raw):
+        self.control(model.LITERAL, len(raw))
+        self.words += raw
+        self.slices += raw
+        self.last = raw[-1]
+
+    def mixed(self, count, data, literal_share=0.25, runs=(6, 30), literals=(2, 6),
+              ones_share=0.3, start_repeat=False):
+        target = len(self.slices) + count
+        after_literal = False
+        if start_repeat:
+            self.repeat(min(count, self.rng.randint(*runs)))
+        while len(self.slices) < target:
+            left = target - len(self.slices)
+            if not after_literal and self.rng.random() < literal_share:
+                length = min(left, self.rng.randint(*literals))
+                self.literal([data(self.rng) for _ in range(length)])
+                after_literal = True
+                continue
+            length = min(left, self.rng.randint(*runs))
+            if not after_literal and self.rng.random() < 0.05:
+                length = 1
+            after_literal = False
+            if self.last != 0 and self.rng.random() < 0.4:
+                self.repeat(length)
+            elif self.rng.random() < ones_share:
+                self.fill(1, length)
+            else:
+                self.fill(0, length)
+
+    def literal_run(self, count, data, lengths=(20, 250)):
+        target = len(self.slices) + count
+        while len(self.slices) < target:
+            length = min(target - len(self.slices), self.rng.randint(*lengths))
+            self.literal([data(self.rng) for _ in range(length)])
+
+    def one_and_half(self, pairs, data):
+        for _ in range(pairs):
+            self.literal([data(self.rng)])
+            self.fill(0, 1)
+
+
+def slices_before(words, index):
+    count = 0
+    position = 0
+    while position < index:
+        kind, length = model.decode_control(words[position])
+        if kind == model.LITERAL:
+            available = min(length, index - position - 1)
+            count += available
+            position += 1 + length
+            continue
+        count += length
+        position += 1
+    return count
+
+
+def pause(lane, stream, words, index, clocks, margin=8):
+    shifts = max(0, slices_before(words, index) - margin)
+    return (lane << 56) | (stream << 48) | (index << 32) | (shifts << 16) | clocks
+
+
+# FAILS AND UNLOAD WORDS
+
+def fail_bits(rng, mask, style):
+    open_bits = ~mask & MASK64
+    if not open_bits:
+        return 0
+    if style == "word":
+        bits = rng.getrandbits(64) & open_bits
+        return bits or (open_bits & -open_bits)
+    positions = [bit for bit in range(model.CHANNELS) if (open_bits >> bit) & 1]
+    chosen = rng.sample(positions, min(len(positions), rng.choice([1, 1, 2, 3])))
+    bits = 0
+    for bit in chosen:
+        bits |= 1 << bit
+    return bits
+
+
+def make_unloads(rng, expected, masks, offsets, fails, noise):
+    open_shifts = [index for index in range(len(masks)) if masks[index] != MASK64]
+    planned = {}
+    for shift, style in fails:
+        later = [index for index in open_shifts if index >= shift and index not in planned]
+        earlier = [index for index in open_shifts if index < shift and index not in planned]
+        planned[later[0] if later else earlier[-1]] = style
+    words = []
+    injected = {}
+    for index in range(len(masks)):
+        logical = expected[index] if expected is not None else rng.choice([0, MASK64, dense(rng), dense(rng)])
+        if rng.random() < noise:
+            logical ^= rng.getrandbits(64) & masks[index]
+        if index in planned and expected is not None:
+            bits = fail_bits(rng, masks[index], planned[index])
+            logical ^= bits
+            injected[index] = bits
+        words.append(unload_inverse(logical, offsets))
+    return words, injected
+
+
+# CASES
+
+class Case:
+    def __init__(self, name, action):
+        self.name = name
+        self.action = action
+        self.writes = []
+        self.streams = [[[] for _ in range(model.STREAMS)] for _ in range(model.SLICES)]
+        self.unloads = [[] for _ in range(model.SLICES)]
+        self.pauses = []
+        self.apb = []
+        self.result = None
+        self.shifts = 0
+        self.advances = 0
+        self.misr = [model.SEED_RESET] * model.SLICES
+        self.sticky = [0] * model.SLICES
+
+
+def prepare(engine, case, desired):
+    if case.action == "reset":
+        engine.reset_core()
+    elif case.action == "flush":
+        engine.flush()
+    case.writes = config_writes(engine, desired)
+    for address, data in case.writes:
+        engine.write(address, data)
+    if not engine.start():
+        raise RuntimeError("start refused in %s" % case.name)
+    case.advances = len(engine.plan)
+    case.shifts = sum(1 for advance in engine.plan if advance.kind == model.SHIFT)
+    return case.shifts
+
+
+def finish(engine, case, builders, fails, rng, unload_maps, noise=0.3):
+    expected_fails = {}
+    for number in range(model.SLICES):
+        unit = engine.slices[number]
+        for stream in range(model.STREAMS):
+            builder = builders[number][stream]
+            if builder is None:
+                continue
+            decoded, _ = model.expand(builder.words)
+            if decoded != builder.slices or len(decoded) != case.shifts:
+                raise RuntimeError("%s slice %d stream %d decodes wrongly" % (case.name, number, stream))
+            case.streams[number][stream] = builder.words
+        expected = None if unit.signature() else builders[number][model.EXPECTED].slices
+        case.unloads[number], injected = make_unloads(
+            rng, expected, builders[number][model.MASK].slices, unload_maps[number],
+            fails.get(number, []), noise)
+        expected_fails[number] = injected
+    case.result = engine.run(case.streams, case.unloads)
+    for number in range(model.SLICES):
+        slice_result = case.result.slices[number]
+        found = {shift: model.record_fields(record)["fail"]
+                 for shift, record in zip(slice_result.record_shifts, slice_result.records)}
+        if found != expected_fails[number]:
+            raise RuntimeError("%s slice %d fails differ from the plan" % (case.name, number))
+        case.misr[number] = slice_result.misr
+        case.sticky[number] = slice_result.sticky
+    return case
+
+
+def builders_for(rng, engine, shifts, load_style, expected_style, mask_style):
+    result = []
+    for number in range(model.SLICES):
+        unit = engine.slices[number]
+        row = [Stream(rng), None if unit.signature() else Stream(rng), Stream(rng)]
+        load_style(number, row[model.LOAD], shifts)
+        if row[model.EXPECTED] is not None:
+            expected_style(number, row[model.EXPECTED], shifts)
+        mask_style(number, row[model.MASK], shifts)
+        result.append(row)
+    return result
+
+
+def plain(start_repeat_lanes=(), **options):
+    def style(number, stream, shifts):
+        stream.mixed(shifts, options.get("data", dense), start_repeat=number in start_repeat_lanes,
+                     **{key: value for key, value in options.items() if key != "data"})
+    return style
+
+
+def mask_plain(**options):
+    options.setdefault("ones_share", 0.15)
+    return plain(data=sparse, **options)
+
+
+def spread_fails(rng, shifts, per_slice, early=()):
+    fails = {}
+    styles = ["bit", "few", "word"]
+    for number in range(model.SLICES):
+        chosen = sorted(rng.sample(range(8, shifts - 8), per_slice))
+        if number in early:
+            chosen = sorted(set([early[number]] + chosen))
+        fails[number] = [(shift, rng.choice(styles)) for shift in chosen]
+    return fails
+
+
+# THROUGHPUT CHECK
+
+def check_rate(case, prefill=128):
+    for number in range(model.SLICES):
+        needed = []
+        for stream in range(model.STREAMS):
+            words = case.streams[number][stream]
+            counts = [0] * (case.shifts + 1)
+            position = 0
+            produced = 0
+            while position < len(words):
+                kind, length = model.decode_control(words[position])
+                size = 1 + (length if kind == model.LITERAL else 0)
+                for offset in range(length):
+                    used = position + (offset + 2 if kind == model.LITERAL else 1)
+                    counts[produced + offset + 1] = used
+                position += size
+                produced += length
+            needed.append(counts)
+            debt = 0
+            for shift in range(1, case.shifts + 1):
+                debt = max(0, debt + counts[shift] - counts[shift - 1] - 1)
+                if debt > 2:
+                    raise RuntimeError("%s slice %d stream %d outruns its decoder" % (case.name, number, stream))
+                if counts[shift] > prefill + shift / 3.0:
+                    raise RuntimeError("%s slice %d stream %d outruns its share" % (case.name, number, stream))
+        for shift in range(1, case.shifts + 1):
+            total = sum(counts[shift] for counts in needed)
+            if total > 3 * prefill - 64 + 0.8 * shift:
+                raise RuntimeError("%s lane %d outruns its lane" % (case.name, number))
+
+
+def lane_ratio(case):
+    return max(sum(len(words) for words in case.streams[number]) / float(case.shifts)
+               for number in range(model.SLICES))
+
+
+# RUNS
+
+def run_workload():
+    rng = random.Random(101)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 1, 0, 0, shared=False)
+    steps = [step(2, 3), step(0, 40), step(0, 500), step(0, 60), step(0, 300), step(1, 2, 0x9), step(3, 2)]
+    polys = [model.POLY_RESET if number % 2 == 0 else 0x1EDC6F41 + number for number in range(model.SLICES)]
+    seeds = [0x10000001 * (number + 1) for number in range(model.SLICES)]
+    desired = configuration(0, steps, loop(2, 3, 6), 3, load_maps, unload_maps, polys, seeds)
+    case = Case("workload", None)
+    shifts = prepare(engine, case, desired)
+    builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=(0, 2, 4, 6)),
+                            plain(start_repeat_lanes=(1, 5)), mask_plain(start_repeat_lanes=(3,)))
+    fails = spread_fails(rng, shifts, 8, early={0: 0, 3: 1, 5: 2, 7: 0})
+    finish(engine, case, builders, fails, rng, unload_maps)
+    check_rate(case)
+    return [case]
+
+
+def run_literal():
+    rng = random.Random(202)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 2, 1, 0)
+    steps = [step(0, 800), step(1, 1, 0x1)]
+    desired = configuration(0, steps, loop(3, 1, 1), 5, load_maps, unload_maps)
+    case = Case("literal", None)
+    shifts = prepare(engine, case, desired)
+
+    def literal_style(data):
+        def style(number, stream, count):
+            stream.literal_run(count, data)
+        return style
+
+    builders = builders_for(rng, engine, shifts, literal_style(dense), literal_style(dense), literal_style(sparse))
+    finish(engine, case, builders, spread_fails(rng, shifts, 3), rng, unload_maps)
+    return [case]
+
+
+def run_halt():
+    rng = random.Random(303)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 1, 0, 0, shared=False)
+    shifting = [step(2, 1), step(0, 100)]
+    cases = []
+
+    def sub_run(index, steps, loop_value, fails, special=None):
+        case = Case("halt_%d" % index, "flush" if index else None)
+        desired = configuration(model.CTRL_HALT_ENABLE, steps, loop_value, 0, load_maps, unload_maps)
+        shifts = prepare(engine, case, desired)
+        builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=range(0, 8, 2)),
+                                plain(start_repeat_lanes=range(1, 8, 2)), mask_plain(ones_share=0.0))
+        if special:
+            special(case, builders, shifts)
+        finish(engine, case, builders, fails, rng, unload_maps, noise=0.2)
+        if case.result.halt_limit != min(shift for shifts_list in fails.values() for shift, _ in shifts_list) + 1:
+            raise RuntimeError("%s halts at the wrong shift" % case.name)
+        cases.append(case)
+
+    sub_run(0, shifting, loop(1, 1, 1), {number: [(37, "few")] for number in range(model.SLICES)})
+    for number in range(model.SLICES):
+        sub_run(number + 1, shifting, loop(1, 1, 1), {number: [(20 + 7 * number, "bit")]})
+
+    stall_shift = 230
+
+    def starve_lane(case, builders, shifts):
+        for stream in range(model.STREAMS):
+            builder = Stream(rng)
+            if stream == model.LOAD:
+                builder.literal_run(stall_shift + 6, dense, (30, 60))
+                index = len(builder.words)
+                builder.literal_run(shifts - stall_shift - 6, dense, (10, 20))
+                case.pauses.append(pause(3, stream, builder.words, index, 80, margin=5))
+            else:
+                builder.literal_run(shifts, dense if stream == model.EXPECTED else sparse, (30, 60))
+            builders[3][stream] = builder
+
+    sub_run(9, [step(2, 1), step(0, 260)], loop(1, 1, 1), {3: [(stall_shift, "bit")]}, starve_lane)
+    sub_run(10, [step(0, 50), step(1, 12, 0x6), step(0, 50)], loop(0, 0, 2), {6: [(49, "word")]})
+    return cases
+
+
+def run_starve():
+    rng = random.Random(404)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
+    steps = [step(3, 1), step(0, 120), step(1, 1, 0x1), step(0, 60)]
+    desired = configuration(0, steps, loop(1, 2, 3), 2, load_maps, unload_maps)
+    case = Case("starve", None)
+    shifts = prepare(engine, case, desired)
+    builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=(3,)), plain(), mask_plain())
+
+    load = Stream(rng)
+    load.mixed(150, dense)
+    literal_start = len(load.words)
+    load.literal([dense(rng) for _ in range(60)])
+    load.mixed(shifts - 210, dense)
+    builders[3][model.LOAD] = load
+    case.pauses.append(pause(3, model.LOAD, load.words, literal_start + 31, 150))
+
+    mask = Stream(rng)
+    mask.mixed(100, sparse, ones_share=0.15)
+    mask.one_and_half(30, sparse)
+    mask.mixed(shifts - 160, sparse, ones_share=0.15)
+    builders[5][model.MASK] = mask
+
+    expected = Stream(rng)
+    expected.mixed(shifts - 3, dense)
+    tail = len(expected.words)
+    expected.literal([dense(rng) for _ in range(3)])
+    builders[6][model.EXPECTED] = expected
+    case.pauses.append(pause(6, model.EXPECTED, expected.words, tail + 1, 100))
+    case.pauses.append(pause(6, model.EXPECTED, expected.words, tail + 3, 60))
+
+    fails = spread_fails(rng, shifts, 3, early={2: 0})
+    finish(engine, case, builders, fails, rng, unload_maps)
+    return [case]
+
+
+def run_signature():
+    rng = random.Random(505)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
+    steps = [step(0, 64), step(1, 1, 0x2), step(2, 1)]
+    polys = [model.POLY_RESET, 0x1EDC6F41, 0x04C11DB7, 0x741B8CD7, 0x814141AB, 0x32583499, 0xA833982B, 0x000000AF]
+    seeds = [model.SEED_RESET, 0, 0x12345678, 0xDEADBEEF, 0x80000000, 0x00000001, 0xCAFEF00D, 0x5A5A5A5A]
+    desired = configuration(model.CTRL_SIGNATURE, steps, loop(0, 2, 2), 4, load_maps, unload_maps, polys, seeds)
+    case = Case("signature", None)
+    shifts = prepare(engine, case, desired)
+    builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=(0,)), plain(),
+                            mask_plain(ones_share=0.3, start_repeat_lanes=(4,)))
+    finish(engine, case, builders, {}, rng, unload_maps, noise=0.5)
+    return [case]
+
+
+def run_reset_core():
+    rng = random.Random(606)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
+    steps = [step(0, 100), step(1, 1, 0x3), step(2, 2)]
+    desired = configuration(0, steps, loop(0, 2, 2), 3, load_maps, unload_maps)
+    first = Case("reset_core_a", None)
+    shifts = prepare(engine, first, desired)
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
+    early = {number: 1 + number for number in range(model.SLICES)}
+    finish(engine, first, builders, spread_fails(rng, shifts, 4, early=early), rng, unload_maps)
+
+    load_maps, unload_maps = slice_maps(rng, 2, 1, 1)
+    steps = [step(2, 2), step(0, 90), step(1, 1, 0xC), step(0, 40)]
+    desired = configuration(0, steps, loop(1, 2, 3), 1, load_maps, unload_maps)
+    second = Case("reset_core_b", "reset")
+    shifts = prepare(engine, second, desired)
+    builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=range(8)),
+                            plain(start_repeat_lanes=range(8)), mask_plain(start_repeat_lanes=range(8)))
+    finish(engine, second, builders, spread_fails(rng, shifts, 3, early={4: 0}), rng, unload_maps)
+    return [first, second]
+
+
+def run_reset_apb():
+    rng = random.Random(707)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
+    steps = [step(1, 1, 0xF), step(2, 2), step(0, 90), step(1, 2, 0x3), step(0, 30), step(1, 1, 0x8)]
+    desired = configuration(0, steps, loop(2, 3, 5), 3, load_maps, unload_maps)
+    case = Case("reset_apb", None)
+    shifts = prepare(engine, case, desired)
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
+    finish(engine, case, builders, spread_fails(rng, shifts, 4), rng, unload_maps)
+    return [case]
+
+
+def run_backpressure():
+    rng = random.Random(808)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
+    steps = [step(0, 30), step(1, 1, 0x1), step(0, 50), step(1, 1, 0x4)]
+    desired = configuration(0, steps, loop(2, 3, 3), 3, load_maps, unload_maps)
+    case = Case("backpressure", None)
+    shifts = prepare(engine, case, desired)
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain(ones_share=0.0))
+    fails = {number: [(shift, rng.choice(["bit", "few", "word"])) for shift in range(shifts)]
+             for number in range(model.SLICES)}
+    finish(engine, case, builders, fails, rng, unload_maps, noise=0.2)
+    return [case]
+
+
+def run_restart():
+    rng = random.Random(909)
+    engine = model.Engine()
+    load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
+    steps = [step(2, 1), step(0, 150)]
+    desired = configuration(model.CTRL_HALT_ENABLE, steps, loop(1, 1, 1), 0, load_maps, unload_maps)
+    first = Case("restart_a", None)
+    shifts = prepare(engine, first, desired)
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
+    finish(engine, first, builders, {2: [(50, "few")]}, rng, unload_maps)
+
+    steps = [step(2, 2), step(0, 40), step(1, 1, 0x5), step(0, 80), step(1, 1, 0xA), step(3, 1), step(0, 20)]
+    desired = configuration(0, steps, loop(3, 5, 6), 2, load_maps, unload_maps)
+    second = Case("restart_b", "flush")
+    shifts = prepare(engine, second, desired)
+    builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=range(8)),
+                            plain(start_repeat_lanes=range(8)), mask_plain(start_repeat_lanes=range(8)))
+    mask = Stream(rng)
+    mask.repeat(10)
+    mask.mixed(60, sparse, ones_share=0.1)
+    mask.one_and_half(40, sparse)
+    mask.mixed(shifts - 150, sparse, ones_share=0.1)
+    builders[0][model.MASK] = mask
+    for stream in range(model.STREAMS):
+        burst = Stream(rng)
+        burst.mixed(120, sparse if stream == model.MASK else dense, start_repeat=True)
+        burst.literal_run(120, sparse if stream == model.MASK else dense, (40, 80))
+        burst.mixed(shifts - 240, sparse if stream == model.MASK else dense)
+        builders[4][stream] = burst
+    fails = {number: [(shift, "few") for shift in (5 + 3 * number, 45 + number, 130 + 11 * number, 279)]
+             for number in range(model.SLICES)}
+    fails[1].insert(0, (0, "bit"))
+    finish(engine, second, builders, fails, rng, unload_maps)
+    return [first, second]
+
+
+# REGISTER SCRIPT
+
+class Script:
+    def __init__(self, engine):
+        self.engine = engine
+        self.lines = []
+
+    def write(self, address, data, strobe=0xF):
+        self.engine.write(address, data, strobe)
+        self.lines.append((1, strobe, address, data, 0))
+
+    def read(self, address, mask=model.MASK32):
+        self.lines.append((2, 0xF, address, self.engine.read(address) & mask, mask))
+
+    def wait(self, reads):
+        for _ in range(reads):
+            self.read(model.TOP_ID)
+
+
+def slice_address(number, offset):
+    return ((number + 1) << 12) | offset
+
+
+def broadcast(offset):
+    return (model.BROADCAST_WINDOW << 12) | offset
+
+
+def run_registers():
+    engine = model.Engine()
+    script = Script(engine)
+    case = Case("registers", None)
+    offsets = [model.CTRL, model.LOOP, model.PASSES, model.MISR_POLY, model.MISR_SEED, model.MISR,
+               model.COMMAND, model.STICKY_LO, model.STICKY_HI, model.STEP, model.STEP + 60,
+               model.LOAD_MAP, model.LOAD_MAP + 252, model.UNLOAD_MAP, model.UNLOAD_MAP + 252]
+    map_mask = 0xFFFFFFDF
+
+    # RESET VALUES
+    script.read(model.TOP_ID)
+    script.read(model.TOP_COMMAND)
+    script.read(model.TOP_TEST_CYCLE)
+    for offset in offsets:
+        script.read(slice_address(0, offset))
+    for offset in offsets:
+        script.read(broadcast(offset))
+    script.read(model.TOP_STATUS)
+    script.read(slice_address(0, model.STATUS))
+    script.read(broadcast(model.STATUS))
+
+    # WRITE AND READ BACK
+    for offset in (model.CTRL, model.LOOP, model.PASSES, model.MISR_POLY, model.MISR_SEED,
+                   model.STEP + 20, model.LOAD_MAP + 40, model.UNLOAD_MAP + 80):
+        mask = map_mask if offset >= model.LOAD_MAP else model.MASK32
+        for value in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A):
+            script.write(slice_address(2, offset), value)
+            script.read(slice_address(2, offset), mask)
+        script.read(slice_address(3, offset))
+    for value in (0x15, 0x2A, 0x30):
+        script.write(slice_address(5, model.LOAD_MAP + 4 * 63), value)
+        script.read(slice_address(5, model.LOAD_MAP + 4 * 63), map_mask)
+        script.write(slice_address(6, model.UNLOAD_MAP), value)
+        script.read(slice_address(6, model.UNLOAD_MAP), map_mask)
+
+    # LOW ADDRESS BITS
+    script.write(slice_address(3, model.LOOP) | 3, 0x000A0502)
+    script.read(slice_address(3, model.LOOP))
+    script.read(slice_address(3, model.LOOP) | 2)
+
+    # BROADCAST WINDOW
+    script.write(broadcast(model.PASSES), 0x123456)
+    for number in range(model.SLICES):
+        script.read(slice_address(number, model.PASSES))
+    for number in range(model.SLICES):
+        script.write(slice_address(number, model.PASSES), 1 << (3 * number))
+    script.read(broadcast(model.PASSES))
+    script.write(broadcast(model.PASSES), 0)
+    script.read(broadcast(model.PASSES))
+
+    # UNMAPPED ADDRESSES
+    for address in (0x0010, 0x0FFC, 0x9000, 0x9008, 0xE004, 0x1028, 0x103C, 0x1080, 0x10FC, 0x1300,
+                    0x1FFC, 0xF300):
+        script.read(address)
+    for address in (0x9008, 0xA00C, 0xE014, 0x1030, 0x1300):
+        script.write(address, 0xFFFFFFFF)
+    script.read(broadcast(model.LOOP))
+    script.read(broadcast(model.PASSES))
+
+    # READ ONLY REGISTERS
+    for address in (model.TOP_ID, model.TOP_STATUS, model.TOP_TEST_CYCLE,
+                    slice_address(1, model.STATUS), slice_address(1, model.MISR),
+                    slice_address(1, model.STICKY_LO), slice_address(1, model.STICKY_HI)):
+        script.write(address, 0x0000FFFF)
+        script.read(address)
+
+    # PARTIAL STROBES
+    script.write(slice_address(0, model.CTRL), 0x3)
+    for strobe in (0x1, 0x7, 0xE, 0x0):
+        script.write(slice_address(0, model.CTRL), 0x0, strobe)
+        script.read(slice_address(0, model.CTRL))
+    script.write(slice_address(0, model.CTRL), 0x0)
+    script.write(model.TOP_COMMAND, 0x1, 0x1)
+    script.write(model.TOP_COMMAND, 0x2, 0xE)
+
+    # SLICE COMMANDS
+    script.write(slice_address(4, model.MISR_SEED), 0x13579BDF)
+    script.read(slice_address(4, model.MISR))
+    script.write(slice_address(4, model.COMMAND), 0x2)
+    script.read(slice_address(4, model.MISR))
+    script.read(slice_address(5, model.MISR))
+    script.write(slice_address(4, model.COMMAND), 0x5)
+    script.read(slice_address(4, model.STICKY_LO))
+    script.read(slice_address(4, model.STATUS))
+
+    # RUN WITHOUT SHIFTS
+    script.write(slice_address(2, model.CTRL), 0)
+    script.write(slice_address(3, model.LOOP), 0)
+    script.write(broadcast(model.STEP), step(1, 3, 0x5))
+    script.write(broadcast(model.STEP + 4), step(3, 2))
+    script.write(broadcast(model.STEP + 20), 0)
+    script.write(broadcast(model.LOOP), loop(0, 1, 1))
+    script.write(broadcast(model.PASSES), 2)
+    script.write(slice_address(5, model.MISR_SEED), 0x2468ACE0)
+    script.write(model.TOP_COMMAND, 0x1)
+    script.wait(4)
+    script.read(model.TOP_STATUS)
+    script.read(model.TOP_TEST_CYCLE)
+    script.read(slice_address(5, model.MISR))
+    script.read(slice_address(4, model.MISR))
+
+    # RUN WAITING FOR DATA
+    script.write(broadcast(model.STEP + 8), step(0, 4))
+    script.write(broadcast(model.LOOP), loop(0, 1, 2))
+    script.write(model.TOP_COMMAND, 0x1)
+    script.wait(2)
+    script.read(model.TOP_STATUS)
+    script.read(broadcast(model.STATUS))
+    script.read(model.TOP_TEST_CYCLE)
+    script.write(model.TOP_COMMAND, 0x1)
+    script.read(model.TOP_STATUS)
+    script.write(model.TOP_COMMAND, 0x4)
+    script.read(model.TOP_STATUS)
+    script.write(model.TOP_COMMAND, 0x2)
+    script.wait(2)
+    script.read(model.TOP_STATUS)
+    script.read(slice_address(7, model.STATUS))
+    script.read(model.TOP_TEST_CYCLE)
+
+    # START AND FLUSH TOGETHER
+    script.write(model.TOP_COMMAND, 0x3)
+    script.wait(2)
+    script.read(model.TOP_STATUS, 0xFFFFFFDF)
+    script.write(model.TOP_COMMAND, 0x4)
+    script.read(model.TOP_STATUS)
+    script.read(model.TOP_ID)
+
+    case.apb = script.lines
+    return [case]
+
+
+# OUTPUT
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values or [0]:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_case(folder, case):
+    path = os.path.join(folder, case.name)
+    os.makedirs(path, exist_ok=True)
+    write_lines(os.path.join(path, "regs.hex"),
+                [(address << 32) | data for address, data in case.writes] + [TERMINATOR], 12)
+    write_lines(os.path.join(path, "pauses.hex"), case.pauses + [PAUSE_END], 16)
+    write_lines(os.path.join(path, "apb.hex"),
+                [(op << 84) | (strobe << 80) | (address << 64) | (data << 32) | mask
+                 for op, strobe, address, data, mask in case.apb] + [0xF << 84], 22)
+    result = case.result
+    counts = [case.advances, case.shifts]
+    for number in range(model.SLICES):
+        for stream in range(model.STREAMS):
+            words = case.streams[number][stream]
+            write_lines(os.path.join(path, "lane%d_%d.hex" % (number, stream)), words, 16)
+            counts.append(len(words))
+    for number in range(model.SLICES):
+        slice_result = result.slices[number] if result else model.SliceResult()
+        write_lines(os.path.join(path, "load%d.hex" % number), slice_result.loads, 16)
+        write_lines(os.path.join(path, "unload%d.hex" % number), slice_result.unloads, 16)
+        write_lines(os.path.join(path, "records%d.hex" % number), slice_result.records, 32)
+        write_lines(os.path.join(path, "record_shifts%d.hex" % number), slice_result.record_shifts, 16)
+    counts += [len(result.slices[number].records) if result else 0 for number in range(model.SLICES)]
+    counts += case.misr
+    counts += case.sticky
+    counts.append(result.halt_limit if result else 0)
+    write_lines(os.path.join(path, "counts.hex"), counts, 16)
+    write_lines(os.path.join(path, "steps.hex"), result.steps if result else [], 2)
+
+
+# REACH CHECK
+
+def replay(cases, reach):
+    engine = model.Engine(reach)
+    for case in cases:
+        if case.action == "reset":
+            engine.reset_core()
+        elif case.action == "flush":
+            engine.flush()
+        if case.apb:
+            continue
+        for address, data in case.writes:
+            engine.write(address, data)
+        engine.start()
+        result = engine.run(case.streams, case.unloads)
+        for number in range(model.SLICES):
+            ours = result.slices[number]
+            theirs = case.result.slices[number]
+            if (ours.loads, ours.records, ours.misr, ours.sticky) != \
+                    (theirs.loads, theirs.records, theirs.misr, theirs.sticky):
+                raise RuntimeError("%s differs at XBAR_REACH %d" % (case.name, reach))
+
+
+# MAIN
+
+RUNS = [run_workload, run_literal, run_halt, run_starve, run_signature, run_reset_core, run_reset_apb,
+        run_backpressure, run_restart, run_registers]
+
+
+def main(arguments):
+    if len(arguments) != 1:
+        sys.stderr.write("usage: make_cases.py OUTPUT_FOLDER\n")
+        return 2
+    folder = arguments[0]
+    for generate in RUNS:
+        cases = generate()
+        replay(cases, 32)
+        for case in cases:
+            write_case(folder, case)
+            records = sum(len(slice_result.records) for slice_result in case.result.slices) if case.result else 0
+            ratio = lane_ratio(case) if case.shifts else 0.0
+            print("%-14s advances %5d shifts %5d records %5d words per shift %.2f"
+                  % (case.name, case.advances, case.shifts, records, ratio))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,146 @@
+import unittest
+
+import sce_model as model
+
+ONES = model.MASK64
+WORD_A = 0x0123456789ABCDEF
+WORD_B = 0xFEDCBA9876543210
+
+
+class ControlWords(unittest.TestCase):
+    def test_kinds(self):
+        self.assertEqual(model.decode_control(0x0000000000000003), (model.REPEAT, 4))
+        self.assertEqual(model.decode_control(0x4000000000000000), (model.FILL0, 1))
+        self.assertEqual(model.decode_control(0x800000000000FFFF), (model.FILL1, 65536))
+        self.assertEqual(model.decode_control(0xC000000000000002), (model.LITERAL, 3))
+
+    def test_ignored_bits(self):
+        self.assertEqual(model.decode_control(0x3FFFFFFFFFFF0000), (model.REPEAT, 1))
+        self.assertEqual(model.decode_control(0xC00000000ABC0001), (model.LITERAL, 2))
+
+    def test_encoding(self):
+        self.assertEqual(model.control_word(model.FILL1, 16), 0x800000000000000F)
+        self.assertEqual(model.control_word(model.LITERAL, 1, 0x1), 0xC000000000010000)
+
+    def test_expand(self):
+        words = [
+            0x0000000000000001,
+            0xC000000000000001, WORD_A, WORD_B,
+            0x0000000000000000,
+            0x8000000000000000,
+            0x0000000000000001,
+            0x4000000000000000,
+            0x0000000000000000,
+        ]
+        slices, last = model.expand(words)
+        self.assertEqual(slices, [0, 0, WORD_A, WORD_B, WORD_B, ONES, ONES, ONES, 0, 0])
+        self.assertEqual(last, 0)
+
+    def test_one_and_half(self):
+        words = [0xC000000000000000, WORD_A, 0x4000000000000000] * 2
+        self.assertEqual(model.expand(words)[0], [WORD_A, 0, WORD_A, 0])
+
+    def test_cut_literal(self):
+        with self.assertRaises(model.StreamError):
+            model.expand([0xC000000000000002, WORD_A])
+
+
+class Sequencer(unittest.TestCase):
+    steps = [0x00020001, 0x00000001, 0x00310000, 0x00000000] + [0] * 12
+
+    def test_loop(self):
+        loop_value = 0x00030201
+        self.assertEqual(model.step_order(loop_value, 1), [0, 1, 2, 1, 2, 3])
+        self.assertEqual(model.count_shifts(self.steps, loop_value, 1), 5)
+        plan = model.advances(self.steps, loop_value, 1)
+        self.assertEqual([model.step_code(advance) for advance in plan],
+                         [0x20, 0x20, 0x30, 0x30, 0x03, 0x30, 0x30, 0x03, 0x30])
+        shifts = [(advance.cycle, advance.pattern) for advance in plan if advance.kind == model.SHIFT]
+        self.assertEqual(shifts, [(2, 0xFFFFFF), (3, 0xFFFFFF), (5, 0), (6, 0), (8, 1)])
+
+    def test_degenerate_loop(self):
+        self.assertEqual(model.step_order(0x00010102, 7), [0, 1])
+        self.assertEqual(model.step_order(0x00010200, 7), [0, 1])
+
+    def test_idle_kinds(self):
+        self.assertEqual(model.step_fields(0x00030004), (model.IDLE, 5, 0))
+        self.assertEqual(model.step_fields(0x00A1FFFF), (model.CAPTURE, 65536, 0xA))
+
+
+class Datapath(unittest.TestCase):
+    def test_load_crossbar(self):
+        offsets = [0] * 64
+        offsets[0] = 0x3F
+        offsets[5] = 0x02
+        data = (1 << 63) | (1 << 7)
+        self.assertEqual(model.load_crossbar(data, offsets, 64), (1 << 0) | (1 << 5) | (1 << 7) | (1 << 63))
+
+    def test_unload_crossbar(self):
+        offsets = [0] * 64
+        offsets[0] = 0x02
+        offsets[63] = 0x30
+        data = (1 << 2) | (1 << 47)
+        self.assertEqual(model.unload_crossbar(data, offsets, 64), (1 << 0) | (1 << 2) | (1 << 63) | (1 << 47))
+
+    def test_reach(self):
+        self.assertEqual(model.map_offset(0x3F, 64), -1)
+        self.assertEqual(model.map_offset(0x20, 64), -32)
+        self.assertEqual(model.map_offset(0x20, 32), 0)
+        self.assertEqual(model.map_offset(0x30, 32), -16)
+
+    def test_fail_vector(self):
+        self.assertEqual(model.fail_vector(0xFF, 0x0F, 0x30), 0xC0)
+
+    def test_misr(self):
+        self.assertEqual(model.misr_step(0x80000001, 0x04C11DB7, 0x0000000F000000F0, 0), 0x04C11D4A)
+        self.assertEqual(model.misr_step(0x80000001, 0x04C11DB7, 0x0000000F000000F0, 0x0000000F00000000),
+                         0x04C11D45)
+        self.assertEqual(model.misr_step(0x00000001, 0x04C11DB7, 0x0000000100000000, 0), 0x00000003)
+
+    def test_record(self):
+        record = model.fail_record(0x8000000000000001, 0x12, 0xFFFFFF, 5, True, True)
+        self.assertEqual("%032x" % record, "800000000000000100000012ffffffa3")
+        self.assertEqual(model.record_fields(record)["slice"], 5)
+
+
+class Engine(unittest.TestCase):
+    def test_reset_values(self):
+        engine = model.Engine()
+        self.assertEqual(engine.read(0x0000), 0x5CE00001)
+        self.assertEqual(engine.read(0x1010), 0x04C11DB7)
+        self.assertEqual(engine.read(0xF018), 0xFFFFFFFF)
+        self.assertEqual(engine.read(0x9000), 0)
+
+    def test_strobes_and_broadcast(self):
+        engine = model.Engine()
+        engine.write(0xF008, 0xFFFFFFFF)
+        engine.write(0x2008, 0, 0x7)
+        self.assertEqual(engine.read(0x2008), 0x000F0F0F)
+        engine.write(0x3008, 0)
+        self.assertEqual(engine.read(0x3008), 0)
+        self.assertEqual(engine.read(0xF008), 0x000F0F0F)
+
+    def test_run(self):
+        engine = model.Engine()
+        engine.write(0xF040, 0x00000001)
+        engine.write(0xF044, 0x00810000)
+        engine.write(0xF048, 0x00000000)
+        engine.write(0xF008, 0x00020000)
+        engine.write(0x1000, model.CTRL_HALT_ENABLE)
+        self.assertTrue(engine.start())
+        streams = [[[0x0000000000000002], [0x8000000000000002], [0x4000000000000002]]
+                   for _ in range(model.SLICES)]
+        unloads = [[ONES, ONES, ONES] for _ in range(model.SLICES)]
+        unloads[0] = [ONES, ONES ^ 0x10, ONES ^ 0x3]
+        result = engine.run(streams, unloads)
+        self.assertEqual(result.steps, [0x30, 0x30, 0x08, 0x30])
+        self.assertEqual(["%032x" % record for record in result.slices[0].records],
+                         ["000000000000001000000001ffffff03", "00000000000000030000000300000000"])
+        self.assertEqual(result.slices[0].sticky, 0x13)
+        self.assertEqual(result.slices[1].records, [])
+        self.assertEqual(result.halt_limit, 2)
+        self.assertEqual(engine.read(0x0008) & 0x3, 0x2)
+
+
+if __name__ == "__main__":
+    unittest.main()
