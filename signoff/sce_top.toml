@@ -1,0 +1,83 @@
+include = "signoff/sce_top.limits.toml"
+design = "designs/sce_top.json"
+
+[files]
+synth = "build/sce_top/1_synth.v"
+odb = "build/sce_top/6_final.odb"
+gds = "build/sce_top/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sce_top_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "sce_slice"
+lef = "build/views/sce_slice.lef"
+gds = "build/views/sce_slice.gds"
+lib = { slow = "build/views/sce_slice_SS.lib", typical = "build/views/sce_slice_TT.lib", fast = "build/views/sce_slice_FF.lib" }
+
+# SCAN
+
+[[inserted]]
+hold = { test_se = 0 }
+ports = ["test_si*", "test_so*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in and stitched by location after the floorplan"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_penable", "apb_paddr[1]", "apb_paddr[0]"]
+reason = "the specification ignores the APB protection bits and the byte offset, and an access starts on apb_psel alone"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request"]
+reason = "four-phase request from the APB slave to the core-side responder"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge"]
+reason = "four-phase acknowledge from the core-side responder back to the APB slave"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_read", "held_write", "held_window", "held_offset", "held_wdata"]
+reason = "the access is held while the request is high and is used only after the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_error", "response_data"]
+reason = "the response is held while the acknowledge is high and is taken only after the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken through a two-flop synchronizer and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops are scan flops with the scan mux inside the cell, so the reset still reaches only their first stages"
+
+# POWER
+
+[power]
+workload = "test=workload"
