@@ -80,7 +80,7 @@ Top ports
      - out
      - 1
      - core
-     - running or draining
+     - running, until the last unload word is compared
    * - ``run_halted``
      - out
      - 1
@@ -225,8 +225,13 @@ APB
 ~~~
 
 APB4 with wait states. ``apb_pready`` ends each access after the core has
-performed it. An access completes within 8 ``apb_clk`` clocks plus 8
-``core_clk`` clocks while both clocks run. ``apb_pslverr`` is high only for an
+performed it. The slave starts an access in its setup phase, so
+``apb_penable`` is not read. An access completes within 8 ``apb_clk`` clocks
+plus 18 ``core_clk`` clocks while both clocks run. A write returns zero on
+``apb_prdata``, and ``apb_pslverr`` is high only together with
+``apb_pready``. A write whose strobes are not all high goes through the
+handshake, changes nothing and ends without an error unless the core is in
+reset. ``apb_pslverr`` is high only for an
 access that met the core in reset, and such an access reads zero and writes
 nothing. Addresses that no register decodes read zero and ignore writes,
 without an error.
@@ -279,7 +284,8 @@ Top registers
    * - 0x00C
      - ``TEST_CYCLE``
      - RO
-     - [31:0] advances since the last accepted start
+     - [31:0] advances performed since the last accepted start; kept
+       through a flush and after the run
      - 0
 
 ``START`` acts as a pulse on ``run_start``. ``FLUSH`` starts a flush.
@@ -374,7 +380,7 @@ offset in every slice.
      - 0
 
 The map offsets are signed. With ``XBAR_REACH`` below 64, only the low
-``log2(XBAR_REACH)`` bits are used, sign-extended, so every value selects a
+``log2(XBAR_REACH)`` bits are stored and used, sign-extended, so every value selects a
 channel within the window centred on the channel and every value is legal.
 Unused bits read zero.
 

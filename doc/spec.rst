@@ -106,10 +106,21 @@ ignored. After a reset or a flush the last slice of every stream is zero, so
 a REPEAT at the start of a stream produces zeros. A LITERAL sets the last
 slice to its last raw word.
 
-The decompressor holds a prefetch buffer, so that a LITERAL word and its
-first raw word are used in one clock. It writes decoded slices into a
-buffer of eight entries. The decompressors run whenever their buffers have
-room, independently of the sequencer.
+Each FIFO read goes into a fetch register and then a parser. The parser
+uses up a LITERAL word itself, so the word takes no clock at the output,
+and it turns a REPEAT or FILL word into one entry of an eight-entry command
+queue and each raw word into one entry. The head of the queue is a register
+that drives the load crossbar or the alignment FIFO directly, and it is also
+the last slice of the stream. The number of decoded slices that a stream
+reports is the number that its queue can give, at most eight, so a queued
+FILL of 1,000 counts as eight. Reads stop once the queue entries and the
+two words in flight reach eight, so every fetched word has room. A FIFO
+place returns as a credit when its word is read out of the SRAM.
+
+The decompressors run whenever their queues have room, independently of the
+sequencer, and the contents of FIFOs and queues survive a normal run end. A
+write that finds its FIFO full is dropped, even when a read frees a place in
+the same clock.
 
 Sequencer
 ---------
@@ -189,10 +200,23 @@ A slice raises ``ctl_ready`` only when all of these hold:
 - the fail buffer has at least ``D + 1`` free places beyond one for every
   compare still in flight (alignment FIFO entries and unload stages).
 
-The slice works out the number of shift clocks of the run when the run
-starts, from the step table, the loop range and ``PASSES``. This takes at most
-64 clocks, during which ``ctl_ready`` stays low. Once no shifts are left, capture
-and idle steps need no data, so a run always ends.
+The slice works out the number of shift clocks and of advances of the run
+when the run starts, from the step table, the loop range and ``PASSES``. This
+takes 42 clocks, during which ``ctl_ready`` stays low. The table is read live
+afterwards, so a table written during a run changes the steps but not these
+counts. Once no shifts are left, capture and idle steps need no data, so a
+run always ends.
+
+A slice also holds ``ctl_ready`` low once the advances already on their way
+cover the rest of the run, so that no advance arrives after the last step.
+With fewer than four advances left, ready may rise only in every third clock
+counted from the start. That clock is the same in every slice, so that no
+slice holds back the others at the end of a run.
+
+The ready rule holds because exactly one register, at the centre, lies
+between the ``ctl_ready`` register of a slice and the advance input register
+of every slice. A count sampled in clock ``c`` covers the pops of clocks ``c``
+to ``c + 3``.
 
 A decoded-slice buffer never runs empty on a shift. An assertion in the RTL
 checks this in every simulation.
@@ -226,14 +250,22 @@ order::
 
 Each set bit sets the sticky fail bit of its chain. A non-zero fail vector
 makes one fail record. If ``halt_enable`` is set, it also raises the slice's
-halt request, which stays set until the next flush.
+halt request, which stays set until the next flush. A halted strip leaves
+every sequencer where it stopped, so each slice reads busy and not idle until
+the flush.
+
+The alignment entry is read when its unload word moves from the port
+register to the crossbar stage. An unload word in the port register while
+the alignment FIFO is empty and no flush is on is an orphan.
 
 In signature mode a 32-bit MISR compresses the masked unload data. With
 ``m = unload AND NOT mask`` and ``f = m[31:0] XOR m[63:32]``::
 
     misr = {misr[30:0], 1'b0} XOR (misr[31] ? MISR_POLY : 0) XOR f
 
-The MISR loads ``MISR_SEED`` at run start and on the ``load_seed`` command.
+The MISR resets to 0xFFFFFFFF and loads ``MISR_SEED`` at every run start in
+both modes and on the ``load_seed`` command. It compresses only in signature
+mode.
 No expected words are sent, and the fail vector, sticky bits, records and
 halt request stay zero.
 
@@ -261,9 +293,10 @@ Fail records
    * - [4:2]
      - zero
    * - [1]
-     - this record raised the slice's halt request
+     - ``halt_enable`` was set and the slice had no halt request yet, so this
+       record raised it
    * - [0]
-     - first record of the slice since run start
+     - first record written by the slice since run start
 
 Each slice writes its records into a fail buffer of 128 entries of 128 bits
 (two SRAMs side by side) and sends them north in order. A record that finds
@@ -315,7 +348,7 @@ every slice, where ``E`` is the edge that samples the failing bit.
 Run control
 -----------
 
-The strip is in one of four states.
+The strip is in one of three states.
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +364,8 @@ The strip is in one of four states.
    * - running
      - 1
      - 0
-     - the end of the last step, or a halt request
-   * - draining
-     - 1
-     - 0
-     - the last unload word compared in every slice
+     - the last unload word compared in every slice after the last step, or
+       a halt request
    * - halted
      - 0
      - 1
@@ -343,7 +373,12 @@ The strip is in one of four states.
 
 A start comes from ``run_start`` or the ``START`` command. It is accepted
 only in the idle state, with every slice out of reset, idle and with its link
-up. Any other start is ignored and sets the ``start_ignored`` status bit. The
+up. Any other start is ignored and sets the ``start_ignored`` status bit, and
+a ``run_start`` held high sets it in each further clock. A start in the four
+clocks after the top's synchronized core reset ends is not seen at all. For
+seven clocks after an accepted start or a flush the top refuses starts and
+does not judge run end or halt, because the slice flags lag by up to four
+clocks. The
 top registers the start at the centre and broadcasts it to the slices with
 equal depth, so every sequencer starts in the same clock. The FIFOs keep
 their contents across a normal run end, so the next run can be streaming in
@@ -352,8 +387,10 @@ already.
 A flush comes from the ``FLUSH`` command, or from a fall of
 ``pat_source_ready``. It returns the strip to idle from any state. Every slice
 then takes its link down for 16 clocks, empties its FIFOs, decompressors,
-decoded-slice buffers, alignment FIFO and unload pipeline, stops its
-sequencer, and clears its halt request. Records already in the fail buffer
+command queues, alignment FIFO and unload pipeline (a fail in the compare
+register is dropped with no record), stops its sequencer, and clears its
+halt request. The advance is held low in the clock that sends the flush, and
+``fmt_se`` keeps its value. Records already in the fail buffer
 and the merge tree are still delivered, and configuration, sticky bits and
 the MISR are kept. After the flush the links come up again once
 ``pat_source_ready`` is high, and the credits are granted anew, so the
@@ -394,10 +431,14 @@ least four clocks of its domain while that clock runs.
      - Resets the top's core logic and, through a pipeline of equal depth,
        every slice: configuration to its reset values, FIFOs, sequencers,
        records. ``pat_engine_ready``, ``pat_credit``, ``fail_valid``,
-       ``run_busy``, ``run_halted`` and every ``fmt_`` output are low during
-       the reset. The APB side keeps working: an access that meets the core
-       in reset completes with ``apb_pslverr`` high, read data zero and no
-       effect.
+       ``run_busy``, ``run_halted`` and every ``fmt_`` output are low from
+       the twelfth clock of the reset on at the latest (two synchronizer
+       stages, the slice reset pipeline and the output registers) until the
+       reset ends. The
+       APB side keeps working: an access that meets the core in reset at any
+       point between the responder taking it and its acknowledge completes
+       with ``apb_pslverr`` high, read data zero and no effect. A write that
+       reached a slice just before the reset is then undone by that reset.
    * - ``apb_rst_n``
      - Resets the APB slave and, through a synchronizer to ``core_clk``, the
        core-side responder. ``apb_pready`` is low during the reset. An access
@@ -442,9 +483,9 @@ modes, with 5% on-chip variation. The corner for setup is SS at 0.63 V and
 100 C, and hold is met at SS and FF.
 
 The only crossings are the APB handshake (request, acknowledge and the held
-data behind them), the reset synchronizers, and the core reset status that
-the APB side reads. Each has a two-flop synchronizer behind the wrapper
-``sce_sync``.
+data behind them) and the reset synchronizers. Each has a two-flop
+synchronizer behind the wrapper ``sce_sync``. The responder's error bit goes
+back to the APB side as held data behind the acknowledge.
 
 Clock gating has two groups in each slice, both behind the wrapper
 ``sce_clock_gate``, whose test enable is ``test_se``. The load side (load
@@ -459,7 +500,7 @@ Scan
 
 Full scan with one chain set per clock domain: eight chains in each slice
 (``test_si[7:0]`` to ``test_so[7:0]``) and eight in the top
-(``test_si[71:64]``), of which one is on ``apb_clk``. The RTL declares the
+(``test_si[71:64]``), of which chain 71 is on ``apb_clk``. The RTL declares the
 scan ports and ties the outputs low. The flow swaps flops for scan flops and
 stitches the chains by location. In ``shift`` mode ``test_se`` is 1 and both
 clocks run at 100 MHz.
