@@ -3,6 +3,7 @@ module sce_align_fifo (
   input  logic        clk,
   input  logic        reset,
   input  logic        flush,
+  input  logic        test_enable,
   input  logic        write_valid,
   input  logic [63:0] write_expected,
   input  logic [63:0] write_mask,
@@ -16,50 +17,75 @@ module sce_align_fifo (
   output logic [4:0]  count
 );
   localparam int DEPTH = 16;
+  localparam int WIDTH = 184;
 
-  logic [63:0] expected_entry [DEPTH];
-  logic [63:0] mask_entry [DEPTH];
-  logic [23:0] pattern_entry [DEPTH];
-  logic [31:0] cycle_entry [DEPTH];
+  logic [WIDTH-1:0] write_word;
 
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
+  assign write_word = {write_cycle, write_pattern, write_mask, write_expected};
 
   // POINTERS
+  // Both pointers are one-hot, so an entry's clock enable and its read
+  // select each come from one register bit.
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
       count <= 5'd0;
     end else begin
       if (write_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (read_valid) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count + 5'(write_valid) - 5'(read_valid);
     end
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      expected_entry[write_pointer] <= write_expected;
-      mask_entry[write_pointer] <= write_mask;
-      pattern_entry[write_pointer] <= write_pattern;
-      cycle_entry[write_pointer] <= write_cycle;
+  // Every entry has its own clock gate, so a write needs no hold mux.
+  logic [WIDTH-1:0] entry [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    sce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_select[i]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= write_word;
+    end
+  end
+
+  // READ SELECTION
+  logic [WIDTH-1:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_word = read_word | (entry[i] & {WIDTH{read_select[i]}});
     end
   end
 
   // HEAD REGISTER
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      read_expected <= expected_entry[read_pointer];
-      read_mask <= mask_entry[read_pointer];
-      read_pattern <= pattern_entry[read_pointer];
-      read_cycle <= cycle_entry[read_pointer];
-    end
+  logic head_clk;
+
+  sce_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    {read_cycle, read_pattern, read_mask, read_expected} <= read_word;
   end
 
   // CHECKS

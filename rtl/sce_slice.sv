@@ -1,5 +1,5 @@
 // One 64-channel slice of the engine, hardened once and placed eight times.
-module sce_slice #(parameter int XBAR_REACH = 64) (
+module sce_slice #(parameter int XBAR_REACH = 32) (
   input  logic         core_clk,
   input  logic         ctl_rst_n,
   input  logic         lane_valid,
@@ -240,6 +240,7 @@ module sce_slice #(parameter int XBAR_REACH = 64) (
     .clk            (core_clk),
     .reset          (reset),
     .flush          (flush),
+    .test_enable    (test_se),
     .write_valid    (shift),
     .write_expected (slice_data[STREAM_EXPECTED]),
     .write_mask     (slice_data[STREAM_MASK]),

@@ -68,6 +68,14 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
   assign load_window = access_address[9:6] == 4'd1;
   assign unload_window = access_address[9:6] == 4'd2;
 
+  // One-hot of the word within a window, shared by the map and step
+  // registers for their writes and their read-back.
+  logic [63:0] word_select;
+
+  for (genvar w = 0; w < 64; w++) begin : g_word
+    assign word_select[w] = access_address[5:0] == 6'(w);
+  end
+
   logic write_control;
   logic write_loop;
   logic write_passes;
@@ -146,7 +154,7 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
     always_ff @(posedge clk) begin
       if (reset) begin
         steps[i] <= 22'd0;
-      end else if (write_now && step_window && access_address[3:0] == 4'(i)) begin
+      end else if (write_now && step_window && word_select[16+i]) begin
         steps[i] <= {access_data[23:20], access_data[17:0]};
       end
     end
@@ -164,10 +172,10 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
         load_offset[c] <= MAP_BITS'(0);
         unload_offset[c] <= MAP_BITS'(0);
       end else begin
-        if (write_now && load_window && access_address[5:0] == 6'(c)) begin
+        if (write_now && load_window && word_select[c]) begin
           load_offset[c] <= access_data[MAP_BITS-1:0];
         end
-        if (write_now && unload_window && access_address[5:0] == 6'(c)) begin
+        if (write_now && unload_window && word_select[c]) begin
           unload_offset[c] <= access_data[MAP_BITS-1:0];
         end
       end
@@ -199,9 +207,23 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
     endcase
   end
 
-  assign step_value = steps[access_address[3:0]];
-  assign load_value = load_offset[access_address[5:0]];
-  assign unload_value = unload_offset[access_address[5:0]];
+  // Read-back is an AND-OR of the one-hot word select, because the cell list
+  // has no multiplexer and a binary tree costs two cells per input.
+  always_comb begin
+    step_value = '0;
+    for (int i = 0; i < 16; i++) begin
+      step_value = step_value | (steps[i] & {22{word_select[16+i]}});
+    end
+  end
+
+  always_comb begin
+    load_value = '0;
+    unload_value = '0;
+    for (int c = 0; c < 64; c++) begin
+      load_value = load_value | (load_offset[c] & {MAP_BITS{word_select[c]}});
+      unload_value = unload_value | (unload_offset[c] & {MAP_BITS{word_select[c]}});
+    end
+  end
 
   always_comb begin
     if (control_window) begin
