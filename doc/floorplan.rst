@@ -1,0 +1,142 @@
+Slice floorplan
+===============
+
+The slice is a tall strip with two SRAM columns in its northern part and the
+crossbars in the south, next to the channel pins. Its outline follows from
+the first synthesis and from the 4:1 outline of the top. The flow derives it
+in its floorplan stage, so a new synthesis gives a new outline until RTL
+freeze.
+
+Outline
+-------
+
+We size the core for 46% starting utilization, which the specification
+defines as the synthesized standard-cell area over the core area left by the
+SRAMs. With cell area ``A``, five SRAMs of 8.36 x 33.6 um (1,404.5 um2) and
+margins ``mx`` and ``my`` between die and core, the core must hold::
+
+    (W - 2 mx) (H - 2 my) = A / 0.46 + 1404.5
+
+The top places eight slices in one row with seven channels of 6 um, a south
+band of 4 um and a spine of 20 um. A 4:1 top then needs::
+
+    8 W + 7 x 6 = 4 (4 + H + 20)    so    W = H / 2 + 6.75
+
+The two equations give a quadratic in ``H``. We then round ``H`` to a
+multiple of 2.16 um (eight rows, 45 M4 tracks) and ``W`` to a multiple of
+0.432 um (eight sites, nine M5 tracks). A mirrored or shifted copy of the
+slice in the top thus stays on the row and track grids. The margins are four
+rows (1.08 um) at the top and bottom and 16 sites (0.864 um) at the sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cell area ``A`` (first synthesis, ``XBAR_REACH`` 64)
+     - 6,962 um2
+   * - core needed
+     - 16,539 um2
+   * - slice die
+     - 95.472 x 177.120 um
+   * - slice core
+     - 93.744 x 174.960 um
+   * - starting utilization
+     - 46.4%
+   * - top outline
+     - 805.8 x 201.1 um, ratio 4.006
+
+The first synthesis holds more than twice the planned cells (60,600 against
+27,000), so this outline is larger than the planned 78 x 144 um. It shrinks
+with the RTL, and the derivation stays the same.
+
+SRAM columns
+------------
+
+Every pin of ``fakeregfile_128x64`` is on its west edge on M4, and its supply
+pins are M4 bars across the macro.
+
+- The three stream FIFOs stand on the west edge of the core, flush with it
+  and stacked from its top: expected, mask, load. They are mirrored (``MY``),
+  so their pins face east into the core. The load FIFO is lowest, nearest the
+  load crossbar.
+- The two fail-buffer SRAMs stand on the east edge, flush with it and stacked
+  from the top, unmirrored (``R0``), so their pins face west.
+- Each column has a soft placement blockage 6 um wide beside its pin edge
+  over its full height. The global placer leaves that strip to the pin
+  escapes, and later repair steps can still put hold buffers there.
+- Macro origins lie on a 48 nm step, so the SRAM pins fall on M4 tracks.
+
+Rows are cut 1 um around each SRAM. Because the columns are flush with the
+core edge, no short row is left between a column and the edge, and every row
+gets taps (``TAPCELL_ASAP7_75t_R`` every 25 um and at both row ends).
+
+Pins
+----
+
+Every signal pin is on M5, on the track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, west to east
+   * - north
+     - ``lane_``, ``cfg_``, ``core_clk`` at the centre, ``ctl_``, ``rec_``
+   * - south
+     - ``test_``, then ``fmt_load[c]`` beside ``fmt_unload[c]`` for
+       ``c`` = 0 to 63, then ``fmt_unload_valid``, ``fmt_shift``,
+       ``fmt_se``, ``fmt_capture``
+
+The ``lane_`` pins thus lie over the FIFO column and the ``rec_`` pins over
+the fail-buffer half. Pins of a group are spread evenly over their part of
+the edge.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row and M5 straps (0.12 um wide, 4.32
+um pitch) over the whole core, SRAMs included. The M5 straps are the slice's
+supply pins, which the top joins from M6. Over each SRAM the straps connect
+to its M4 supply bars.
+
+We left out the M4 straps that the specification lists. With M4 straps at a
+4.32 um pitch, the M2 to M5 via stacks of the rails beside each strap could
+not be placed, and the grid generator stopped (PDN-0179). The drop over the
+M5 straps is not yet analysed against the slice's 1.0% share.
+
+Scan
+----
+
+Each ``DFFHQN`` flop is replaced by the ``SDFH`` of the same drive and
+flavour. Both store the inverse of ``D`` and drive ``QN``, so the function is
+unchanged, and each chain inverts at every stage. After a quick initial
+placement the flops are split by x position into eight strips of equal count.
+Chain ``k`` runs from ``test_si[k]`` up the western half of strip ``k`` and
+back down its eastern half to ``test_so[k]``, so both ends lie near the scan
+pins at the south edge.
+
+Placement
+---------
+
+Global placement is timing-driven at a target density of 0.60, because the
+crossbars are wire-bound. Electrical repair follows. Synthesis maps for
+speed and leaves far more SLVT cells than the specification's 25%, so every
+SLVT cell is then moved to its LVT twin, which has the same footprint, and
+timing repair takes SLVT back only on paths that need it. Detailed placement
+legalizes the result. Setup is reported at SS with the constraints' 5%
+derates and 30 ps of uncertainty, on ideal clocks.
+
+The functional constraints hold ``test_se`` at 0, and repair leaves a
+constant net alone. The placement stage therefore frees ``test_se`` until its
+timing report, so that repair builds a buffer tree for the scan enable of
+some 7,600 flops.
+
+Checks
+------
+
+A script holds the placed slice to these rules: starting utilization within
+one point of 46%, SRAM columns, orientation and flush placement, the pin
+keep-outs, pin sides and layers, ``core_clk`` at the centre, the channel
+order of the south pins, supply pins and supply wiring on M5 or below, the
+flow's routing layers, and eight balanced chains that cover every flop.

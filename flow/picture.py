@@ -1,0 +1,37 @@
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+definition, lef_dir, image = sys.argv[1:4]
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "OUTLINE"
+options.lefdef_config.lef_files = [
+    f"{lef_dir}/{name}"
+    for name in (
+        "asap7_tech_1x_201209.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "fakeregfile_128x64.lef",
+    )
+]
+
+view = lay.LayoutView()
+view.load_layout(definition, options, True)
+view.max_hier()
+
+# Rails and cell internals hide the placement, so only cell outlines, the
+# SRAM pins, the M5 straps and pins, and the keep-outs stay.
+shown = ("OUTLINE", "M4", "M5", "PLACEMENT_BLK")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = properties.source.split()[0] in shown
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+view.zoom_fit()
+view.save_image(image, 700, 1300)
