@@ -1,0 +1,60 @@
+# Verdite-SCE channel engine
+
+The SCE engine is the scan-test compressed-data channel engine of a tester
+SoC on ASAP7 at 1.0 GHz. It expands compressed scan patterns into load data
+for 512 scan channels at one shift per clock, compares the returning unload
+data against expected data under an X-mask, and sends fails north as 128-bit
+records. It is a 4:1 strip of eight hardened slices of 64 channels
+(`sce_slice`) under a spine of top logic (`sce_top`), built only from the
+yield-approved cell list.
+
+![placed slice](runs/001-slice-place.png)
+
+The design is **not signed off**. Open items stand in `signoff/pending`.
+
+## Targets
+
+| target | limit | measured | run |
+|---|---|---|---|
+| shift rate, workload | 1000 per 1000 clocks | 1000 | bench `test=workload` |
+| literal-only rate | about 333 | 332 | bench `test=literal` |
+| halt on fail | at most 10 clocks | 6 | bench `test=halt` |
+| setup at SS, slice | WNS >= 0 | +70.5 ps at placement, ideal clocks | runs 001 |
+| hold at SS and FF | >= 0 | not yet timed | |
+| cells off the list | 0 | 0 (slice placed, top synthesized) | runs 001 |
+| SLVT share | at most 25% per level | slice 0% placed; top not placed | runs 001 |
+| slice cells | 27,000 planned | 60,638 at reach 64 (first synthesis) | runs 001 |
+| channels between slices | at most 12 um | 6 um planned | |
+| static IR drop | 1.0% slice, 1.0% top | not yet analysed | |
+| bench mutants | 26 of 30, 14 of 20 | passed, 6 survivors | CI |
+
+## Use
+
+The project needs the machine's tools: `signoff` (the sign-off command),
+OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout and the ASAP7 kit.
+
+The test command is `make test`. It runs `signoff run --only lock,design,bench`
+on the slice and on the top, with mutants at the top. CI (`.ci/run`) also
+runs the model's self-test, the slice flow through placement, the early
+constraint check of both levels and the floorplan check.
+
+Other targets: `make cases` writes the bench's cases from the reference
+model, `make slice-place` runs the slice flow to placement, `make signoff`
+runs the whole sign-off of every level. `build/` may be a link to a cache
+folder.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | the self-checking top testbench and the SRAM and clock-gate models |
+| `model/` | reference model and case generator |
+| `tests/cases/` | generated bench cases |
+| `constraints/` | SDC of each level by mode |
+| `flow/` | cell-list script, synthesis settings and the own Tcl stages |
+| `scripts/` | own checks: off-list and Vt-mix reports, floorplan check |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, floorplan, constraints, review, integration |
+| `runs/` | run table and records |
