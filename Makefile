@@ -1,4 +1,5 @@
 include flow/flow.mk
+include scripts/checks.mk
 
 LEVELS := sce_slice sce_top
 SIGNOFF_THREADS ?= 2
