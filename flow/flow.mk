@@ -7,7 +7,8 @@ FLOW_THREADS := 4
 PYTHON_EXE ?= python3
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
-.PHONY: FORCE celllist slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check top-synth
+.PHONY: FORCE celllist slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check top-synth \
+	slice-cts slice-route slice-eco slice-final slice-views
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -18,13 +19,14 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# A stage runs in its own OpenROAD session and keeps its log beside its database.
+# A stage runs in its own OpenROAD session and keeps its log beside its
+# database. The fourth argument adds settings to its environment.
 define run_stage
 	@echo "$(2) -> $(notdir $(3))"
-	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SLICE_SDC) DONT_USE_FILE=$(DONT_USE) \
+	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SLICE_SDC) DONT_USE_FILE=$(DONT_USE) $(4) \
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) $(OPENROAD) $(1) > $(3:.odb=.log) 2>&1 \
 	|| (tail -30 $(3:.odb=.log); rm -f $(3); exit 1)
-	@grep -E "^(FLOORPLAN|SCAN|PLACE|PDN) " $(3:.odb=.log) || true
+	@grep -E "^(FLOORPLAN|SCAN|PLACE|PDN|CTS|ROUTE|ECO|FINAL) " $(3:.odb=.log) || true
 endef
 
 # CELL LIST
@@ -112,6 +114,88 @@ slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn: $(SLICE)/3_pdn.odb
 slice-scan: $(SLICE)/4_scan.odb
 slice-place: $(SLICE)/5_place.odb
+
+# SLICE CLOCK TREE, ROUTING AND ECO
+# These stages read the constraints with the scan enable free, so that
+# repair also sees the shift paths, and load the SS and FF libraries.
+SLICE_STAGE_TCL := $(SCE_ROOT)/flow/sce_slice/corners.tcl $(SCE_ROOT)/flow/sce_slice/layers.tcl \
+	$(SLICE_SDC) $(DONT_USE)
+
+$(SLICE)/cts.sha: $(SLICE)/5_place.odb $(SCE_ROOT)/flow/sce_slice/cts.tcl $(SLICE_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(SLICE)/6_cts.odb: $(SLICE)/cts.sha
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/cts.tcl,$(SLICE)/5_place.odb,$@,SCE_SCAN_FREE=1)
+
+$(SLICE)/route.sha: $(SLICE)/6_cts.odb $(SCE_ROOT)/flow/sce_slice/route.tcl $(SLICE_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(SLICE)/7_route.odb: $(SLICE)/route.sha
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/route.tcl,$(SLICE)/6_cts.odb,$@,SCE_SCAN_FREE=1)
+
+$(SLICE)/eco.sha: $(SLICE)/7_route.odb $(SCE_ROOT)/flow/sce_slice/eco.tcl $(SLICE_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(SLICE)/8_eco.odb: $(SLICE)/eco.sha
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/eco.tcl,$(SLICE)/7_route.odb,$@,SCE_SCAN_FREE=1)
+
+slice-cts: $(SLICE)/6_cts.odb
+slice-route: $(SLICE)/7_route.odb
+slice-eco: $(SLICE)/8_eco.odb
+
+# SLICE FINAL DATABASE AND GDS
+# KLayout streams the DEF with the kit's cells. The SRAM has no layout, so
+# its cell stays empty.
+SLICE_FINAL := $(SLICE)/9_final
+SLICE_LYT := $(SLICE)/klayout.lyt
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(SLICE)/final.sha: $(SLICE)/8_eco.odb $(SCE_ROOT)/flow/sce_slice/final.tcl $(SLICE_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(SLICE_FINAL).odb: $(SLICE)/final.sha
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/final.tcl,$(SLICE)/8_eco.odb,$@,SCE_SCAN_FREE=1)
+
+# The technology file names its LEFs relative to the DEF's folder, or the
+# stream loses its vias with only a warning.
+$(SLICE_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) --reference-dir $(SLICE) > /dev/null
+
+$(SLICE_FINAL).gds: $(SLICE_FINAL).odb $(SLICE_LYT)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=sce_slice \
+		-rd in_def=$(SLICE_FINAL).def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(SLICE_LYT) -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/9_gds.log 2>&1 \
+		|| (tail -20 $(SLICE)/9_gds.log; rm -f $@; exit 1)
+	@grep -E "ERROR|WARNING" $(SLICE)/9_gds.log || true
+	$(PYTHON_EXE) $(SCE_ROOT)/flow/picture.py $(SLICE_FINAL).def $(PLATFORM_DIR)/lef $(SLICE_FINAL).png
+
+slice-final: $(SLICE_FINAL).gds
+
+# SLICE HAND-OFF VIEWS
+# Each Liberty corner comes from a session of its own, with the scan enable
+# free and without the input driver.
+SLICE_VIEWS_DIR := $(SLICE)/views
+SLICE_VIEW_CORNERS := SS TT FF
+
+$(SLICE_VIEWS_DIR)/sce_slice_%.lib: $(SLICE_FINAL).gds $(SCE_ROOT)/flow/sce_slice/views.tcl $(SLICE_SDC)
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SLICE_SDC) SCE_SCAN_FREE=1 SCE_TIMING_MODEL=1 \
+	VIEW_CORNER=$* VIEWS_DIR=$(@D) STAGE_INPUT=$(SLICE_FINAL).odb \
+	$(OPENROAD) $(SCE_ROOT)/flow/sce_slice/views.tcl > $(@D)/views_$*.log 2>&1 \
+	|| (tail -20 $(@D)/views_$*.log; rm -f $@; exit 1)
+	@grep -E "^VIEWS " $(@D)/views_$*.log
+
+$(SLICE_VIEWS_DIR)/sce_slice_TT.lib: $(SLICE_VIEWS_DIR)/sce_slice_SS.lib
+$(SLICE_VIEWS_DIR)/sce_slice_FF.lib: $(SLICE_VIEWS_DIR)/sce_slice_TT.lib
+
+slice-views: $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS_DIR)/sce_slice_$(corner).lib)
+	cp $(SLICE_FINAL).gds $(SLICE_VIEWS_DIR)/sce_slice.gds
+	cp $(SLICE_SDC) $(SCE_ROOT)/constraints/sce_slice_shift.sdc $(SLICE_VIEWS_DIR)/
 
 # SLICE CHECKS
 slice-check: $(SLICE)/5_place.odb $(DONT_USE)

@@ -46,11 +46,15 @@ module sce_align_fifo (
   end
 
   // STORAGE
-  // Every entry has its own clock gate, so a write needs no hold mux.
-  logic [WIDTH-1:0] entry [DEPTH];
+  // Every entry has its own clock gate, so a write needs no hold mux. The
+  // read select masks each entry where it is stored, and the masked words
+  // are ORed into the head register.
+  logic [DEPTH-1:0][WIDTH-1:0] masked;
+  logic [WIDTH-1:0]            read_word;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
 
     sce_clock_gate u_gate (
       .clk         (clk),
@@ -60,22 +64,25 @@ module sce_align_fifo (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= write_word;
+      entry <= write_word;
     end
-  end
 
-  // READ SELECTION
-  logic [WIDTH-1:0] read_word;
+    assign masked[i] = entry & {WIDTH{read_select[i]}};
+  end
 
   always_comb begin
     read_word = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      read_word = read_word | (entry[i] & {WIDTH{read_select[i]}});
+      read_word = read_word | masked[i];
     end
   end
 
   // HEAD REGISTER
-  logic head_clk;
+  // The head holds the complement of the entry. The library flop has only an
+  // inverted output, so a true register at the ports would cost an inverter
+  // per bit.
+  logic             head_clk;
+  logic [WIDTH-1:0] head_inverted;
 
   sce_clock_gate u_head_gate (
     .clk         (clk),
@@ -85,8 +92,10 @@ module sce_align_fifo (
   );
 
   always_ff @(posedge head_clk) begin
-    {read_cycle, read_pattern, read_mask, read_expected} <= read_word;
+    head_inverted <= ~read_word;
   end
+
+  assign {read_cycle, read_pattern, read_mask, read_expected} = ~head_inverted;
 
   // CHECKS
   no_overflow: assert property (@(posedge clk) disable iff (reset) !(write_valid && count == 5'(DEPTH)));

@@ -7,17 +7,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SLICE GRID
-# Rails on M1 and M2 and straps on M5, made block pins so that the top can
-# join them. The M5 straps also run over the SRAMs. Core M4 straps were left
-# out because they blocked the M2 to M5 via stacks of the rails beside them
-# (PDN-0179).
+# Rails on M1 and M2, horizontal M4 straps and vertical M5 straps. The M5
+# straps are block pins, so that the top can join them, and also run over
+# the SRAMs.
 define_pdn_grid -name slice -voltage_domains CORE -pins M5
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# The rails reach M5 through M2 to M5 via stacks, whose M4 pads need about
+# 0.07 um beside each rail. An M4 strap of 0.12 um overlaps them wherever it
+# lies (PDN-0179, rails left without a connection). Minimum-width straps
+# centred between two rails (offset 0.135 um, a pair 0.27 um apart) leave
+# every stack in place.
+add_pdn_stripe -grid slice -layer M4 -width 0.024 -spacing 0.246 -pitch 4.32 -offset 0.135 \
+    -extend_to_boundary
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6 \
     -extend_to_boundary
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M4 M5}
 
 # SRAM GRID
 # The SRAM supply pins are M4 bars across the macro, joined from the M5 straps above.
