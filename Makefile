@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/top.mk
 include scripts/checks.mk
 
 LEVELS := sce_slice sce_top

@@ -26,3 +26,12 @@ record beside this table.
      - not routed
      - not routed
      - 8,840 (cells and SRAMs, 54%)
+   * - :doc:`002-top-first-placement`
+     - top
+     - placement
+     - +152.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - spine 1,958 (12.3%)
