@@ -67,6 +67,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
   sce_slice_cfg #(.XBAR_REACH(XBAR_REACH)) u_cfg (
     .clk               (core_clk),
     .reset             (reset),
+    .test_enable       (test_se),
     .cfg_req           (cfg_req),
     .cfg_we            (cfg_we),
     .cfg_addr          (cfg_addr),

@@ -2,6 +2,7 @@
 module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic         cfg_req,
   input  logic         cfg_we,
   input  logic [9:0]   cfg_addr,
@@ -147,42 +148,72 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
     end
   end
 
-  // STEP TABLE
+  // STEP TABLE AND MAPS
+  // Every register has its own clock gate, opened by its write and by reset,
+  // so its flops need no hold mux. The flops hold the complement, because the
+  // library flop has only an inverted output.
+  logic [21:0]         step_data;
+  logic [MAP_BITS-1:0] map_data;
+
+  assign step_data = {access_data[23:20], access_data[17:0]} & {22{!reset}};
+  assign map_data = access_data[MAP_BITS-1:0] & {MAP_BITS{!reset}};
+
   logic [21:0] steps [16];
 
   for (genvar i = 0; i < 16; i++) begin : g_step
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        steps[i] <= 22'd0;
-      end else if (write_now && step_window && word_select[16+i]) begin
-        steps[i] <= {access_data[23:20], access_data[17:0]};
-      end
+    logic        step_clk;
+    logic [21:0] step_inverted;
+
+    sce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (write_now && step_window && word_select[16+i])),
+      .test_enable (test_enable),
+      .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      step_inverted <= ~step_data;
     end
 
-    assign step_table[22*i +: 22] = steps[i];
+    assign steps[i] = ~step_inverted;
+    assign step_table[22*i +: 22] = ~step_inverted;
   end
 
-  // CROSSBAR MAPS
   logic [MAP_BITS-1:0] load_offset [64];
   logic [MAP_BITS-1:0] unload_offset [64];
 
   for (genvar c = 0; c < 64; c++) begin : g_map
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        load_offset[c] <= MAP_BITS'(0);
-        unload_offset[c] <= MAP_BITS'(0);
-      end else begin
-        if (write_now && load_window && word_select[c]) begin
-          load_offset[c] <= access_data[MAP_BITS-1:0];
-        end
-        if (write_now && unload_window && word_select[c]) begin
-          unload_offset[c] <= access_data[MAP_BITS-1:0];
-        end
-      end
+    logic                load_clk;
+    logic                unload_clk;
+    logic [MAP_BITS-1:0] load_inverted;
+    logic [MAP_BITS-1:0] unload_inverted;
+
+    sce_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (reset || (write_now && load_window && word_select[c])),
+      .test_enable (test_enable),
+      .gated_clk   (load_clk)
+    );
+
+    sce_clock_gate u_unload_gate (
+      .clk         (clk),
+      .enable      (reset || (write_now && unload_window && word_select[c])),
+      .test_enable (test_enable),
+      .gated_clk   (unload_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      load_inverted <= ~map_data;
     end
 
-    assign load_map[6*c +: 6] = 6'(load_offset[c]);
-    assign unload_map[6*c +: 6] = 6'(unload_offset[c]);
+    always_ff @(posedge unload_clk) begin
+      unload_inverted <= ~map_data;
+    end
+
+    assign load_offset[c] = ~load_inverted;
+    assign unload_offset[c] = ~unload_inverted;
+    assign load_map[6*c +: 6] = 6'(~load_inverted);
+    assign unload_map[6*c +: 6] = 6'(~unload_inverted);
   end
 
   // READ
