@@ -487,13 +487,30 @@ data behind them) and the reset synchronizers. Each has a two-flop
 synchronizer behind the wrapper ``sce_sync``. The responder's error bit goes
 back to the APB side as held data behind the acknowledge.
 
-Clock gating has two groups in each slice, both behind the wrapper
-``sce_clock_gate``, whose test enable is ``test_se``. The load side (load
-crossbar and ``fmt_load``) is enabled by the advance of a shift step. The
+Clock gating in each slice has two functional groups, both behind the
+wrapper ``sce_clock_gate``, whose test enable is ``test_se``. The load side
+(load crossbar and ``fmt_load``) is enabled by the advance of a shift step. The
 unload side (``fmt_unload`` port register, unload crossbar, compare, packer) is
 enabled by ``fmt_unload_valid``, by the valid bits of its own pipeline, and by
 reset, flush, run start and the commands that write its registers. The ready,
 halt and advance registers run on the free clock.
+
+Storage that is written seldom has a clock gate per register instead of an
+enable multiplexer per flop, because the cell list has no enable flop: each
+of the 16 alignment FIFO entries and its head register, and each step, load
+map and unload map register of the configuration target (144 gates). A gate
+opens for its register's write, and the configuration gates also for reset.
+The alignment FIFO entries have no reset, since the pointers mark them empty.
+
+Crossbars
+---------
+
+Each crossbar output is a ``XBAR_REACH``:1 selection from a window of channels
+centred on its own, with wrap-around, built as a tree of 2:1 AND-OR stages
+between two registers. The first synthesis gave 9,350 cells per crossbar at a
+reach of 64 and 4,169 at 32, with the whole slice at 60,638 cells against the
+planned 27,000 (run 001). ``XBAR_REACH`` is therefore 32, so a map offset
+reaches from -16 to +15.
 
 Scan
 ----

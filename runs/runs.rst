@@ -35,3 +35,12 @@ record beside this table.
      - not routed
      - not routed
      - spine 1,958 (12.3%)
+   * - :doc:`003-slice-area`
+     - slice
+     - synthesis
+     - not placed
+     - not placed
+     - not timed
+     - not routed
+     - not routed
+     - 38,496 cells before gated configuration
