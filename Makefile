@@ -27,9 +27,11 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # CONSTRAINTS BEFORE ROUTING
-early: slice-place top-synth
+# The top's netlist is read with the slice instances' parameters removed,
+# because the timer cannot read a parameter on an instance.
+early: slice-place $(TOP)/1_synth_flat.v
 	$(SIGNOFF_RUN) signoff/sce_slice.toml --early build/sce_slice/5_place.odb
-	$(SIGNOFF_RUN) signoff/sce_top.toml --early build/sce_top/1_synth.v
+	$(SIGNOFF_RUN) signoff/sce_top.toml --early build/sce_top/1_synth_flat.v
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: slice-place

@@ -1,4 +1,4 @@
-.PHONY: top-abstract top-floorplan top-pdn top-place
+.PHONY: top-abstract top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final
 
 # SLICE VIEWS
 # The views come from the placed slice until the routed slice exists. Each
@@ -40,13 +40,14 @@ $(TOP)/1_synth_flat.v: $(TOP)/1_synth.v
 # TOP STAGES
 TOP_LOAD := $(SCE_ROOT)/flow/load.tcl $(SCE_ROOT)/flow/sce_top/load.tcl $(SLICE_LIBERTY) $(TOP_SDC) $(DONT_USE)
 
+# The fourth argument adds settings to the stage's environment.
 define run_top_stage
 	@echo "$(2) -> $(notdir $(3))"
 	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(TOP_SDC) DONT_USE_FILE=$(DONT_USE) \
-	SLICE_LEF=$(SLICE_LEF) SLICE_LIBERTY=$(SLICE_LIBERTY) QT_QPA_PLATFORM=offscreen \
+	SLICE_LEF=$(SLICE_LEF) SLICE_LIBERTY=$(SLICE_LIBERTY) QT_QPA_PLATFORM=offscreen $(4) \
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) $(OPENROAD) $(1) > $(3:.odb=.log) 2>&1 \
 	|| (tail -30 $(3:.odb=.log); rm -f $(3); exit 1)
-	@grep -E "^(FLOORPLAN|PLACE|PDN) " $(3:.odb=.log) || true
+	@grep -E "^(FLOORPLAN|PDN|SCAN|PLACE|CTS|ROUTE|ECO|FINAL) " $(3:.odb=.log) || true
 endef
 
 $(TOP)/netlist.sha: $(TOP)/1_synth_flat.v $(SLICE_LEF) $(SCE_ROOT)/flow/sce_top/netlist.tcl FORCE
@@ -67,12 +68,19 @@ $(TOP)/pdn.sha: $(TOP)/2_floorplan.odb $(TOP_LOAD) $(SCE_ROOT)/flow/sce_top/pdn.
 $(TOP)/3_pdn.odb: $(TOP)/pdn.sha
 	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/pdn.tcl,$(TOP)/2_floorplan.odb,$@)
 
-$(TOP)/place.sha: $(TOP)/3_pdn.odb $(TOP_LOAD) $(SCE_ROOT)/flow/sce_top/place.tcl FORCE
+$(TOP)/scan.sha: $(TOP)/3_pdn.odb $(TOP_LOAD) $(SCE_ROOT)/flow/sce_top/scan.tcl FORCE
+	$(call content_stamp)
+
+$(TOP)/4_scan.odb: $(TOP)/scan.sha
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/scan.tcl,$(TOP)/3_pdn.odb,$@)
+
+$(TOP)/place.sha: $(TOP)/4_scan.odb $(TOP_LOAD) $(SCE_ROOT)/flow/sce_top/place.tcl FORCE
 	$(call content_stamp)
 
 $(TOP)/5_place.odb: $(TOP)/place.sha
-	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/place.tcl,$(TOP)/3_pdn.odb,$@)
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/place.tcl,$(TOP)/4_scan.odb,$@)
 
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
+top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
