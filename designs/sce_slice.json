@@ -59,7 +59,8 @@
       "+test=reset_apb",
       "+test=backpressure",
       "+test=restart",
-      "+test=registers"
+      "+test=registers",
+      "+test=crossbar"
     ]
   },
   "spec": "doc/spec.rst",

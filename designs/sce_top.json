@@ -70,7 +70,8 @@
       "+test=reset_apb",
       "+test=backpressure",
       "+test=restart",
-      "+test=registers"
+      "+test=registers",
+      "+test=crossbar"
     ]
   },
   "spec": "doc/spec.rst",

@@ -301,7 +301,9 @@ Fail records
 Each slice writes its records into a fail buffer of 128 entries of 128 bits
 (two SRAMs side by side) and sends them north in order. A record that finds
 the buffer full is dropped and the slice sets ``err_record_drop``. The ready
-rule prevents this while the formatter keeps its round trip.
+rule prevents this whatever the formatter does, because every compare comes
+from an alignment entry that the rule counts, and extra unload words are
+dropped as orphans. The bit stays as a fault indicator.
 
 The merge tree in the top has seven nodes of two inputs each, at the slice
 pair boundaries, the quarter points and the centre. Each node takes its two

@@ -32,6 +32,14 @@ The runs use their cases in this order, from the bench's reset:
 - reset_core: reset_core_a, core reset, reset_core_b.
 - restart: restart_a (halts), FLUSH, restart_b.
 - registers: the APB script alone, with pat_source_ready high and no words.
+- crossbar: overflow, then crossbar_0 to crossbar_7, each after a FLUSH.
+  Before the start of overflow the bench fills every FIFO and sends one word
+  more on each stream, which the engine must drop. The crossbar cases give
+  every load and unload map of every slice a new offset in each of the first
+  six, with random data, an unmasked random expected word and a random unload
+  word at every shift, so every shift fails. Case k holds back the last one
+  to four load words of lane k until the strip has stalled, so that slice
+  meets the end of the run short of data.
 
 Map offsets stay within -16 to 15, so the results hold for any XBAR_REACH
 from 32 to 64.
@@ -342,10 +350,8 @@ def prepare(engine, case, desired):
     return case.shifts
 
 
-def finish(engine, case, builders, fails, rng, unload_maps, noise=0.3):
-    expected_fails = {}
+def collect_streams(case, builders):
     for number in range(model.SLICES):
-        unit = engine.slices[number]
         for stream in range(model.STREAMS):
             builder = builders[number][stream]
             if builder is None:
@@ -354,20 +360,34 @@ def finish(engine, case, builders, fails, rng, unload_maps, noise=0.3):
             if decoded != builder.slices or len(decoded) != case.shifts:
                 raise RuntimeError("%s slice %d stream %d decodes wrongly" % (case.name, number, stream))
             case.streams[number][stream] = builder.words
+
+
+def conclude(engine, case):
+    case.result = engine.run(case.streams, case.unloads)
+    for number in range(model.SLICES):
+        slice_result = case.result.slices[number]
+        case.misr[number] = slice_result.misr
+        case.sticky[number] = slice_result.sticky
+    return case
+
+
+def finish(engine, case, builders, fails, rng, unload_maps, noise=0.3):
+    collect_streams(case, builders)
+    expected_fails = {}
+    for number in range(model.SLICES):
+        unit = engine.slices[number]
         expected = None if unit.signature() else builders[number][model.EXPECTED].slices
         case.unloads[number], injected = make_unloads(
             rng, expected, builders[number][model.MASK].slices, unload_maps[number],
             fails.get(number, []), noise)
         expected_fails[number] = injected
-    case.result = engine.run(case.streams, case.unloads)
+    conclude(engine, case)
     for number in range(model.SLICES):
         slice_result = case.result.slices[number]
         found = {shift: model.record_fields(record)["fail"]
                  for shift, record in zip(slice_result.record_shifts, slice_result.records)}
         if found != expected_fails[number]:
             raise RuntimeError("%s slice %d fails differ from the plan" % (case.name, number))
-        case.misr[number] = slice_result.misr
-        case.sticky[number] = slice_result.sticky
     return case
 
 
@@ -666,6 +686,100 @@ def run_restart():
     return [first, second]
 
 
+# CROSSBAR WALK
+
+# Step tables of the walk, each ending in a block of shifts: (steps, loop, passes).
+# One table uses all sixteen steps.
+WALK_TABLES = [
+    ([step(0, 24)], loop(0, 0, 0), 0),
+    ([step(2, 2), step(0, 5), step(1, 1, 0x3), step(0, 3), step(0, 9)], loop(1, 3, 4), 2),
+    ([step(0, 7), step(1, 2, 0x5), step(3, 1)], loop(0, 1, 2), 2),
+    ([step(1, 1, 0x9), step(0, 2), step(0, 9)], loop(0, 1, 2), 12),
+    ([step(0, 1), step(1, 1, 0xF), step(0, 8)], loop(0, 1, 2), 18),
+    ([step(0, 9), step(2, 1), step(0, 4), step(1, 1, 0x6), step(0, 11)], loop(1, 3, 4), 1),
+    ([step(0, 2), step(2, 1), step(0, 1), step(1, 1, 0x1), step(0, 2), step(3, 1), step(0, 1), step(1, 1, 0x2),
+      step(0, 3), step(0, 1), step(2, 2), step(0, 2), step(1, 1, 0x4), step(0, 4), step(1, 1, 0x8), step(0, 10)],
+     loop(4, 8, 15), 1),
+    ([step(0, 10), step(1, 1, 0x8), step(0, 10), step(2, 2), step(0, 9)], loop(3, 1, 4), 5),
+]
+
+
+WALK_MAPS = 6
+
+
+def walk_offset(value):
+    return value - 32 if value >= 16 else value
+
+
+def walk_maps(index):
+    # Each of the first six cases gives every map a new offset, and the top
+    # three select bits differ between them, so every node of the upper two
+    # tree levels of every output is used from both sides. The last cases
+    # keep the maps, because every map write costs a slow APB access.
+    choice = min(index, WALK_MAPS - 1)
+    top = int("{:03b}".format(choice)[::-1], 2)
+    load = [walk_offset((top << 2) | ((channel + choice) % 4)) for channel in range(model.CHANNELS)]
+    unload = [walk_offset((top << 2) | ((channel + 2 * choice + 1) % 4)) for channel in range(model.CHANNELS)]
+    return [load] * model.SLICES, [unload] * model.SLICES
+
+
+def overflow_case(rng, engine):
+    load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
+    steps = [step(0, 80), step(1, 1, 0x4), step(0, 80)]
+    desired = configuration(0, steps, loop(0, 2, 2), 0, load_maps, unload_maps)
+    case = Case("overflow", None)
+    shifts = prepare(engine, case, desired)
+
+    def literal_style(data):
+        def style(number, stream, count):
+            stream.literal_run(count, data, (20, 40))
+        return style
+
+    builders = builders_for(rng, engine, shifts, literal_style(dense), literal_style(dense), literal_style(sparse))
+    finish(engine, case, builders, spread_fails(rng, shifts, 4), rng, unload_maps)
+    return case
+
+
+def walk_case(rng, engine, index):
+    steps, loop_value, passes = WALK_TABLES[index]
+    load_maps, unload_maps = walk_maps(index)
+    desired = configuration(0, steps, loop_value, passes, load_maps, unload_maps)
+    case = Case("crossbar_%d" % index, "flush")
+    shifts = prepare(engine, case, desired)
+    late = 4 - index % 4
+    builders = []
+    for number in range(model.SLICES):
+        load = Stream(rng)
+        if number == index:
+            load.literal([dense(rng) for _ in range(shifts - late)])
+            held = len(load.words)
+            load.literal([dense(rng) for _ in range(late)])
+            case.pauses.append(pause(number, model.LOAD, load.words, held, 40, margin=0))
+        else:
+            load.literal([dense(rng) for _ in range(shifts)])
+        expected = Stream(rng)
+        expected.literal([dense(rng) for _ in range(shifts)])
+        mask = Stream(rng)
+        mask.fill(0, shifts)
+        builders.append([load, expected, mask])
+    collect_streams(case, builders)
+    case.unloads = [[dense(rng) for _ in range(shifts)] for _ in range(model.SLICES)]
+    conclude(engine, case)
+    for number in range(model.SLICES):
+        if len(case.result.slices[number].records) != shifts:
+            raise RuntimeError("%s slice %d: a shift without a fail" % (case.name, number))
+    return case
+
+
+def run_crossbar():
+    rng = random.Random(1010)
+    engine = model.Engine()
+    cases = [overflow_case(rng, engine)]
+    for index in range(len(WALK_TABLES)):
+        cases.append(walk_case(rng, engine, index))
+    return cases
+
+
 # REGISTER SCRIPT
 
 class Script:
@@ -888,7 +1002,7 @@ def replay(cases, reach):
 # MAIN
 
 RUNS = [run_workload, run_literal, run_halt, run_starve, run_signature, run_reset_core, run_reset_apb,
-        run_backpressure, run_restart, run_registers]
+        run_backpressure, run_restart, run_registers, run_crossbar]
 
 
 def main(arguments):

@@ -82,6 +82,13 @@ class Datapath(unittest.TestCase):
         data = (1 << 2) | (1 << 47)
         self.assertEqual(model.unload_crossbar(data, offsets, 64), (1 << 0) | (1 << 2) | (1 << 63) | (1 << 47))
 
+    def test_every_offset(self):
+        for offset in range(-16, 16):
+            offsets = [offset & 0x3F] * 64
+            for reach in (32, 64):
+                self.assertEqual(model.load_crossbar(1 << 5, offsets, reach), 1 << ((5 - offset) % 64))
+                self.assertEqual(model.unload_crossbar(1 << 5, offsets, reach), 1 << ((5 - offset) % 64))
+
     def test_reach(self):
         self.assertEqual(model.map_offset(0x3F, 64), -1)
         self.assertEqual(model.map_offset(0x20, 64), -32)

@@ -188,6 +188,9 @@ module sce_top_tb;
   logic [63:0] fault_data;
   int orphan_asks;
   int orphan_slice;
+  int overflow_asks;
+  int overflow_stream;
+  bit brief_checks;
 
   // CORE CLOCK STATE
   longint clock;
@@ -211,6 +214,7 @@ module sce_top_tb;
   int start_done;
   int fault_done;
   int orphan_done;
+  int overflow_done;
   int release_fault_clocks;
   logic [31:0] core_random;
   longint queue_due [8][QUEUE_DEPTH];
@@ -544,6 +548,7 @@ module sce_top_tb;
     start_done = 0;
     fault_done = 0;
     orphan_done = 0;
+    overflow_done = 0;
     release_fault_clocks = 0;
     core_random = 32'h1234_5678;
     fail_edge = 0;
@@ -775,7 +780,12 @@ module sce_top_tb;
       next_stream[2 * lane +: 2] = 2'(shuffle(core_random) % 4);
       next_data[64 * lane +: 64] = random_word(core_random);
       gap = gap_permille > 0 && int'(shuffle(core_random) % 1000) < gap_permille;
-      if (pat_engine_ready && send_enable && !gap) begin
+      if (overflow_asks != overflow_done) begin
+        // FILL1 word, lane and stream in its ignored bits
+        next_valid[lane] = 1'b1;
+        next_stream[2 * lane +: 2] = 2'(overflow_stream);
+        next_data[64 * lane +: 64] = {2'b10, 46'(3 * lane + overflow_stream), 16'd0};
+      end else if (pat_engine_ready && send_enable && !gap) begin
         for (int turn = 0; turn < 3; turn++) begin
           stream = 3 * lane + (lane_turn[lane] + turn) % 3;
           if ((credit_held[stream] > 0 || stream == credit_bypass) && word_sent[stream] < stream_count[stream] && word_allowed(stream, word_sent[stream])) begin
@@ -791,6 +801,8 @@ module sce_top_tb;
         end
       end
     end
+
+    if (overflow_asks != overflow_done) overflow_done++;
 
     if (fault_asks != fault_done) begin
       next_valid[fault_lane] = 1'b1;
@@ -1247,7 +1259,7 @@ module sce_top_tb;
       apb_expect(broadcast_address(SLICE_STATUS), {28'd0, 1'b1, halt_slices != 8'd0, halted, !halted}, {"status of all slices after case ", case_name});
       apb_expect(broadcast_address(SLICE_STICKY_LO), sticky[31:0], {"sticky of all slices after case ", case_name});
       apb_expect(broadcast_address(SLICE_STICKY_HI), sticky[63:32], {"sticky of all slices after case ", case_name});
-      for (int slice = 0; slice < 8; slice++) begin
+      for (int slice = 0; slice < 8 && !brief_checks; slice++) begin
         if (sticky_seen[slice] != '0) begin
           apb_expect(slice_address(slice, SLICE_STICKY_LO), sticky_seen[slice][31:0], $sformatf("case %s slice %0d sticky of the records", case_name, slice));
           apb_expect(slice_address(slice, SLICE_STICKY_HI), sticky_seen[slice][63:32], $sformatf("case %s slice %0d sticky of the records", case_name, slice));
@@ -1887,6 +1899,66 @@ module sce_top_tb;
     apb_expect(TOP_STATUS, 32'h1C, "top STATUS after the faults");
   endtask
 
+  // Every FIFO is full once the controller has spent its credits and no
+  // credit has come back for a while, because every stream still has words.
+  task automatic wait_fifos_full(input string what);
+    int quiet_clocks;
+    int clocks;
+    quiet_clocks = 0;
+    clocks = 0;
+    while (quiet_clocks < 24) begin
+      @(posedge core_clk);
+      clocks++;
+      quiet_clocks++;
+      if (pat_credit != '0) quiet_clocks = 0;
+      for (int stream = 0; stream < 24; stream++) begin
+        if (credit_held[stream] != 0) quiet_clocks = 0;
+      end
+      if (clocks > 2000) fail($sformatf("%s: the FIFOs never filled", what));
+    end
+    for (int stream = 0; stream < 24; stream++) begin
+      if (word_sent[stream] >= stream_count[stream]) fail($sformatf("%s: lane %0d stream %0d sent all its words before its FIFO filled", what, stream / 3, stream % 3));
+    end
+  endtask
+
+  // One word without a credit on one stream of every lane, into a full FIFO.
+  task automatic overflow_all(input int stream);
+    overflow_stream = stream;
+    @(posedge core_clk);
+    overflow_asks++;
+    wait (overflow_done == overflow_asks);
+    wait_core(8);
+    for (int slice = 0; slice < 8; slice++) begin
+      apb_expect(slice_address(slice, SLICE_STATUS), 32'h29, $sformatf("slice %0d STATUS after an overflow of stream %0d", slice, stream));
+    end
+    apb_write(broadcast_address(SLICE_COMMAND), 32'h4);
+    apb_expect(broadcast_address(SLICE_STATUS), 32'h9, $sformatf("STATUS after the overflow of stream %0d was cleared", stream));
+  endtask
+
+  task automatic test_crossbar();
+    set_formatter(1, 8, 0);
+
+    // overflow of every stream, then the data behind it
+    prepare_case("overflow", 1'b1);
+    wait_fifos_full("overflow");
+    for (int stream = 0; stream < 3; stream++) overflow_all(stream);
+    start_run(1'b0);
+    finish_case();
+
+    // map walk, each case starving one lane in its last shifts
+    light_checks = 1'b1;
+    brief_checks = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      run_file_case($sformatf("crossbar_%0d", index), index % 2 == 1);
+      if (pause_total != 1) fail($sformatf("case crossbar_%0d has %0d pauses", index, pause_total));
+      $display("crossbar_%0d: longest stall %0d clocks with %0d shifts left", index, stall_longest, stall_fewest_left);
+      if (stall_longest < 40) fail($sformatf("case crossbar_%0d: the pause did not stall the strip", index));
+      if (stall_fewest_left != shift_total - pause_shifts[0]) fail($sformatf("case crossbar_%0d: stall with %0d shifts left, expected %0d", index, stall_fewest_left, shift_total - pause_shifts[0]));
+    end
+    light_checks = 1'b0;
+    brief_checks = 1'b0;
+  endtask
+
   // MAIN
   initial begin
     test_name = "workload";
@@ -1918,6 +1990,9 @@ module sce_top_tb;
     fault_data = 64'd0;
     orphan_asks = 0;
     orphan_slice = 0;
+    overflow_asks = 0;
+    overflow_stream = 0;
+    brief_checks = 1'b0;
     relaxed = 1'b0;
     light_checks = 1'b0;
     apb_reset_clocks = 0;
@@ -1954,6 +2029,7 @@ module sce_top_tb;
       "backpressure": test_backpressure();
       "restart": test_restart();
       "registers": test_registers();
+      "crossbar": test_crossbar();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
