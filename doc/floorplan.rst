@@ -95,15 +95,17 @@ the edge.
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row and M5 straps (0.12 um wide, 4.32
-um pitch) over the whole core, SRAMs included. The M5 straps are the slice's
-supply pins, which the top joins from M6. Over each SRAM the straps connect
-to its M4 supply bars.
+The grid has M1 and M2 rails on every row, M4 straps and M5 straps (0.12 um
+wide, 4.32 um pitch) over the whole core, the M5 straps over the SRAMs too.
+The M5 straps are the slice's supply pins, which the top joins from M6. Over
+each SRAM the M5 straps connect to its M4 supply bars.
 
-We left out the M4 straps that the specification lists. With M4 straps at a
-4.32 um pitch, the M2 to M5 via stacks of the rails beside each strap could
-not be placed, and the grid generator stopped (PDN-0179). The drop over the
-M5 straps is not yet analysed against the slice's 1.0% share.
+The rails reach M5 through M2 to M5 via stacks, and each stack needs an M4
+pad beside its rail. An M4 strap of 0.12 um leaves too little room between
+two rails 0.27 um apart, and the grid generator then stops (PDN-0179). The
+M4 straps are therefore of minimum width (0.024 um), one pair every 4.32 um,
+each strap centred between two rails, and they join the M5 straps. They stop
+short of the SRAMs.
 
 Scan
 ----
@@ -131,6 +133,84 @@ The functional constraints hold ``test_se`` at 0, and repair leaves a
 constant net alone. The placement stage therefore frees ``test_se`` until its
 timing report, so that repair builds a buffer tree for the scan enable of
 some 7,600 flops.
+
+Clock tree
+----------
+
+``core_clk`` enters at the centre of the north edge. The tree is built on
+the placed slice from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a
+``BUFx12`` root), and the wires are estimated as M5 (19 ohm/um) instead of
+the platform's 51 ohm/um. The load-side and unload-side clock gates each
+drive a subtree of their own.
+
+The tree builder would put the SRAMs on a macro tree of their own, clocked
+well before the flops around them. Their clock pins are therefore taken off
+the clock net for the build and then joined to the nearest leaf net of the
+free-running tree, so each SRAM is clocked like the flops beside it.
+
+The port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree exists. Setup and hold are then
+repaired with the SS and FF libraries loaded together, with a setup margin
+of 10 ps and a hold margin of 15 ps, which covers the routed parasitics and
+the top's flat timing. Hold buffers, like every other cell, come from the
+approved list. SLVT is not used in the tree.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M5, and M1 holds only the cell pins. The
+global router keeps a quarter of the M2 and M3 tracks for the detailed
+router and a tenth of M4 and M5. The lane pins above the FIFO column escape
+sideways on M4 in the 1.08 um between the SRAMs and the die edge, and with a
+quarter of M4 kept back, one of them was routed across an SRAM instead.
+
+Setup and hold are repaired once more on global-route parasitics. Detailed
+routing starts only when the global route has no overflow and timing is
+within 20 ps (setup) and 5 ps (hold), and the stage reports the overflow
+beside the SRAM pins apart. ASAP7 has no antenna rules.
+
+An ECO stage then times the routed slice on extracted parasitics at SS and
+FF. Where a path fails, it repairs it, keeps every other cell in place and
+routes the touched nets again. The final stage fills the rows with plain
+fillers, connects the supplies and writes the database, DEF, netlist,
+parasitics and GDS. The GDS holds the kit's cells, and the SRAM cell stays
+empty, since the kit has no layout for it.
+
+Views
+-----
+
+The top reads the slice through these views, all in ``build/sce_slice/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - source
+   * - abstract
+     - ``sce_slice.lef``
+     - ``write_abstract_lef``, every used layer blocked
+   * - timing models
+     - ``sce_slice_SS.lib``, ``sce_slice_TT.lib``, ``sce_slice_FF.lib``
+     - ``write_timing_model``, one corner in each session
+   * - netlist
+     - ``sce_slice.v``
+     - final database
+   * - parasitics
+     - ``sce_slice.spef``
+     - extraction of the final database
+   * - layout
+     - ``sce_slice.gds``
+     - KLayout stream of the final DEF
+   * - constraints
+     - ``sce_slice_func.sdc``, ``sce_slice_shift.sdc``
+     - ``constraints/``
+
+Each timing model is written in a session with only its own corner loaded.
+With several corners loaded, every model would take the slow clock-to-output
+and hide hold misses at the top. The constraints are read with
+``SCE_TIMING_MODEL`` and ``SCE_SCAN_FREE`` set, so the models have no input
+driver in their arcs and keep the scan arcs.
 
 Checks
 ------

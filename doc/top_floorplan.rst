@@ -25,7 +25,7 @@ follows from the slices, and the spine takes what a 4:1 outline leaves::
    * - item
      - value (um)
    * - slice ``w`` x ``h`` (abstract of the placed slice)
-     - 95.472 x 177.120
+     - 82.512 x 151.200
    * - south band
      - 4.320
    * - channel ``c``
@@ -33,15 +33,15 @@ follows from the slices, and the spine takes what a 4:1 outline leaves::
    * - side margin ``m``
      - 0.864
    * - die ``W`` x ``H``
-     - 807.840 x 201.960 (ratio 4.000)
+     - 704.160 x 176.040 (ratio 4.000)
    * - spine
      - 20.520
    * - core
-     - 0.864 to 806.976 in x, 0.27 to 201.69 in y
+     - 0.864 to 703.296 in x, 0.27 to 175.77 in y
 
-The slices are ``R0`` at ``y`` = 4.32 um and ``x`` = 0.864 + 101.52 ``k`` um
+The slices are ``R0`` at ``y`` = 4.32 um and ``x`` = 0.864 + 88.56 ``k`` um
 for ``u_slice_k``, ordered by the index in the instance name. Slice 7 then
-ends at 806.976 um, on the east edge of the core.
+ends at 703.296 um, on the east edge of the core.
 
 Rows are cut 0.432 um beside and 0.54 um above and below each slice, so the
 top has rows in the band, in the channels (5.18 um wide) and in the spine.
@@ -66,7 +66,7 @@ The lane pins stand exactly above the slice's lane pins of the same bit.
        ``lane_`` pin
      - M5
    * - north, centre
-     - ``core_clk`` at the centre (403.92 um), ``core_rst_n``,
+     - ``core_clk`` at the centre (352.08 um), ``core_rst_n``,
        ``pat_engine_ready``, ``pat_source_ready`` and ``run_`` west of it,
        ``fail_`` east of it
      - M7
@@ -101,7 +101,7 @@ Power grid
      - straps, 0.288 um, pitch 10.8 um
      - over each slice (macro grid)
    * - M7
-     - straps, 0.288 um, pitch 10.152 um (a tenth of the slice pitch)
+     - straps, 0.288 um, pitch 8.856 um (a tenth of the slice pitch)
      - whole core
    * - M8
      - straps, 1.6 um, pitch 21.6 um
@@ -130,8 +130,11 @@ M8 and M9 also need ``set_layer_rc`` for the analysis.
 Slice views
 -----------
 
-The slice's LEF and its SS Liberty come from the placed slice. They stand
-in until the routed slice exists, and every top figure below rests on them.
+The top is built on the routed slice's views: its LEF, its Liberty at SS
+and FF with the real insertion delay, and its GDS. For placement and
+constraint work before the slice is routed, ``SLICE_VIEW_SOURCE=placed``
+takes a LEF and an SS Liberty from the placed slice instead. The SS view
+then also stands in at FF, and the top's GDS lacks the slice.
 
 - The LEF is written with ``-bloat_occupied_layers``, so M1 to M5 are
   blocked over the whole slice and the top routes over it on M6 and M7.
@@ -143,16 +146,52 @@ in until the routed slice exists, and every top figure below rests on them.
   ps, while its arcs are written on the ideal clock. A top on ideal clocks
   subtracts the clock tree path from every output arc (``ctl_ready`` came
   out at -789 ps), so the flow sets the clock tree path to zero in this
-  view. The routed slice's views will carry the real insertion delay.
+  view. The routed slice's views carry the real insertion delay.
+- For the same reason the placed view's clock pin has a load of 1,931 fF.
+  The top's clock tree cannot be balanced on it, because the H-tree leaves
+  that drive it come out some 250 ps behind the top's registers.
+
+Scan
+----
+
+The top's flops are swapped for scan flops in a stage of their own between
+the power grid and placement, as in the slice. Each ``DFFHQN`` becomes the
+``SDFH`` of the same drive and flavour, and each chain inverts at every
+stage. A quick initial placement gives the rough locations that order the
+chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - part of the spine
+   * - 64 to 70
+     - ``core_clk``
+     - 402 or 403 each, 2,816 in all
+     - seven strips of equal count, west to east
+   * - 71
+     - ``apb_clk``
+     - 87
+     - the APB slave and its synchronizers at the west end
+
+The scan pins of the top's chains are on the west edge, so a chain runs east
+along the northern half of its strip and back west along its southern half,
+and both of its ends lie at the strip's west end. The second stage of every
+synchronizer is taken out of the location order and stitched straight after
+its own first stage. No chain can then end on a first stage, and a first
+stage drives nothing outside its synchronizer. ``test_so[63:0]`` pass the
+slices' chains straight through.
 
 Placement
 ---------
 
-The top's cells are placed with the slices fixed, in the slice's order of
-steps: a buffer on every port, timing-driven global placement at a density
-of 0.60, electrical repair, every SLVT cell moved to its LVT twin, timing
-repair, and detailed placement. The scan enable is freed during repair so
-that it gets a buffer tree to the eight slices.
+The top's cells are placed from the scan database with the slices fixed,
+in the slice's order of steps: a buffer on every port, timing-driven global
+placement at a density of 0.60, electrical repair, every SLVT cell moved to
+its LVT twin, timing repair, and detailed placement. The scan enable is
+freed during repair so that it gets a buffer tree to the eight slices.
 
 Setup at SS with ideal clocks, the constraints' 5% derates and 30 ps of
 uncertainty, on placement parasitics:
@@ -163,41 +202,30 @@ uncertainty, on placement parasitics:
    * - item
      - result
    * - WNS, TNS (``core_clk``)
-     - +152.9 ps, 0
+     - +57.1 ps, 0
    * - cells (taps excluded)
-     - 16,216, of which 1,209 in the band and 147 in the channels
+     - 16,110
    * - SLVT
      - 0%
    * - spine utilization (cells and taps over spine rows)
-     - 12.3% (1,958 of 15,908 um2)
+     - 15.6% (2,169 of 13,865 um2)
 
-The worst paths of the main groups:
+The worst paths now start or end at the west scan pins, because a chain
+that serves the east half of the spine runs its ends some 600 um west:
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - slack (ps)
-     - stages after the start
-   * - ``fail_ready`` (350 ps budget) to the skid buffer of the centre
-       merge node
-     - 152.9
-     - port buffer, NOR2 (fanout 27), NAND2 (21), BUFx5 (66), OA21
-   * - ``ctl_halt_req`` of slice 7 (182 ps inside the slice) to the centre
-       advance register
-     - 247.6
-     - three BUFx3 over 340 um, OR4, OR4, INV, AND5
-   * - ``rec_valid`` of slice 0 (286 ps inside the slice) to the skid
-       buffer of its pair merge node
-     - 269.0
-     - BUFx3, AO22, NAND2 (19), BUFx2 (27), OA21
-   * - centre advance register to ``ctl_advance`` of slice 7, 340 um
-     - 293.8
-     - INVx4, BUFx24, BUFx5, BUFx5, BUFx3
-   * - ``cfg_rdata`` of slice 2 (416 ps inside the slice) to the read
-       register of the configuration bus
-     - 395.5
-     - BUFx2, OR4
+   * - pair merge node above slice 6 to ``test_so[70]`` (400 ps budget)
+     - 57.1
+   * - pair merge node above slice 4 to ``test_so[69]``
+     - 91.1
+   * - ``test_si[70]`` to a lane register above slice 5
+     - 138.1
+   * - ``ctl_halt_req`` of slice 7 to the centre advance register
+     - 167.8
 
 The early run of the sign-off command on the placed top passed its tap,
 constraint and exception checks. It found no slice Liberty at the path that
@@ -206,6 +234,82 @@ slices.
 
 The spine is nearly empty because the outline follows the slices. The top
 logic lies in clusters above the lane pins, the merge nodes and the centre.
+
+Clock tree
+----------
+
+``core_clk`` enters at the north centre. The flow builds an H-tree of three
+levels by script along the middle of the spine, and the tree builder grows
+only the register trees below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - buffer
+     - place
+     - drives
+   * - root
+     - ``BUFx16f``
+     - under the clock pin
+     - the trunk, 177.1 um to each side
+   * - 1
+     - ``BUFx16f``
+     - between slices 1 and 2, and 5 and 6
+     - two branches of 88.6 um
+   * - 2
+     - ``BUFx12f``
+     - between the slices of each pair
+     - two branches of 44.3 um
+   * - leaf
+     - ``BUFx12f``
+     - straight above each slice clock pin
+     - the slice pin and the register tap of that slice
+
+The slices stand on one pitch, so the branches of a level have the same
+length and every leaf drives the same load. The buffers are legalized next
+to their places and then fixed. Each of the top's registers joins the tap
+above the nearest slice, and the tree builder grows a tree below each tap
+and a small ``apb_clk`` tree at the west end.
+
+The top's registers are balanced to the slices' own. A slice's registers
+are clocked at the arrival on its clock pin plus the insertion delay that its
+SS timing view gives (``max_clock_tree_path``). Delay buffers go in front of
+each tap, one at a time, until the mean arrival at its registers is within
+12 ps of that. The constraints are then read again on the built tree, and
+setup and hold are repaired at SS and FF with hold buffers from the approved
+list.
+
+The figures below are from the views of the slice after its clock tree
+(insertion delay 307.7 ps at SS), which stand in for the routed slice's
+views. The arrivals are at SS on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - arrival (ps)
+   * - input of the level 1 buffers
+     - 99.8 to 100.4
+   * - input of the level 2 buffers
+     - 169.3 to 170.4
+   * - input of the leaf buffers
+     - 212.9 to 214.4
+   * - slice clock pins (insertion of the H-tree)
+     - 249.3 to 250.8
+   * - target for the top's registers (pin plus 307.7)
+     - 556.7 to 558.2
+   * - mean at the registers of each tap, after 5 or 6 delay buffers
+     - 554.3 to 578.3
+
+The slice pins are thus within 1.5 ps of each other. The taps land within
+half a delay buffer (about 35 ps at SS) of their target, and their mean is
+10 ps late on average, which costs the top's paths into the slices and helps
+those out of them.
+
+After the tree, repair at SS and FF took setup from -4.4 to +12.6 ps and
+hold from -80.4 to +15.0 ps, with 2,981 hold buffers on 616 endpoints. The
+stage ends with 19,684 cells and 0.1% SLVT.
 
 Not done
 --------

@@ -1,28 +1,46 @@
-.PHONY: top-abstract top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final
+.PHONY: top-abstract top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final top-views
 
 # SLICE VIEWS
-# The views come from the placed slice until the routed slice exists. Each
-# corner needs a session of its own, and the constraints leave out the
-# input driver (SCE_TIMING_MODEL) and keep the scan enable free.
+# The top is built on the routed slice's views: LEF, Liberty at SS and FF
+# with the real insertion delay, and GDS. For work ahead of the routed
+# slice, SLICE_VIEW_SOURCE=placed takes a LEF and an SS Liberty from the
+# placed slice instead, which also stands in at FF, and the top's GDS then
+# lacks the slice.
+SLICE_VIEW_SOURCE ?= routed
 SLICE_VIEWS := $(SCE_BUILD)/slice_views
-SLICE_LEF := $(SLICE_VIEWS)/sce_slice.lef
-SLICE_LIBERTY := $(SLICE_VIEWS)/sce_slice_SS.lib
 
 $(SLICE_VIEWS)/abstract.sha: $(SLICE)/5_place.odb $(SCE_ROOT)/flow/load.tcl \
 		$(SCE_ROOT)/flow/sce_top/abstract.tcl $(SLICE_SDC) FORCE
 	$(call content_stamp)
 
-$(SLICE_LEF): $(SLICE_VIEWS)/abstract.sha
+# Each corner needs a session of its own, and the constraints leave out the
+# input driver (SCE_TIMING_MODEL) and keep the scan enable free.
+$(SLICE_VIEWS)/sce_slice.lef: $(SLICE_VIEWS)/abstract.sha
 	@echo "views of sce_slice from $(notdir $(SLICE)/5_place.odb)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SLICE_SDC) DONT_USE_FILE=$(DONT_USE) \
 	SCE_TIMING_MODEL=1 SCE_SCAN_FREE=1 STAGE_INPUT=$(SLICE)/5_place.odb VIEWS_DIR=$(SLICE_VIEWS) \
 	$(OPENROAD) $(SCE_ROOT)/flow/sce_top/abstract.tcl > $(SLICE_VIEWS)/abstract.log 2>&1 \
-	|| (tail -30 $(SLICE_VIEWS)/abstract.log; rm -f $@ $(SLICE_LIBERTY); exit 1)
+	|| (tail -30 $(SLICE_VIEWS)/abstract.log; rm -f $@ $(SLICE_VIEWS)/sce_slice_SS.lib; exit 1)
 	@grep -E "^ABSTRACT " $(SLICE_VIEWS)/abstract.log
 
-$(SLICE_LIBERTY): $(SLICE_LEF)
+$(SLICE_VIEWS)/sce_slice_SS.lib: $(SLICE_VIEWS)/sce_slice.lef
 
-top-abstract: $(SLICE_LEF) $(SLICE_LIBERTY)
+ifeq ($(SLICE_VIEW_SOURCE),placed)
+SLICE_LEF := $(SLICE_VIEWS)/sce_slice.lef
+SLICE_LIBERTY := $(SLICE_VIEWS)/sce_slice_SS.lib
+SLICE_LIBERTY_FAST := $(SLICE_LIBERTY)
+SLICE_GDS :=
+else
+SLICE_LEF := $(SLICE_VIEWS_DIR)/sce_slice.lef
+SLICE_LIBERTY := $(SLICE_VIEWS_DIR)/sce_slice_SS.lib
+SLICE_LIBERTY_FAST := $(SLICE_VIEWS_DIR)/sce_slice_FF.lib
+SLICE_GDS := $(SLICE_FINAL).gds
+
+# The SS session of the slice's views also writes its LEF.
+$(SLICE_LEF): $(SLICE_LIBERTY)
+endif
+
+top-abstract: $(SLICE_LEF) $(SLICE_LIBERTY) $(SLICE_LIBERTY_FAST)
 
 # TOP NETLIST
 # Synthesis writes the slice's parameters on each instance, although the
@@ -84,3 +102,80 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
+
+# TOP CLOCK TREE, ROUTING AND ECO
+# These stages load SS and FF and read the constraints with the scan enable
+# free, so that repair also sees the shift paths.
+TOP_STAGE_TCL := $(SCE_ROOT)/flow/sce_top/corners.tcl $(SLICE_LIBERTY) $(SLICE_LIBERTY_FAST) \
+	$(TOP_SDC) $(DONT_USE)
+TOP_CORNERS := SLICE_LIBERTY_FAST=$(SLICE_LIBERTY_FAST) SCE_SCAN_FREE=1
+
+$(TOP)/cts.sha: $(TOP)/5_place.odb $(SCE_ROOT)/flow/sce_top/cts.tcl $(TOP_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(TOP)/5_1_cts.odb: $(TOP)/cts.sha
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/cts.tcl,$(TOP)/5_place.odb,$@,$(TOP_CORNERS))
+
+$(TOP)/route.sha: $(TOP)/5_1_cts.odb $(SCE_ROOT)/flow/sce_top/route.tcl $(TOP_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(TOP)/5_2_route.odb: $(TOP)/route.sha
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/route.tcl,$(TOP)/5_1_cts.odb,$@,$(TOP_CORNERS))
+
+$(TOP)/eco.sha: $(TOP)/5_2_route.odb $(SCE_ROOT)/flow/sce_top/eco.tcl $(TOP_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.sha
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/eco.tcl,$(TOP)/5_2_route.odb,$@,$(TOP_CORNERS))
+
+$(TOP)/final.sha: $(TOP)/5_3_eco.odb $(SCE_ROOT)/flow/sce_top/final.tcl $(TOP_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(TOP)/6_final.odb: $(TOP)/final.sha
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/final.tcl,$(TOP)/5_3_eco.odb,$@,$(TOP_CORNERS))
+
+top-cts: $(TOP)/5_1_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
+
+# TOP GDS
+# KLayout streams the DEF with the kit's cells and the slice's GDS. The
+# technology file names its LEFs relative to the DEF's folder, or the
+# stream loses its vias with only a warning.
+TOP_LYT := $(TOP)/klayout.lyt
+
+$(TOP_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_LEF)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) $(SLICE_LEF) --reference-dir $(TOP) > /dev/null
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_LYT) $(SLICE_GDS)
+	GDS_ALLOW_EMPTY='$(if $(SLICE_GDS),fakeregfile_.*,fakeregfile_.*|sce_slice)' klayout -zz -rd design_name=sce_top \
+		-rd in_def=$(TOP)/6_final.def -rd in_files="$(KIT_GDS) $(SLICE_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(TOP_LYT) -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 \
+		|| (tail -20 $(TOP)/6_gds.log; rm -f $@; exit 1)
+	@grep -E "ERROR|WARNING" $(TOP)/6_gds.log || true
+	$(PYTHON_EXE) $(SCE_ROOT)/flow/picture.py $(TOP)/6_final.def $(PLATFORM_DIR)/lef $(TOP)/6_final.png
+
+top-final: $(TOP)/6_final.gds
+
+# TOP HAND-OFF VIEWS
+# Each Liberty corner comes from a session of its own, with the slice's view
+# of the same corner.
+TOP_VIEWS := $(TOP)/views
+TOP_SLICE_LIBERTY_SS := $(SLICE_LIBERTY)
+TOP_SLICE_LIBERTY_FF := $(SLICE_LIBERTY_FAST)
+
+$(TOP_VIEWS)/sce_top_%.lib: $(TOP)/6_final.gds $(SCE_ROOT)/flow/sce_top/views.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(TOP_SDC) VIEW_CORNER=$* VIEWS_DIR=$(@D) \
+	VIEW_SLICE_LIBERTY=$(TOP_SLICE_LIBERTY_$*) STAGE_INPUT=$(TOP)/6_final.odb \
+	$(OPENROAD) $(SCE_ROOT)/flow/sce_top/views.tcl > $(@D)/views_$*.log 2>&1 \
+	|| (tail -20 $(@D)/views_$*.log; rm -f $@; exit 1)
+	@grep -E "^VIEWS " $(@D)/views_$*.log
+
+$(TOP_VIEWS)/sce_top_FF.lib: $(TOP_VIEWS)/sce_top_SS.lib
+
+top-views: $(TOP_VIEWS)/sce_top_SS.lib $(TOP_VIEWS)/sce_top_FF.lib
+	cp $(TOP)/6_final.gds $(TOP_VIEWS)/sce_top.gds
+	cp $(TOP_SDC) $(SCE_ROOT)/constraints/sce_top_shift.sdc $(TOP_VIEWS)/

@@ -17,3 +17,11 @@ scan-shift: slice-place
 # FOUR-STATE RESET
 four-state:
 	$(CHECKS_ROOT)/scripts/four_state.sh
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, timed together in each mode
+# and corner. The inputs are not rebuilt here, and a missing one fails.
+# FLAT_TIMING_ESTIMATE=1 times without parasitics and never passes.
+.PHONY: flat-timing
+flat-timing:
+	$(CHECKS_ROOT)/scripts/flat_timing.sh

@@ -3,8 +3,8 @@ design = "designs/sce_slice.json"
 
 [files]
 synth = "build/sce_slice/orfs/results/asap7/sce_slice/base/1_2_yosys.v"
-odb = "build/sce_slice/6_final.odb"
-gds = "build/sce_slice/6_final.gds"
+odb = "build/sce_slice/9_final.odb"
+gds = "build/sce_slice/9_final.gds"
 
 # MODES
 

@@ -24,9 +24,9 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "sce_slice"
-lef = "build/views/sce_slice.lef"
-gds = "build/views/sce_slice.gds"
-lib = { slow = "build/views/sce_slice_SS.lib", typical = "build/views/sce_slice_TT.lib", fast = "build/views/sce_slice_FF.lib" }
+lef = "build/sce_slice/views/sce_slice.lef"
+gds = "build/sce_slice/views/sce_slice.gds"
+lib = { slow = "build/sce_slice/views/sce_slice_SS.lib", typical = "build/sce_slice/views/sce_slice_TT.lib", fast = "build/sce_slice/views/sce_slice_FF.lib" }
 
 # SCAN
 
