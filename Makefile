@@ -16,7 +16,7 @@ SIGNOFF_RUN := signoff run -j $(SIGNOFF_THREADS)
 # over every module. Both levels run even when the first fails.
 test:
 	status=0; \
-	$(SIGNOFF_RUN) signoff/sce_slice.toml --only lock,design,bench --out build/signoff/test/sce_slice || status=1; \
+	$(SIGNOFF_RUN) signoff/sce_slice.toml --only lock,design,bench,coverage --out build/signoff/test/sce_slice || status=1; \
 	$(SIGNOFF_RUN) signoff/sce_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/test/sce_top || status=1; \
 	exit $$status
 
