@@ -56,4 +56,8 @@ signoff: slice-place celllist
 	done; \
 	PLACED_ODB=build/sce_slice/5_place.odb LAYERS_TCL=flow/sce_slice/layers.tcl \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	scripts/flat_timing.sh || status=1; \
+	scripts/scan_shift.sh sce_slice || status=1; \
+	scripts/scan_shift.sh sce_top || status=1; \
+	scripts/four_state.sh || status=1; \
 	exit $$status
