@@ -228,9 +228,11 @@ that serves the east half of the spine runs its ends some 600 um west:
      - 167.8
 
 The early run of the sign-off command on the placed top passed its tap,
-constraint and exception checks. It found no slice Liberty at the path that
-the sign-off configuration names, so it did not judge the paths into the
-slices.
+constraint and exception checks. With the routed slice's views missing, it
+found no slice Liberty and did not judge the paths into the slices. Pointed
+at the views of the slice after its clock tree (``-D slice_views=FOLDER``),
+it passed again with the slice paths judged (19 of 19 constraint items,
+16,296 timed endpoints).
 
 The spine is nearly empty because the outline follows the slices. The top
 logic lies in clusters above the lane pins, the merge nodes and the centre.
@@ -275,8 +277,8 @@ and a small ``apb_clk`` tree at the west end.
 The top's registers are balanced to the slices' own. A slice's registers
 are clocked at the arrival on its clock pin plus the insertion delay that its
 SS timing view gives (``max_clock_tree_path``). Delay buffers go in front of
-each tap, one at a time, until the mean arrival at its registers is within
-12 ps of that. The constraints are then read again on the built tree, and
+each tap, one at a time, while the mean arrival at its registers is short of
+that by more than half the step of the last buffer. The constraints are then read again on the built tree, and
 setup and hold are repaired at SS and FF with hold buffers from the approved
 list.
 
@@ -300,20 +302,72 @@ views. The arrivals are at SS on placement parasitics.
    * - target for the top's registers (pin plus 307.7)
      - 556.7 to 558.2
    * - mean at the registers of each tap, after 5 or 6 delay buffers
-     - 554.3 to 578.3
+     - 544.7 to 569.5
 
-The slice pins are thus within 1.5 ps of each other. The taps land within
-half a delay buffer (about 35 ps at SS) of their target, and their mean is
-10 ps late on average, which costs the top's paths into the slices and helps
-those out of them.
+The slice pins are thus within 1.5 ps of each other. Each tap stops within
+half a delay buffer (about 30 ps at SS) of its target. Six of the eight
+came out about 10 ps late, which costs the top's paths into the slices and
+helps those out of them.
 
 After the tree, repair at SS and FF took setup from -4.4 to +12.6 ps and
-hold from -80.4 to +15.0 ps, with 2,981 hold buffers on 616 endpoints. The
-stage ends with 19,684 cells and 0.1% SLVT.
+hold from -67.4 to +15.0 ps, with 2,852 hold buffers on 616 endpoints. The
+stage ends with 19,554 cells and 0.1% SLVT. ``report_clock_skew`` counts a
+slice clock pin as a sink without the slice's insertion delay, so its skew
+between the top's registers and the slices (up to 218 ps) does not show the
+balance. The table above does.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7 with the cell pins on M1. M8 and M9
+carry the supply mesh only. The slices block M1 to M5 over their outline,
+so wiring along the strip stays in the spine or crosses the slices on M6
+and M7. The global router keeps a quarter of M2 and M3 and a tenth of M4 to
+M7 back for the detailed router. Setup and hold are repaired again on the
+global routes, and detailed routing starts only on a route without overflow
+and with setup within 20 ps and hold within 5 ps.
+
+The first global route (on the views of the slice after its clock tree)
+had no overflow, and used little of any layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - usage
+     - 15.1%
+     - 8.6%
+     - 22.6%
+     - 3.2%
+     - 7.1%
+     - 0.04%
+
+Repair on the global routes took setup from -6.7 to +7.6 ps and hold from
+-18.6 to +9.8 ps with 515 more hold buffers, which left 20,069 cells and
+0.1% SLVT, and the route again without overflow. The first pass of
+detailed routing took 34 minutes on 4 threads and left 10,221 violations,
+mostly spacing, end-of-line and shorts on M2 to M4 in the dense clusters of
+the spine, and few at the slice pins. That run was stopped there, so the
+top has no routed database yet.
 
 Not done
 --------
 
+- The top has not yet been built on the routed slice's views, which had
+  not been written. Its clock tree and routing figures rest on the views of
+  the slice after its clock tree.
+- Detailed routing does not converge yet (10,221 violations after the
+  first pass), so the ECO and final stages and the GDS have not run.
+- The GDS lacks the slice's layout until the routed slice's GDS exists.
+- The balance of the taps is judged at SS only. At FF the slices clock
+  after the top's registers, which cost some 1,100 hold chains on the port
+  inputs.
 - Static drop of the top grid.
-- Hold, the shift mode, and the fast corner at the top.
-- Scan insertion in the top, clock tree and routing.
+- The shift mode is repaired with the scan enable free, but not reported
+  on its own.

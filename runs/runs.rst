@@ -44,3 +44,48 @@ record beside this table.
      - not routed
      - not routed
      - 38,496 cells before gated configuration
+   * - :doc:`004-slice-pdn-m4-straps`
+     - slice
+     - power grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - grid only (run 001 floorplan)
+   * - :doc:`005-slice-global-route`
+     - slice
+     - global route
+     - +40.1
+     - 0
+     - +14.9 (FF)
+     - 15, then 0
+     - not routed
+     - 7,790 (cells, 61,701)
+   * - :doc:`006-top-clock-tree-placed-view`
+     - top
+     - clock tree (failed in hold repair)
+     - -124.0 before repair
+     - -1,292.8
+     - -180.1, RSZ-0060 after 5,203 buffers
+     - not routed
+     - not routed
+     - 16,680 cells before repair
+   * - :doc:`007-top-clock-tree-and-route`
+     - top
+     - detailed route, first pass (estimate on the slice's clock-tree view)
+     - +7.6 (global route)
+     - 0
+     - +9.8 (global route, SS and FF)
+     - 0
+     - 10,221 after the first pass, stopped
+     - 20,069 cells, 2,572
+   * - :doc:`008-slice-reach32-route`
+     - slice
+     - detailed route (first pass)
+     - +12.8
+     - 0
+     - +14.7 (FF)
+     - 0
+     - not finished
+     - 6,186 (cells, 42,010)

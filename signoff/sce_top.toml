@@ -1,6 +1,11 @@
 include = "signoff/sce_top.limits.toml"
 design = "designs/sce_top.json"
 
+# The routed slice's hand-off views. A run on a top built from other views
+# of the slice names their folder with -D slice_views=FOLDER.
+[vars]
+slice_views = "build/sce_slice/views"
+
 [files]
 synth = "build/sce_top/1_synth.v"
 odb = "build/sce_top/6_final.odb"
@@ -24,9 +29,9 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "sce_slice"
-lef = "build/sce_slice/views/sce_slice.lef"
-gds = "build/sce_slice/views/sce_slice.gds"
-lib = { slow = "build/sce_slice/views/sce_slice_SS.lib", typical = "build/sce_slice/views/sce_slice_TT.lib", fast = "build/sce_slice/views/sce_slice_FF.lib" }
+lef = "$slice_views/sce_slice.lef"
+gds = "$slice_views/sce_slice.gds"
+lib = { slow = "$slice_views/sce_slice_SS.lib", typical = "$slice_views/sce_slice_TT.lib", fast = "$slice_views/sce_slice_FF.lib" }
 
 # SCAN
 

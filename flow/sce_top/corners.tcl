@@ -1,0 +1,70 @@
+set platform_dir $::env(PLATFORM_DIR)
+set library_dir [file join $platform_dir lib NLDM]
+
+# LIBERTY AT SS AND FF
+# The platform's WC and BC lists in every approved flavour, and the slice's
+# timing view of each corner.
+source [file join $platform_dir liberty_suppressions.tcl]
+define_corners SS FF
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+set slice_liberty [dict create SS $::env(SLICE_LIBERTY) FF $::env(SLICE_LIBERTY_FAST)]
+foreach corner {SS FF} {
+    dict for {family date} $library_dates {
+        foreach flavor {RVT LVT SLVT} {
+            set paths [glob -directory $library_dir asap7sc7p5t_${family}_${flavor}_${corner}_nldm_${date}.lib*]
+            read_liberty -corner $corner [lindex $paths 0]
+        }
+    }
+    read_liberty -corner $corner [dict get $slice_liberty $corner]
+}
+
+# DATABASE
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC_FILE)
+source [file join $platform_dir setRC.tcl]
+
+# The platform estimates clock wires at 51 ohm/um. The trunks run on M5 to
+# M7, at 19 ohm/um or less.
+set_wire_rc -clock -layer M5
+
+# CELL LIST
+set dont_use_channel [open $::env(DONT_USE_FILE)]
+set dont_use_cells [split [string trim [read $dont_use_channel]] \n]
+close $dont_use_channel
+set_dont_use [get_lib_cells -quiet $dont_use_cells]
+
+# The top routes signals on M1 to M7. M8 and M9 carry power only.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# STAGE FIGURES
+# Cells without taps and slices, the SLVT share, setup in functional mode
+# at SS, and hold in functional mode at SS and FF.
+proc report_stage {stage} {
+    set cells 0
+    set slvt 0
+    set area 0.0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set_case_analysis 0 [get_ports test_se]
+    set setup [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    unset_case_analysis [get_ports test_se]
+    set hold_shift [sta::worst_slack_cmd min]
+    puts [format "%s cells %d area_um2 %.1f slvt_pct %.1f" $stage $cells $area [expr {100.0 * $slvt / $cells}]]
+    puts [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_with_scan_ps %.1f" $stage \
+        [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_shift]]
+}

@@ -1,0 +1,87 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+set_propagated_clock [all_clocks]
+
+set dbu [$block getDbUnitsPerMicron]
+set stage_root [file rootname $::env(STAGE_OUTPUT)]
+
+# GLOBAL ROUTE
+# Signals and clocks use M2 to M7 and M1 holds only the cell pins. The
+# slices block M1 to M5 over their whole outline, so the wiring across the
+# strip runs in the spine and on M6 and M7 over the slices. M2 and M3 keep
+# a quarter of their tracks for the detailed router.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+
+# The router writes its report only when it overflows, so an old report
+# must not be left over from an earlier run.
+proc overflow_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all {bbox\s*=} [read $channel]]
+    close $channel
+    return $count
+}
+
+set congestion_report ${stage_root}_congestion.rpt
+file delete -force $congestion_report ${stage_root}_congestion_repair.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+set overflow [overflow_markers $congestion_report]
+puts "ROUTE congestion_markers $overflow"
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stage ROUTE_GLOBAL
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${stage_root}_congestion_repair.rpt
+set repair_overflow [overflow_markers ${stage_root}_congestion_repair.rpt]
+puts "ROUTE after repair congestion_markers $repair_overflow"
+incr overflow $repair_overflow
+estimate_parasitics -global_routing
+report_stage ROUTE_REPAIRED
+write_db ${stage_root}_global.odb
+
+# GATE TO DETAILED ROUTING
+set_case_analysis 0 [get_ports test_se]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+unset_case_analysis [get_ports test_se]
+if {$overflow > 0} {
+    error "global route overflows in $overflow places"
+}
+if {$setup < -20.0 || $hold < -5.0} {
+    error [format "timing too far off for detailed routing: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
+puts "ROUTE drc_violations [detailed_route_num_drvs]"
+
+set wire_length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        incr wire_length [$wire getLength]
+    }
+}
+puts [format "ROUTE wire_length_um %.0f" [expr {double($wire_length) / $dbu}]]
+
+# EXTRACTED TIMING
+# Extraction drops the router's patches from the database, so it follows
+# the write. The ECO stage reads this SPEF at both corners.
+write_db $::env(STAGE_OUTPUT)
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef ${stage_root}.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner ${stage_root}.spef
+}
+report_stage ROUTE
