@@ -82,10 +82,10 @@ record beside this table.
      - 20,069 cells, 2,572
    * - :doc:`008-slice-reach32-route`
      - slice
-     - detailed route (first pass)
+     - detailed route, stopped in its first pass
      - +12.8
      - 0
      - +14.7 (FF)
      - 0
-     - not finished
+     - 8,317 at 90% of the first pass
      - 6,186 (cells, 42,010)

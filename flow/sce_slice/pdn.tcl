@@ -19,8 +19,9 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 # lies (PDN-0179, rails left without a connection). Minimum-width straps
 # centred between two rails (offset 0.135 um, a pair 0.27 um apart) leave
 # every stack in place.
-add_pdn_stripe -grid slice -layer M4 -width 0.024 -spacing 0.246 -pitch 4.32 -offset 0.135 \
-    -extend_to_boundary
+# The M4 straps stop at the core, so that the block's supply pins stay on M5
+# alone, where the top joins them.
+add_pdn_stripe -grid slice -layer M4 -width 0.024 -spacing 0.246 -pitch 4.32 -offset 0.135
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.6 \
     -extend_to_boundary
 add_pdn_connect -grid slice -layers {M1 M2}

@@ -1,0 +1,120 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins leave the net for the build and
+# join the nearest leaf of the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {rclk wclk}} {
+            continue
+        }
+        lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "CTS detached [llength $sram_clock_pins] SRAM clock pins"
+
+# CLOCK TREE
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets
+
+# LEAVES OF THE FREE-RUNNING TREE
+# Walk from the clock port through the tree buffers, never through a clock
+# gate, and keep each net that clocks a flop.
+proc free_running_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set clocks_flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[$master isSequential]} {
+                set clocks_flops 1
+            }
+        }
+        if {$clocks_flops} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
+}
+
+set leaves {}
+foreach leaf [free_running_leaves [$block findNet core_clk]] {
+    set location [net_driver_location $leaf]
+    if {[llength $location]} {
+        lappend leaves [list $leaf {*}$location]
+    }
+}
+puts "CTS free-running leaf nets [llength $leaves]"
+
+foreach pin $sram_clock_pins {
+    lassign $pin iterm original
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "CTS %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# BUDGETS ON THE BUILT TREE
+# Port delays count from the mean arrival at the registers, which exists
+# only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_stage CTS_TREE
+
+# TIMING REPAIR AT SS AND FF
+# Hold is repaired with a margin for the flat timing of the top and for
+# the routed parasitics.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage CTS
+
+write_db $::env(STAGE_OUTPUT)
+write_verilog [file rootname $::env(STAGE_OUTPUT)].v

@@ -1,0 +1,91 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+set_propagated_clock [all_clocks]
+
+set stage_root [file rootname $::env(STAGE_OUTPUT)]
+
+# EXTRACTED TIMING
+# The routing stage extracted its database after writing it. The kit has
+# one set of extraction rules, read at both corners.
+foreach corner {SS FF} {
+    read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
+}
+report_stage ECO_BEFORE
+
+set_case_analysis 0 [get_ports test_se]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
+    > ${stage_root}_before.paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+    >> ${stage_root}_before.paths.txt
+unset_case_analysis [get_ports test_se]
+
+if {$setup >= 0 && $hold >= 0} {
+    puts "ECO nothing to repair"
+    write_db $::env(STAGE_OUTPUT)
+    exit
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+# Cells that stay as they are keep their place. Only repair buffers and
+# resized cells may move in legalization.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" \
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# NETS TO REROUTE
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again from fresh guides.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "ECO rerouting [dict size $touched] nets"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file ${stage_root}_congestion.rpt
+detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
+puts "ECO drc_violations [detailed_route_num_drvs]"
+
+# Extraction drops the router's patches, so it follows the write.
+write_db $::env(STAGE_OUTPUT)
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef ${stage_root}.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner ${stage_root}.spef
+}
+report_stage ECO

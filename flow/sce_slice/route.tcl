@@ -1,0 +1,132 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+set_propagated_clock [all_clocks]
+
+set stage_root [file rootname $::env(STAGE_OUTPUT)]
+
+# GLOBAL ROUTE
+# Signals and clocks use M2 to M5, and M1 holds only the cell pins. M2 and
+# M3 carry most of the wiring and keep a quarter of their tracks for the
+# detailed router. M4 and M5 keep less, because the lane pins above the
+# FIFO column escape sideways on M4 in the 1 um between the SRAMs and the
+# die edge.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.10
+
+# The router writes its report only when it overflows, so an old report
+# must not be left over from an earlier run.
+set congestion_report ${stage_root}_congestion.rpt
+file delete -force $congestion_report ${stage_root}_congestion_repair.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# CONGESTION AT THE SRAM PINS
+# Every SRAM pin is on the macro's core-facing edge. The strip of 6 um
+# beside that edge carries all of its escapes, so overflow there is counted
+# apart from the rest.
+set dbu [$block getDbUnitsPerMicron]
+set pin_strips {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set strip [expr {round(6.0 * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        lappend pin_strips [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+    } else {
+        lappend pin_strips [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+}
+
+proc count_overflow {report strips} {
+    set total 0
+    set at_pins 0
+    if {![file exists $report]} {
+        return [list 0 0]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+                $line -> x0 y0 x1 y1]} {
+            continue
+        }
+        incr total
+        set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+        foreach strip $strips {
+            lassign $strip left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                incr at_pins
+                break
+            }
+        }
+    }
+    close $channel
+    return [list $total $at_pins]
+}
+
+lassign [count_overflow $congestion_report $pin_strips] overflow_total overflow_at_pins
+puts "ROUTE congestion_markers $overflow_total at_sram_pins $overflow_at_pins"
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stage ROUTE_GLOBAL
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${stage_root}_congestion_repair.rpt
+lassign [count_overflow ${stage_root}_congestion_repair.rpt $pin_strips] repair_total repair_at_pins
+puts "ROUTE after repair congestion_markers $repair_total at_sram_pins $repair_at_pins"
+incr overflow_total $repair_total
+incr overflow_at_pins $repair_at_pins
+estimate_parasitics -global_routing
+report_stage ROUTE_REPAIRED
+write_db ${stage_root}_global.odb
+
+# GATE TO DETAILED ROUTING
+# Detailed routing takes most of the run, so it starts only on a clean
+# global route with timing within a few picoseconds.
+set_case_analysis 0 [get_ports test_se]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+unset_case_analysis [get_ports test_se]
+if {$overflow_total > 0} {
+    error "global route overflows in $overflow_total places, $overflow_at_pins of them beside SRAM pins"
+}
+if {$setup < -20.0 || $hold < -5.0} {
+    error [format "timing too far off for detailed routing: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "ROUTE drc_violations $violations"
+
+# ASAP7 has no antenna rules, so this only confirms that none are read.
+check_antennas
+
+set wire_length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        incr wire_length [$wire getLength]
+    }
+}
+puts [format "ROUTE wire_length_um %.0f" [expr {double($wire_length) / $dbu}]]
+
+# EXTRACTED TIMING
+# Extraction drops the router's patches from the database, so it follows
+# the write. The ECO stage reads this SPEF at both corners.
+write_db $::env(STAGE_OUTPUT)
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef ${stage_root}.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner ${stage_root}.spef
+}
+report_stage ROUTE
