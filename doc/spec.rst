@@ -524,6 +524,12 @@ scan ports and ties the outputs low. The flow swaps flops for scan flops and
 stitches the chains by location. In ``shift`` mode ``test_se`` is 1 and both
 clocks run at 100 MHz.
 
+The top's ``core_clk`` flops form chains 64 to 70 in seven strips of equal
+count from west to east, each running east and back west so that both ends
+are at the west edge. Chain 71 holds the ``apb_clk`` flops. The second stage
+of each synchronizer follows its first stage directly on its chain, so that
+no chain ends on a first stage.
+
 Memories
 --------
 
@@ -562,7 +568,10 @@ Power
 -----
 
 The slice grid has M1 and M2 rails, M4 and M5 straps, straps over the SRAMs
-for their M4 pins, and supply pins on M5. The top adds M6 and M7 straps and a
+for their M4 pins, and supply pins on M5. The M4 straps are pairs of
+minimum-width (0.024 um) straps centred between two rails every 4.32 um,
+because a wider strap takes the M4 pads of the rail via stacks (run 004).
+They stop at the core, so the supply pins stay on M5. The top adds M6 and M7 straps and a
 mesh on M8 and M9, with its supply pins on M9. The static drop limit of 2% per
 rail is shared as 1.0% in the slice, from its M5 pins, and 1.0% in the top,
 from its M9 pins. Every SRAM draws 3 mW at full load.

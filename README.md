@@ -8,25 +8,36 @@ records. It is a 4:1 strip of eight hardened slices of 64 channels
 (`sce_slice`) under a spine of top logic (`sce_top`), built only from the
 yield-approved cell list.
 
-![placed slice](runs/001-slice-place.png)
+![placed top](runs/007-top-place.png)
 
 The design is **not signed off**. Open items stand in `signoff/pending`.
 
 ## Targets
+
+Figures name the run that made them (bench runs by their plusargs, flow
+runs by their record in `runs/`). Timing before detailed routing is on
+placement or global-route parasitics, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | shift rate, workload | 1000 per 1000 clocks | 1000 | bench `test=workload` |
 | literal-only rate | about 333 | 332 | bench `test=literal` |
 | halt on fail | at most 10 clocks | 6 | bench `test=halt` |
-| setup at SS, slice | WNS >= 0 | +70.5 ps at placement, ideal clocks | runs 001 |
-| hold at SS and FF | >= 0 | not yet timed | |
-| cells off the list | 0 | 0 (slice placed, top synthesized) | runs 001 |
-| SLVT share | at most 25% per level | slice 0% placed; top not placed | runs 001 |
-| slice cells | 27,000 planned | 60,638 at reach 64 (first synthesis) | runs 001 |
-| channels between slices | at most 12 um | 6 um planned | |
-| static IR drop | 1.0% slice, 1.0% top | not yet analysed | |
-| bench mutants | 26 of 30, 14 of 20 | passed, 6 survivors | CI |
+| setup at SS, slice | WNS >= 0 | +12.8 ps after global route | runs 008 |
+| hold at SS and FF, slice | >= 0 | +14.7 ps after global route | runs 008 |
+| setup at SS, top | WNS >= 0 | +7.6 ps after global route, on stand-in slice views | runs 007 |
+| hold at SS and FF, top | >= 0 | +9.8 ps after global route, on stand-in slice views | runs 007 |
+| detailed routing | no violation | slice 8,317, top 10,221 when stopped in the first pass | runs 007, 008 |
+| cells off the list | 0 | 0 in every netlist built (synthesis and placement, both levels) | runs 001, 002 |
+| SLVT share | at most 25% per level | slice 0.2%, top 0.1% after the clock tree | runs 007, 008 |
+| slice cells | 27,000 planned, 54,000 ceiling | 35,250 at synthesis (`XBAR_REACH` 32) | runs 003, 008 |
+| top cells (own) | 14,000 planned, 28,000 ceiling | 16,083 placed | runs 007 |
+| channels between slices | at most 12 um | 6.048 um | runs 007 |
+| static IR drop | 1.0% slice, 1.0% top | not analysed | |
+| coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | CI |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI |
+
+Neither level is routed clean, so no level has had a whole sign-off run.
 
 ## Use
 
