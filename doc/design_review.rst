@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by readers who had only the
-requirements and the plan. Each finding below has its failing case, its
+The plan went through two reviews before design work, each working only
+from the requirements and the plan. Each finding below has its failing case, its
 severity, the fix that the specification now carries, and the bench run or
 flow run that covers it. Bench runs are named by their plusargs.
 
