@@ -62,5 +62,6 @@ Weaknesses that stand:
 - The route stage's gate (no overflow, setup above -20 ps, hold above -5 ps
   before detailed routing) has not been seen to fail.
 - The scan shift simulation passes on the reworked slice (eight chains of
-  941 and 942 flops).
+  941 and 942 flops, 64 s) and on the top's scanned database (all 72
+  chains, 225 s), both before the clock tree.
 - The four-state run covers the RTL, not a netlist.
