@@ -42,7 +42,7 @@ floorplan-check: slice-place
 # Every level and script runs even after a failure, and the target fails at
 # the end if any of them did. The cell reports read the final netlists that
 # the sign-off runs write.
-signoff: slice-place celllist
+signoff: slice-views top-final celllist
 	status=0; \
 	for level in $(LEVELS); do \
 		$(SIGNOFF_RUN) signoff/$$level.toml || status=1; \

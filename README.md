@@ -51,9 +51,11 @@ runs the model's self-test, the slice flow through placement, the early
 constraint check of both levels and the floorplan check.
 
 Other targets: `make cases` writes the bench's cases from the reference
-model, `make slice-place` runs the slice flow to placement, `make signoff`
-runs the whole sign-off of every level. `build/` may be a link to a cache
-folder.
+model; `make slice-views` and `make top-final` run each level's flow (the
+stages in between have targets of their own, such as `slice-place`);
+`make scan-shift`, `make four-state` and `make flat-timing` run the own
+checks listed in `doc/checks.rst`; `make signoff` runs the whole sign-off
+of every level with those checks. `build/` may be a link to a cache folder.
 
 ## Layout
 
