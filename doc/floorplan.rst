@@ -88,9 +88,12 @@ Every signal pin is on M5, on the track grid.
        ``c`` = 0 to 63, then ``fmt_unload_valid``, ``fmt_shift``,
        ``fmt_se``, ``fmt_capture``
 
-The ``lane_`` pins thus lie over the FIFO column and the ``rec_`` pins over
-the fail-buffer half. Pins of a group are spread evenly over their part of
-the edge.
+The north pins stand between the two SRAM columns, 1 um clear of each:
+the strip between an SRAM's top edge and the die edge is about 1.1 um high,
+and with 50 pins above the SRAMs the global route overflowed there (runs
+009). The ``lane_`` pins thus lie just east of the FIFO column and the
+``rec_`` pins just west of the fail-buffer column. Pins of a group are
+spread evenly over their part of the edge.
 
 Power grid
 ----------
@@ -159,14 +162,16 @@ Routing
 -------
 
 Signals and clocks route on M2 to M5, and M1 holds only the cell pins. The
-global router keeps a quarter of the M2 and M3 tracks for the detailed
-router and a tenth of M4 and M5. The lane pins above the FIFO column escape
-sideways on M4 in the 1.08 um between the SRAMs and the die edge, and with a
-quarter of M4 kept back, one of them was routed across an SRAM instead.
+global router keeps 45% of the M2 tracks, half of the M3 tracks and a tenth
+of M4 and M5 for the detailed router. With a quarter of M2 and M3 kept, the
+global route used M2 and M3 at 46% and 60% and M4 and M5 at 14%, and
+detailed routing had not finished its first pass after 53 minutes (runs
+008); with the present setting it used them at 52%, 70%, 22% and 32%
+(runs 010).
 
 Setup and hold are repaired once more on global-route parasitics. Detailed
-routing starts only when the global route has no overflow and timing is
-within 20 ps (setup) and 5 ps (hold), and the stage reports the overflow
+routing starts only when the global route after that repair has no
+overflow and timing is within 20 ps (setup) and 5 ps (hold), and the stage reports the overflow
 beside the SRAM pins apart. ASAP7 has no antenna rules.
 
 An ECO stage then times the routed slice on extracted parasitics at SS and

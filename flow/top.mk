@@ -120,13 +120,13 @@ $(TOP)/route.sha: $(TOP)/5_1_cts.odb $(SCE_ROOT)/flow/sce_top/route.tcl $(TOP_ST
 	$(call content_stamp)
 
 $(TOP)/5_2_route.odb: $(TOP)/route.sha
-	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/route.tcl,$(TOP)/5_1_cts.odb,$@,$(TOP_CORNERS))
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/route.tcl,$(TOP)/5_1_cts.odb,$@,$(TOP_CORNERS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(TOP)/eco.sha: $(TOP)/5_2_route.odb $(SCE_ROOT)/flow/sce_top/eco.tcl $(TOP_STAGE_TCL) FORCE
 	$(call content_stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.sha
-	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/eco.tcl,$(TOP)/5_2_route.odb,$@,$(TOP_CORNERS))
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/eco.tcl,$(TOP)/5_2_route.odb,$@,$(TOP_CORNERS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(TOP)/final.sha: $(TOP)/5_3_eco.odb $(SCE_ROOT)/flow/sce_top/final.tcl $(TOP_STAGE_TCL) FORCE
 	$(call content_stamp)

@@ -78,6 +78,8 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -congestion_report_file ${stage_root}_congestion.rpt
+# The router runs on a pinned thread count, so that a run repeats exactly.
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
 puts "ECO drc_violations [detailed_route_num_drvs]"
 

@@ -197,11 +197,16 @@ set centre [expr {$pin_offset + $pin_pitch * round(($die_width / 2 - $pin_offset
 place_pin -pin_name core_clk -layer M5 -pin_size $pin_size \
     -location [list $centre $die_height] -force_to_die_boundary
 
+# North pins stay clear of the two SRAM columns: the strip between an SRAM's
+# top edge and the die edge is about 1 um high, and 50 pins above the SRAMs
+# overflowed the global route there (run 009).
 set clock_gap 1.0
+set sram_clearance 1.0
 set north_west [concat [pins_like lane_*] [pins_like cfg_*]]
 set north_east [concat [pins_like ctl_*] [pins_like rec_*]]
-place_row $north_west $die_height $core_left [expr {$centre - $clock_gap}]
-place_row $north_east $die_height [expr {$centre + $clock_gap}] $core_right
+place_row $north_west $die_height [expr {$west_x + $sram_width + $sram_clearance}] \
+    [expr {$centre - $clock_gap}]
+place_row $north_east $die_height [expr {$centre + $clock_gap}] [expr {$east_x - $sram_clearance}]
 
 set channels {}
 for {set c 0} {$c < 64} {incr c} {

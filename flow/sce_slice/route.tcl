@@ -5,12 +5,21 @@ set_propagated_clock [all_clocks]
 set stage_root [file rootname $::env(STAGE_OUTPUT)]
 
 # GLOBAL ROUTE
-# Signals and clocks use M2 to M5, and M1 holds only the cell pins. M2 and
-# M3 carry most of the wiring and keep a quarter of their tracks for the
-# detailed router. M4 and M5 keep less, because the lane pins above the
-# FIFO column escape sideways on M4 in the 1 um between the SRAMs and the
-# die edge.
-set_global_routing_layer_adjustment M2-M3 0.25
+# Signals and clocks use M2 to M5, and M1 holds only the cell pins. With a
+# quarter of M2 and M3 kept back, the global router put 46% and 60% of
+# those layers to use and left M4 and M5 at 14%, and the detailed router
+# had not finished its first pass after 53 minutes (run 008). Keeping
+# about half of M2 and M3 back moves the longer wires up to M4 and M5,
+# where most tracks were free; at 0.50 on M2 the first global route
+# overflowed by one track in 46 places on M2 (run 009), so M2 keeps 0.45.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.50
+# The lane pins on the north edge above the FIFO column escape sideways on
+# M4 in the 1 um strip between the SRAMs' top edge and the die edge. With a
+# fifth of M4 kept back, the global router overflowed there by one track in
+# 40 places and pushed lane nets across the SRAMs (run 009), so M4 and M5
+# keep a tenth back, as in run 008. A region adjustment for the strip alone
+# underflowed the capacity of the gcells that the SRAMs block (GRT-0114).
 set_global_routing_layer_adjustment M4-M5 0.10
 
 # The router writes its report only when it overflows, so an old report
@@ -80,8 +89,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file ${stage_root}_congestion_repair.rpt
 lassign [count_overflow ${stage_root}_congestion_repair.rpt $pin_strips] repair_total repair_at_pins
 puts "ROUTE after repair congestion_markers $repair_total at_sram_pins $repair_at_pins"
-incr overflow_total $repair_total
-incr overflow_at_pins $repair_at_pins
+# The detailed router follows the guides of the route after repair, so
+# that route alone decides; the first one's count stays in the log.
+set overflow_total $repair_total
+set overflow_at_pins $repair_at_pins
 estimate_parasitics -global_routing
 report_stage ROUTE_REPAIRED
 write_db ${stage_root}_global.odb
@@ -101,6 +112,8 @@ if {$setup < -20.0 || $hold < -5.0} {
 }
 
 # DETAILED ROUTE
+# The router runs on a pinned thread count, so that a run repeats exactly.
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "ROUTE drc_violations $violations"

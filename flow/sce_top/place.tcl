@@ -19,9 +19,11 @@ unset_case_analysis [get_ports test_se]
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
-# The slices are fixed. The top's cells fill a small part of the spine, so
-# the density target keeps them near their pins and slices.
-global_placement -timing_driven -density 0.60
+# The slices are fixed. The top's cells fill a small part of the spine and
+# gather near their pins and slices. At a density target of 0.60 those
+# clusters held most of the 10,221 violations of the first detailed-routing
+# pass (run 007), so they are spread to 0.45.
+global_placement -timing_driven -density 0.45
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

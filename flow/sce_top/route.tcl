@@ -8,10 +8,12 @@ set stage_root [file rootname $::env(STAGE_OUTPUT)]
 # GLOBAL ROUTE
 # Signals and clocks use M2 to M7 and M1 holds only the cell pins. The
 # slices block M1 to M5 over their whole outline, so the wiring across the
-# strip runs in the spine and on M6 and M7 over the slices. M2 and M3 keep
-# a quarter of their tracks for the detailed router.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+# strip runs in the spine and on M6 and M7 over the slices. With a quarter
+# of M2 and M3 kept back, the first pass of detailed routing left 10,221
+# violations, most on M2 in the spine's dense clusters (run 007); half of
+# M2 and M3 is kept back now, as in the stock flow, and a fifth above.
+set_global_routing_layer_adjustment M2-M3 0.50
+set_global_routing_layer_adjustment M4-M7 0.20
 
 # The router writes its report only when it overflows, so an old report
 # must not be left over from an earlier run.
@@ -42,7 +44,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file ${stage_root}_congestion_repair.rpt
 set repair_overflow [overflow_markers ${stage_root}_congestion_repair.rpt]
 puts "ROUTE after repair congestion_markers $repair_overflow"
-incr overflow $repair_overflow
+# The detailed router follows the guides of the route after repair, so
+# that route alone decides; the first one's count stays in the log.
+set overflow $repair_overflow
 estimate_parasitics -global_routing
 report_stage ROUTE_REPAIRED
 write_db ${stage_root}_global.odb
@@ -60,6 +64,8 @@ if {$setup < -20.0 || $hold < -5.0} {
 }
 
 # DETAILED ROUTE
+# The router runs on a pinned thread count, so that a run repeats exactly.
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
 puts "ROUTE drc_violations [detailed_route_num_drvs]"
 

@@ -39,6 +39,16 @@ placement or global-route parasitics, so it is an estimate.
 
 Neither level is routed clean, so no level has had a whole sign-off run.
 
+## RTL freeze
+
+The RTL is frozen from this pass on, together with the slice outline
+(82.512 x 151.200 um, from 46% starting utilization) and the 4:1 top
+outline (704.160 x 176.040 um) that it gives. A later change to `rtl/`, to
+either outline or to the slice's pin order needs a reason from a report, a
+review or a failing test, named in its commit message. The slice's north
+pins were moved clear of the SRAM columns in this pass (runs 009); that is
+a floorplan change and leaves both outlines as they were.
+
 ## Use
 
 The project needs the machine's tools: `signoff` (the sign-off command),
