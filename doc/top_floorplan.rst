@@ -189,7 +189,8 @@ Placement
 
 The top's cells are placed from the scan database with the slices fixed,
 in the slice's order of steps: a buffer on every port, timing-driven global
-placement at a density of 0.60, electrical repair, every SLVT cell moved to
+placement at a density of 0.45 (0.60 until run 011, whose clusters held
+most of the first routing pass's violations), electrical repair, every SLVT cell moved to
 its LVT twin, timing repair, and detailed placement. The scan enable is
 freed during repair so that it gets a buffer tree to the eight slices.
 
@@ -322,8 +323,11 @@ Routing
 Signals and clocks route on M2 to M7 with the cell pins on M1. M8 and M9
 carry the supply mesh only. The slices block M1 to M5 over their outline,
 so wiring along the strip stays in the spine or crosses the slices on M6
-and M7. The global router keeps a quarter of M2 and M3 and a tenth of M4 to
-M7 back for the detailed router. Setup and hold are repaired again on the
+and M7. The global router keeps half of M2 and M3 and a fifth of M4 to M7 back
+for the detailed router (a quarter and a tenth until run 011). The
+detailed router stops after eight passes, since its stubborn-tile passes
+took 10 minutes and 26 GB each without a change in run 011, and the ECO
+stage routes what is left. Setup and hold are repaired again on the
 global routes, and detailed routing starts only on a route without overflow
 and with setup within 20 ps and hold within 5 ps.
 

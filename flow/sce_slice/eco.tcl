@@ -79,8 +79,10 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file ${stage_root}_congestion.rpt
 # The router runs on a pinned thread count, so that a run repeats exactly.
+# Its stubborn-tile passes took 10 minutes each without a change on the top
+# (run 011), so an ECO stops after six passes and reports what is left.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
+detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6
 puts "ECO drc_violations [detailed_route_num_drvs]"
 
 # Extraction drops the router's patches, so it follows the write.

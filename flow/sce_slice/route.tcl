@@ -121,17 +121,9 @@ puts "ROUTE drc_violations $violations"
 # ASAP7 has no antenna rules, so this only confirms that none are read.
 check_antennas
 
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        incr wire_length [$wire getLength]
-    }
-}
-puts [format "ROUTE wire_length_um %.0f" [expr {double($wire_length) / $dbu}]]
+# The router prints the wire length by layer at its end. (A loop over the
+# nets' dbWire getLength stopped the stage in run 012: OpenROAD's Tcl
+# binding returns that length as a pointer, not a number.)
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database, so it follows

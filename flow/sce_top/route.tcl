@@ -65,21 +65,17 @@ if {$setup < -20.0 || $hold < -5.0} {
 
 # DETAILED ROUTE
 # The router runs on a pinned thread count, so that a run repeats exactly.
+# On stand-in views it reached 43 violations in its fourth pass and 39 in
+# its first stubborn-tile pass, all on M5, and each further stubborn pass
+# took 10 minutes and 26 GB without a change (run 011). It stops after
+# eight passes, and the ECO stage takes what is left.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
+detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 8
 puts "ROUTE drc_violations [detailed_route_num_drvs]"
 
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        incr wire_length [$wire getLength]
-    }
-}
-puts [format "ROUTE wire_length_um %.0f" [expr {double($wire_length) / $dbu}]]
+# The router prints the wire length by layer at its end. (A loop over the
+# nets' dbWire getLength stopped the stage in run 012: OpenROAD's Tcl
+# binding returns that length as a pointer, not a number.)
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database, so it follows
