@@ -113,8 +113,12 @@ if {$setup < -20.0 || $hold < -5.0} {
 
 # DETAILED ROUTE
 # The router runs on a pinned thread count, so that a run repeats exactly.
+# In run 010 passes 0 to 5 left 11,072, 1,364, 976, 130, 106 and 101
+# violations, pass 8 left 96 and pass 9 (stubborn tiles) 12. Passes 10 and
+# later were not run, so the router stops after pass 9 and the ECO stage
+# takes what is left.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
+detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 9
 set violations [detailed_route_num_drvs]
 puts "ROUTE drc_violations $violations"
 

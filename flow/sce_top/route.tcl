@@ -65,12 +65,13 @@ if {$setup < -20.0 || $hold < -5.0} {
 
 # DETAILED ROUTE
 # The router runs on a pinned thread count, so that a run repeats exactly.
-# On stand-in views it reached 43 violations in its fourth pass and 39 in
-# its first stubborn-tile pass, all on M5, and each further stubborn pass
-# took 10 minutes and 26 GB without a change (run 011). It stops after
-# eight passes, and the ECO stage takes what is left.
+# On stand-in views it reached 43 violations in pass 3 and 41 after the
+# guide-tile passes 4 and 5; the stubborn-tile passes that followed took 10
+# minutes and 26 GB each and left 39 (run 011), all on M5 between port
+# wires and the supply vias of the bottom row (run 012), which routing
+# cannot move. The router stops after pass 5.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 8
+detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 5
 puts "ROUTE drc_violations [detailed_route_num_drvs]"
 
 # The router prints the wire length by layer at its end. (A loop over the
