@@ -22,12 +22,14 @@ define content_stamp
 endef
 
 # A stage runs in its own OpenROAD session and keeps its log beside its
-# database. The fourth argument adds settings to its environment.
+# database. The fourth argument adds settings to its environment. A stage
+# that fails keeps its database as *.failed.odb, since a routed one can take
+# an hour to make again.
 define run_stage
 	@echo "$(2) -> $(notdir $(3))"
 	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SLICE_SDC) DONT_USE_FILE=$(DONT_USE) $(4) \
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) $(OPENROAD) $(1) > $(3:.odb=.log) 2>&1 \
-	|| (tail -30 $(3:.odb=.log); rm -f $(3); exit 1)
+	|| (tail -30 $(3:.odb=.log); if [ -f $(3) ]; then mv -f $(3) $(3:.odb=.failed.odb); fi; exit 1)
 	@grep -E "^(FLOORPLAN|SCAN|PLACE|PDN|CTS|ROUTE|ECO|FINAL) " $(3:.odb=.log) || true
 endef
 

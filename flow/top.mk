@@ -58,13 +58,15 @@ $(TOP)/1_synth_flat.v: $(TOP)/1_synth.v
 # TOP STAGES
 TOP_LOAD := $(SCE_ROOT)/flow/load.tcl $(SCE_ROOT)/flow/sce_top/load.tcl $(SLICE_LIBERTY) $(TOP_SDC) $(DONT_USE)
 
-# The fourth argument adds settings to the stage's environment.
+# The fourth argument adds settings to the stage's environment. A stage
+# that fails keeps its database as *.failed.odb, since a routed one can take
+# an hour to make again.
 define run_top_stage
 	@echo "$(2) -> $(notdir $(3))"
 	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(TOP_SDC) DONT_USE_FILE=$(DONT_USE) \
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIBERTY=$(SLICE_LIBERTY) QT_QPA_PLATFORM=offscreen $(4) \
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) $(OPENROAD) $(1) > $(3:.odb=.log) 2>&1 \
-	|| (tail -30 $(3:.odb=.log); rm -f $(3); exit 1)
+	|| (tail -30 $(3:.odb=.log); if [ -f $(3) ]; then mv -f $(3) $(3:.odb=.failed.odb); fi; exit 1)
 	@grep -E "^(FLOORPLAN|PDN|SCAN|PLACE|CTS|ROUTE|ECO|FINAL) " $(3:.odb=.log) || true
 endef
 

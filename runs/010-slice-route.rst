@@ -54,9 +54,57 @@ Detailed routing, violations after each pass (8 threads):
    * - 5
      - 101
      - about 5 min
+   * - 6 to 8
+     - 96 after pass 8 (all on M5)
+     - about 10 min
+   * - 9 (stubborn tiles)
+     - 12
+     - about 19 min
 
-In passes 1 to 3 a few hard tiles held the whole pass on one thread for
-most of its time.
+The route stage of this run had no limit on the router's passes (64 by
+default), each stubborn-tile pass took 10 to 20 minutes, and the stage
+script still had the wire-length loop that stopped run 012 after routing.
+The database was therefore taken from the running session with gdb: its
+search-and-repair function returned at once from pass 10 on, and
+OpenROAD's ``writeDb`` was called where the router returns, before the
+script's later lines. The rest of the stage (antenna check, database,
+extraction and SPEF) ran from a one-off script in the build folder with
+the stage's own commands. The committed route stage now stops the router
+after pass 9 and has no wire-length loop, so ``make`` repeats this
+database. The stage's log was overwritten by a later start of the stage
+that was stopped at once; the figures above were read from it beforehand.
+
+After routing, the ECO stage found timing met and kept the database as it
+was. A detailed-routing pass started on it for the 12 violations rerouted
+every tile (327 new violations a third of the way through its first pass,
+after 10 minutes) and was stopped; the ECO stage no longer routes when
+timing is met. Final stage, GDS and the hand-off views (LEF, Liberty at
+SS, TT and FF, each in a session of its own, netlist, SPEF, GDS) followed
+with ``make slice-views``.
+
+Report lines::
+
+    ROUTE cells 42247 area_um2 6206.6 slvt_pct 0.2
+    ROUTE setup_wns_ps 17.3 setup_tns_ps 0.0 hold_wns_ps 6.6
+    ECO nothing to repair
+    FINAL cells 42247 area_um2 6206.6 slvt_pct 0.2
+    FINAL setup_wns_ps 17.3 setup_tns_ps 0.0 hold_wns_ps 6.6
+
+(Functional mode, worst of SS and FF, extracted parasitics.) The worst
+setup path runs from the input ``rec_ready`` to the write port of the fail
+buffer's low SRAM.
+
+.. image:: 010-slice-final.png
+   :width: 400
+
+The 12 violations left, all on M5 (7 spacing, 3 end-of-line spacing, 2
+end-of-line keep-out), lie between a signal pin on the die edge and a
+supply strap beside it: ``fmt_unload[12]``, ``[53]`` and ``[57]`` and
+``fmt_load[45]`` at the south edge (y 0.275 um) and ``rec_data[47]``,
+``[48]`` and ``[93]`` at the north edge (y 150.9 um). Pins are spread
+evenly along their edge without regard to the M5 straps, so a few land
+within end-of-line spacing of one. The fix belongs to the floorplan: keep
+pins off the tracks next to each M5 strap.
 
 Clock tree
 ----------

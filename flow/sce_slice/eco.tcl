@@ -21,11 +21,13 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
     >> ${stage_root}_before.paths.txt
 unset_case_analysis [get_ports test_se]
 
-# With timing met, the stage still runs the detailed router, which takes up
-# what the routing stage left (12 violations in run 010).
-set repair [expr {$setup < 0 || $hold < 0}]
-if {!$repair} {
-    puts "ECO timing met, routing only"
+# With timing met the routed database stands as it is. A detailed-routing
+# pass on it reroutes every tile: in run 010 it stood at 327 new violations
+# a third of the way through its first pass after 10 minutes.
+if {$setup >= 0 && $hold >= 0} {
+    puts "ECO nothing to repair"
+    write_db $::env(STAGE_OUTPUT)
+    exit
 }
 
 # REPAIR ON EXTRACTED PARASITICS
@@ -36,51 +38,49 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-if {$repair} {
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 10
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
 
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" \
-                && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" \
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # NETS TO REROUTE
-    # Every net on a new, resized or moved cell loses its wires and is routed
-    # again from fresh guides.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    puts "ECO rerouting [dict size $touched] nets"
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental -congestion_report_file ${stage_root}_congestion.rpt
 }
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# NETS TO REROUTE
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again from fresh guides.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "ECO rerouting [dict size $touched] nets"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file ${stage_root}_congestion.rpt
 # The router runs on a pinned thread count, so that a run repeats exactly.
 # Its stubborn-tile passes took 10 minutes each without a change on the top
 # (run 011), so an ECO stops after six passes and reports what is left.
