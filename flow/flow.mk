@@ -5,7 +5,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_THREADS := 4
 # Detailed routing takes most of a run and gets more threads of its own.
-ROUTE_THREADS := 8
+# The router's result depends on its thread count, so each level's count is
+# pinned: ten for the slice, whose routing is the longest stage of the
+# flow, and eight for the top.
+SLICE_ROUTE_THREADS := 10
+TOP_ROUTE_THREADS := 8
 PYTHON_EXE ?= python3
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
@@ -135,13 +139,13 @@ $(SLICE)/route.sha: $(SLICE)/6_cts.odb $(SCE_ROOT)/flow/sce_slice/route.tcl $(SL
 	$(call content_stamp)
 
 $(SLICE)/7_route.odb: $(SLICE)/route.sha
-	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/route.tcl,$(SLICE)/6_cts.odb,$@,SCE_SCAN_FREE=1 ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/route.tcl,$(SLICE)/6_cts.odb,$@,SCE_SCAN_FREE=1 ROUTE_THREADS=$(SLICE_ROUTE_THREADS))
 
 $(SLICE)/eco.sha: $(SLICE)/7_route.odb $(SCE_ROOT)/flow/sce_slice/eco.tcl $(SLICE_STAGE_TCL) FORCE
 	$(call content_stamp)
 
 $(SLICE)/8_eco.odb: $(SLICE)/eco.sha
-	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/eco.tcl,$(SLICE)/7_route.odb,$@,SCE_SCAN_FREE=1 ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/eco.tcl,$(SLICE)/7_route.odb,$@,SCE_SCAN_FREE=1 ROUTE_THREADS=$(SLICE_ROUTE_THREADS))
 
 slice-cts: $(SLICE)/6_cts.odb
 slice-route: $(SLICE)/7_route.odb

@@ -25,7 +25,30 @@ $(SLICE_VIEWS)/sce_slice.lef: $(SLICE_VIEWS)/abstract.sha
 
 $(SLICE_VIEWS)/sce_slice_SS.lib: $(SLICE_VIEWS)/sce_slice.lef
 
-ifeq ($(SLICE_VIEW_SOURCE),placed)
+# SLICE_VIEW_SOURCE=cts takes LEF and Liberty at SS, TT and FF (a session
+# each) from the slice after its clock tree, on placement parasitics, so
+# that the top can be built while the slice routes. Its clock latency is
+# that of the unrouted tree, so the top's tree is balanced to a stand-in.
+SLICE_CTS_VIEWS := $(SCE_BUILD)/slice_views_cts
+
+$(SLICE_CTS_VIEWS)/sce_slice_%.lib: $(SLICE)/6_cts.odb $(SCE_ROOT)/flow/sce_slice/views.tcl $(SLICE_SDC)
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SLICE_SDC) SCE_SCAN_FREE=1 SCE_TIMING_MODEL=1 \
+	VIEW_CORNER=$* VIEWS_DIR=$(@D) STAGE_INPUT=$(SLICE)/6_cts.odb VIEW_PARASITICS=placement \
+	$(OPENROAD) $(SCE_ROOT)/flow/sce_slice/views.tcl > $(@D)/views_$*.log 2>&1 \
+	|| (tail -20 $(@D)/views_$*.log; rm -f $@; exit 1)
+	@grep -E "^VIEWS " $(@D)/views_$*.log
+
+$(SLICE_CTS_VIEWS)/sce_slice_TT.lib: $(SLICE_CTS_VIEWS)/sce_slice_SS.lib
+$(SLICE_CTS_VIEWS)/sce_slice_FF.lib: $(SLICE_CTS_VIEWS)/sce_slice_TT.lib
+
+ifeq ($(SLICE_VIEW_SOURCE),cts)
+SLICE_LEF := $(SLICE_CTS_VIEWS)/sce_slice.lef
+SLICE_LIBERTY := $(SLICE_CTS_VIEWS)/sce_slice_SS.lib
+SLICE_LIBERTY_FAST := $(SLICE_CTS_VIEWS)/sce_slice_FF.lib
+SLICE_GDS :=
+$(SLICE_LEF): $(SLICE_LIBERTY)
+else ifeq ($(SLICE_VIEW_SOURCE),placed)
 SLICE_LEF := $(SLICE_VIEWS)/sce_slice.lef
 SLICE_LIBERTY := $(SLICE_VIEWS)/sce_slice_SS.lib
 SLICE_LIBERTY_FAST := $(SLICE_LIBERTY)
@@ -122,13 +145,13 @@ $(TOP)/route.sha: $(TOP)/5_1_cts.odb $(SCE_ROOT)/flow/sce_top/route.tcl $(TOP_ST
 	$(call content_stamp)
 
 $(TOP)/5_2_route.odb: $(TOP)/route.sha
-	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/route.tcl,$(TOP)/5_1_cts.odb,$@,$(TOP_CORNERS) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/route.tcl,$(TOP)/5_1_cts.odb,$@,$(TOP_CORNERS) ROUTE_THREADS=$(TOP_ROUTE_THREADS))
 
 $(TOP)/eco.sha: $(TOP)/5_2_route.odb $(SCE_ROOT)/flow/sce_top/eco.tcl $(TOP_STAGE_TCL) FORCE
 	$(call content_stamp)
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.sha
-	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/eco.tcl,$(TOP)/5_2_route.odb,$@,$(TOP_CORNERS) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/eco.tcl,$(TOP)/5_2_route.odb,$@,$(TOP_CORNERS) ROUTE_THREADS=$(TOP_ROUTE_THREADS))
 
 $(TOP)/final.sha: $(TOP)/5_3_eco.odb $(SCE_ROOT)/flow/sce_top/final.tcl $(TOP_STAGE_TCL) FORCE
 	$(call content_stamp)

@@ -175,25 +175,71 @@ proc pins_like {pattern} {
     return [lsort -dictionary $names]
 }
 
+# The M5 supply straps of the grid (pdn stage: width 0.12, spacing 0.072,
+# pitch 4.32, the first strap centred 0.6 um from the core's west edge) run
+# to within 0.288 um of the die edge, so
+# a pin on a track within end-of-line reach of a strap cannot be routed
+# clean: run 010 left 12 M5 violations between such pins and straps. Pins
+# keep strap_clearance from each strap pair; the pdn stage checks this
+# against the straps it builds.
+set strap_first [expr {$core_left + 0.6 - 0.06}]
+set strap_pitch 4.32
+set strap_pair 0.312
+set strap_clearance 0.1
+
+proc track_clear {track} {
+    global pin_pitch pin_offset pin_size strap_first strap_pitch strap_pair strap_clearance
+    set half [expr {[lindex $pin_size 0] / 2.0}]
+    set low [expr {$pin_offset + $track * $pin_pitch - $half}]
+    set high [expr {$pin_offset + $track * $pin_pitch + $half}]
+    set k [expr {int(floor(($low - $strap_first) / $strap_pitch))}]
+    foreach j [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+        set strap_low [expr {$strap_first + $j * $strap_pitch - $strap_clearance}]
+        set strap_high [expr {$strap_first + $j * $strap_pitch + $strap_pair + $strap_clearance}]
+        if {$high > $strap_low && $low < $strap_high} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Pins are spread evenly over the clear tracks between left and right, at
+# least two tracks apart.
 proc place_row {names y left right} {
     global pin_pitch pin_offset pin_size
     set first [expr {int(ceil(($left - $pin_offset) / $pin_pitch))}]
     set last [expr {int(floor(($right - $pin_offset) / $pin_pitch))}]
-    set count [llength $names]
-    set step [expr {($last - $first) / max($count, 1)}]
-    if {$step < 2} {
-        error "[llength $names] pins do not fit between $left and $right"
+    set clear {}
+    for {set track $first} {$track <= $last} {incr track} {
+        if {[track_clear $track]} {
+            lappend clear $track
+        }
     }
-    set track [expr {$first + $step / 2}]
+    set count [llength $names]
+    if {$count == 0} {
+        return
+    }
+    set step [expr {double([llength $clear]) / $count}]
+    set previous ""
+    set index 0
     foreach name $names {
+        set track [lindex $clear [expr {int(($index + 0.5) * $step)}]]
+        if {$previous ne "" && $track - $previous < 2} {
+            error "$count pins do not fit on the clear tracks between $left and $right"
+        }
         place_pin -pin_name $name -layer M5 -pin_size $pin_size \
             -location [list [expr {$pin_offset + $track * $pin_pitch}] $y] \
             -force_to_die_boundary
-        incr track $step
+        set previous $track
+        incr index
     }
 }
 
-set centre [expr {$pin_offset + $pin_pitch * round(($die_width / 2 - $pin_offset) / $pin_pitch)}]
+set centre_track [expr {round(($die_width / 2 - $pin_offset) / $pin_pitch)}]
+while {![track_clear $centre_track]} {
+    incr centre_track
+}
+set centre [expr {$pin_offset + $pin_pitch * $centre_track}]
 place_pin -pin_name core_clk -layer M5 -pin_size $pin_size \
     -location [list $centre $die_height] -force_to_die_boundary
 

@@ -50,4 +50,49 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "PDN grid built, supply pins connected"
 
+# The floorplan keeps each M5 signal pin at least 0.1 um clear of the M5
+# straps (run 010: pins beside straps left violations the router could not
+# clear). Check that against the straps built here.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.1 * $dbu) - 1}]
+# Straps of one net stop 0.288 um short of the die edge, but the pin's wire
+# runs on inward past that point, so straps within 1 um of a pin count.
+set reach [expr {round(1.0 * $dbu)}]
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5"} {
+                lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+}
+if {[llength $straps] == 0} {
+    error "no M5 straps found for the pin clearance check"
+}
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            incr checked
+            foreach strap $straps {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {[$box yMax] > $sy0 - $reach && [$box yMin] < $sy1 + $reach \
+                        && [$box xMax] > $sx0 - $clearance && [$box xMin] < $sx1 + $clearance} {
+                    error "pin [$bterm getName] lies within 0.1 um of an M5 strap at x [expr {double($sx0) / $dbu}]"
+                }
+            }
+        }
+    }
+}
+puts "PDN $checked M5 pins clear of [llength $straps] M5 straps"
+
 write_db $::env(STAGE_OUTPUT)

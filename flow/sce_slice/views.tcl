@@ -24,7 +24,14 @@ read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef ${final_root}.spef
+# Stand-in views from the slice after its clock tree (VIEW_PARASITICS set to
+# placement) rest on placement estimates; the hand-off views on the SPEF.
+set routed [expr {![info exists ::env(VIEW_PARASITICS)] || $::env(VIEW_PARASITICS) ne "placement"}]
+if {$routed} {
+    read_spef ${final_root}.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # TIMING MODEL
 write_timing_model -library_name sce_slice_${corner} -cell_name sce_slice \
@@ -36,7 +43,11 @@ puts "VIEWS sce_slice_${corner}.lib written"
 # and above only.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers [file join $views_dir sce_slice.lef]
-    file copy -force ${final_root}.v [file join $views_dir sce_slice.v]
-    file copy -force ${final_root}.spef [file join $views_dir sce_slice.spef]
-    puts "VIEWS sce_slice.lef, sce_slice.v and sce_slice.spef written"
+    if {$routed} {
+        file copy -force ${final_root}.v [file join $views_dir sce_slice.v]
+        file copy -force ${final_root}.spef [file join $views_dir sce_slice.spef]
+        puts "VIEWS sce_slice.lef, sce_slice.v and sce_slice.spef written"
+    } else {
+        puts "VIEWS sce_slice.lef written"
+    }
 }

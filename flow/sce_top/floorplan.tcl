@@ -129,8 +129,37 @@ set m7_size {0.032 0.216}
 
 # South: formatter and slice scan pins straight under the slice pins they
 # join, so each port buffer sits in the band on a vertical wire.
+# A port whose track falls under an M7 strap pair, or within 0.15 um of
+# it, moves to the nearest clear track: the pair's via stacks to the bottom
+# row's rails put M5 shapes there, and run 012 left 24 violations between
+# them and port wires. The pairs repeat as the pdn stage builds them: pitch
+# a tenth of the slice pitch, the first strap centred at the core's west
+# edge plus the stage's offset, two straps of 0.288 um 0.384 um apart. The
+# pdn stage checks the ports against the straps it builds.
+set strap_pitch [expr {($slice_width + $channel) / 10}]
+set channel_middle [expr {$margin_x + $slice_width + $channel / 2}]
+set strap_first [expr {$margin_x + fmod($channel_middle - 0.48, $strap_pitch) - 0.144}]
+set strap_pair 0.96
+set strap_clearance 0.15
+
+proc south_track_clear {track} {
+    global strap_first strap_pitch strap_pair strap_clearance
+    set low [expr {0.012 + $track * 0.048 - 0.012}]
+    set high [expr {$low + 0.024}]
+    set k [expr {int(floor(($low - $strap_first) / $strap_pitch))}]
+    foreach j [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+        set strap_low [expr {$strap_first + $j * $strap_pitch - $strap_clearance}]
+        set strap_high [expr {$strap_first + $j * $strap_pitch + $strap_pair + $strap_clearance}]
+        if {$high > $strap_low && $low < $strap_high} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set south_ports [concat [pins_like fmt_*] [pins_like test_si*] [pins_like test_so*]]
 set west_scan {}
+set wanted {}
 foreach port $south_ports {
     set x [slice_pin_x $port]
     if {$x eq ""} {
@@ -140,9 +169,41 @@ foreach port $south_ports {
         }
         error "south port $port joins no slice pin"
     }
-    place_pin -pin_name $port -layer M5 -pin_size $m5_size \
-        -location [list [on_track $x 0.012 0.048] 0] -force_to_die_boundary
+    lappend wanted [list $port [expr {round(($x - 0.012) / 0.048)}]]
 }
+# From west to east, each port takes the clear track nearest its slice pin
+# that keeps two tracks from the port before it and leaves the next slice
+# pin's own track free.
+set wanted [lsort -integer -index 1 $wanted]
+set previous -1000
+set moved 0
+for {set i 0} {$i < [llength $wanted]} {incr i} {
+    lassign [lindex $wanted $i] port track
+    set next_wanted 1000000
+    if {$i + 1 < [llength $wanted]} {
+        set next_wanted [lindex $wanted [expr {$i + 1}] 1]
+    }
+    set chosen ""
+    for {set d 0} {$d <= 40 && $chosen eq ""} {incr d} {
+        foreach candidate [list [expr {$track - $d}] [expr {$track + $d}]] {
+            if {$candidate - $previous >= 2 && $next_wanted - $candidate >= 2 \
+                    && [south_track_clear $candidate]} {
+                set chosen $candidate
+                break
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        error "south port $port finds no clear track near its slice pin"
+    }
+    if {$chosen != $track} {
+        incr moved
+    }
+    place_pin -pin_name $port -layer M5 -pin_size $m5_size \
+        -location [list [expr {0.012 + $chosen * 0.048}] 0] -force_to_die_boundary
+    set previous $chosen
+}
+puts "FLOORPLAN south ports [llength $wanted], $moved moved off the M7 strap pairs"
 
 # North: lane k over slice k, each port above the slice's lane pin of the
 # same bit, so that the port and lane registers line up between them.

@@ -75,4 +75,46 @@ foreach net {VDD VSS} {
 }
 puts "PDN grid built, supply pins connected, on M9"
 
+# The floorplan keeps the south ports 0.15 um clear of each M7 strap's
+# x-range, whose via stacks to the bottom rails block M5 there (run 012).
+# Check that against the straps built here.
+set clearance [expr {round(0.15 * $dbu) - 1}]
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+                lappend straps [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+if {[llength $straps] == 0} {
+    error "no M7 straps found for the south port check"
+}
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M5" || [$box yMin] > 0} {
+                continue
+            }
+            incr checked
+            foreach strap $straps {
+                lassign $strap sx0 sx1
+                if {[$box xMax] > $sx0 - $clearance && [$box xMin] < $sx1 + $clearance} {
+                    error "south port [$bterm getName] lies within 0.15 um of an M7 strap at x [expr {double($sx0) / $dbu}]"
+                }
+            }
+        }
+    }
+}
+if {$checked == 0} {
+    error "no south ports found for the strap check"
+}
+puts "PDN $checked south ports clear of [llength $straps] M7 straps"
+
 write_db $::env(STAGE_OUTPUT)
