@@ -133,12 +133,15 @@ set m7_size {0.032 0.216}
 # it, moves to the nearest clear track: the pair's via stacks to the bottom
 # row's rails put M5 shapes there, and run 012 left 24 violations between
 # them and port wires. The pairs repeat as the pdn stage builds them: pitch
-# a tenth of the slice pitch, the first strap centred at the core's west
-# edge plus the stage's offset, two straps of 0.288 um 0.384 um apart. The
+# a tenth of the slice pitch, two straps of 0.288 um 0.384 um apart, the
+# first centred at the core's west edge plus the stage's offset (the
+# channel's middle less half a strap and a spacing, modulo the pitch). The
 # pdn stage checks the ports against the straps it builds.
+set first_slice [dict get $slices 0]
+set second_slice [dict get $slices 1]
 set strap_pitch [expr {($slice_width + $channel) / 10}]
-set channel_middle [expr {$margin_x + $slice_width + $channel / 2}]
-set strap_first [expr {$margin_x + fmod($channel_middle - 0.48, $strap_pitch) - 0.144}]
+set channel_middle [expr {([[$first_slice getBBox] xMax] + [lindex [$second_slice getLocation] 0]) / 2.0 / $dbu}]
+set strap_first [expr {$margin_x + fmod($channel_middle - (0.288 + 0.384) / 2, $strap_pitch) - 0.144}]
 set strap_pair 0.96
 set strap_clearance 0.15
 
@@ -172,22 +175,17 @@ foreach port $south_ports {
     lappend wanted [list $port [expr {round(($x - 0.012) / 0.048)}]]
 }
 # From west to east, each port takes the clear track nearest its slice pin
-# that keeps two tracks from the port before it and leaves the next slice
-# pin's own track free.
+# that keeps two tracks from the port before it, so the ports keep the
+# slice pins' order; a port pushed east pushes the next ones too.
 set wanted [lsort -integer -index 1 $wanted]
 set previous -1000
 set moved 0
 for {set i 0} {$i < [llength $wanted]} {incr i} {
     lassign [lindex $wanted $i] port track
-    set next_wanted 1000000
-    if {$i + 1 < [llength $wanted]} {
-        set next_wanted [lindex $wanted [expr {$i + 1}] 1]
-    }
     set chosen ""
-    for {set d 0} {$d <= 40 && $chosen eq ""} {incr d} {
+    for {set d 0} {$d <= 80 && $chosen eq ""} {incr d} {
         foreach candidate [list [expr {$track - $d}] [expr {$track + $d}]] {
-            if {$candidate - $previous >= 2 && $next_wanted - $candidate >= 2 \
-                    && [south_track_clear $candidate]} {
+            if {$candidate - $previous >= 2 && [south_track_clear $candidate]} {
                 set chosen $candidate
                 break
             }
