@@ -57,7 +57,7 @@ signoff: slice-views top-final celllist
 	PLACED_ODB=build/sce_slice/5_place.odb LAYERS_TCL=flow/sce_slice/layers.tcl \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/flat_timing.sh || status=1; \
-	scripts/scan_shift.sh sce_slice || status=1; \
-	scripts/scan_shift.sh sce_top || status=1; \
+	scripts/scan_shift.sh sce_slice build/sce_slice/9_final.odb || status=1; \
+	scripts/scan_shift.sh sce_top build/sce_top/6_final.odb || status=1; \
 	scripts/four_state.sh || status=1; \
 	exit $$status

@@ -176,38 +176,45 @@ foreach port $south_ports {
 }
 # From west to east, each port takes the clear track nearest its slice pin
 # that keeps two tracks from the port before it, so the ports keep the
-# slice pins' order; a port pushed east pushes the next ones too.
-set wanted [lsort -integer -index 1 $wanted]
-set previous -1000
-set moved 0
-for {set i 0} {$i < [llength $wanted]} {incr i} {
-    lassign [lindex $wanted $i] port track
-    set chosen ""
-    for {set d 0} {$d <= 80 && $chosen eq ""} {incr d} {
-        foreach candidate [list [expr {$track - $d}] [expr {$track + $d}]] {
-            if {$candidate - $previous >= 2 && [south_track_clear $candidate]} {
-                set chosen $candidate
-                break
+# slice pins' order; a port pushed east pushes the next ones too. The same
+# holds for the lane ports on the north edge, whose wires meet the top
+# row's via stacks in the same way (run 014: 16 violations there).
+proc place_off_straps {wanted edge y} {
+    global m5_size
+    set wanted [lsort -integer -index 1 $wanted]
+    set previous -1000
+    set moved 0
+    foreach entry $wanted {
+        lassign $entry port track
+        set chosen ""
+        for {set d 0} {$d <= 80 && $chosen eq ""} {incr d} {
+            foreach candidate [list [expr {$track - $d}] [expr {$track + $d}]] {
+                if {$candidate - $previous >= 2 && [south_track_clear $candidate]} {
+                    set chosen $candidate
+                    break
+                }
             }
         }
+        if {$chosen eq ""} {
+            error "$edge port $port finds no clear track near its slice pin"
+        }
+        if {$chosen != $track} {
+            incr moved
+        }
+        place_pin -pin_name $port -layer M5 -pin_size $m5_size \
+            -location [list [expr {0.012 + $chosen * 0.048}] $y] -force_to_die_boundary
+        set previous $chosen
     }
-    if {$chosen eq ""} {
-        error "south port $port finds no clear track near its slice pin"
-    }
-    if {$chosen != $track} {
-        incr moved
-    }
-    place_pin -pin_name $port -layer M5 -pin_size $m5_size \
-        -location [list [expr {0.012 + $chosen * 0.048}] 0] -force_to_die_boundary
-    set previous $chosen
+    puts "FLOORPLAN $edge ports [llength $wanted], $moved moved off the M7 strap pairs"
 }
-puts "FLOORPLAN south ports [llength $wanted], $moved moved off the M7 strap pairs"
+place_off_straps $wanted south 0
 
 # North: lane k over slice k, each port above the slice's lane pin of the
 # same bit, so that the port and lane registers line up between them.
 # Slice k owns bits [64k+63:64k] of pat_data, [3k+2:3k] of pat_credit and
 # [2k+1:2k] of pat_stream.
 set lane_widths {credit 3 data 64 stream 2 valid 1}
+set north_wanted {}
 dict for {index inst} $slices {
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -219,11 +226,11 @@ dict for {index inst} $slices {
         }
         set port "pat_${field}\[[expr {[dict get $lane_widths $field] * $index + $bit}]\]"
         set box [$iterm getBBox]
-        place_pin -pin_name $port -layer M5 -pin_size $m5_size \
-            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $die_height] \
-            -force_to_die_boundary
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend north_wanted [list $port [expr {round(($x - 0.012) / 0.048)}]]
     }
 }
+place_off_straps $north_wanted north $die_height
 
 # North centre: clock, reset, fail egress and run control on M7, above the
 # lane pins on M5.

@@ -75,9 +75,9 @@ foreach net {VDD VSS} {
 }
 puts "PDN grid built, supply pins connected, on M9"
 
-# The floorplan keeps the south ports 0.15 um clear of each M7 strap's
-# x-range, whose via stacks to the bottom rails block M5 there (run 012).
-# Check that against the straps built here.
+# The floorplan keeps the south and north M5 ports 0.15 um clear of each M7
+# strap's x-range, whose via stacks to the edge rows' rails block M5 there
+# (runs 012 and 014). Check that against the straps built here.
 set clearance [expr {round(0.15 * $dbu) - 1}]
 set straps {}
 foreach net {VDD VSS} {
@@ -90,7 +90,7 @@ foreach net {VDD VSS} {
     }
 }
 if {[llength $straps] == 0} {
-    error "no M7 straps found for the south port check"
+    error "no M7 straps found for the port check"
 }
 set checked 0
 foreach bterm [$block getBTerms] {
@@ -99,22 +99,22 @@ foreach bterm [$block getBTerms] {
     }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] ne "M5" || [$box yMin] > 0} {
+            if {[[$box getTechLayer] getName] ne "M5"} {
                 continue
             }
             incr checked
             foreach strap $straps {
                 lassign $strap sx0 sx1
                 if {[$box xMax] > $sx0 - $clearance && [$box xMin] < $sx1 + $clearance} {
-                    error "south port [$bterm getName] lies within 0.15 um of an M7 strap at x [expr {double($sx0) / $dbu}]"
+                    error "port [$bterm getName] lies within 0.15 um of an M7 strap at x [expr {double($sx0) / $dbu}]"
                 }
             }
         }
     }
 }
 if {$checked == 0} {
-    error "no south ports found for the strap check"
+    error "no M5 ports found for the strap check"
 }
-puts "PDN $checked south ports clear of [llength $straps] M7 straps"
+puts "PDN $checked M5 ports clear of [llength $straps] M7 straps"
 
 write_db $::env(STAGE_OUTPUT)
