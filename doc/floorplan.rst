@@ -93,7 +93,12 @@ the strip between an SRAM's top edge and the die edge is about 1.1 um high,
 and with 50 pins above the SRAMs the global route overflowed there (runs
 009). The ``lane_`` pins thus lie just east of the FIFO column and the
 ``rec_`` pins just west of the fail-buffer column. Pins of a group are
-spread evenly over their part of the edge.
+spread evenly over the clear tracks of their part of the edge, at least two
+tracks apart. A track is clear 0.1 um or more from each M5 strap pair:
+straps reach to 0.288 um from the die edge, and the router left 12
+end-of-line and spacing violations between pins and straps beside them
+(run 010). The pdn stage stops if any M5 pin lies within 0.1 um of a strap
+that it built (a floorplan without the clearance stopped it there).
 
 Power grid
 ----------

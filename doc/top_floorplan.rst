@@ -50,9 +50,17 @@ Every row gets ``TAPCELL_ASAP7_75t_R`` every 25 um and at both ends.
 Pins
 ----
 
-Every south pin stands exactly under the slice pin that it joins, found
-through its net, so the port buffer sits on one vertical wire in the band.
-The lane pins stand exactly above the slice's lane pins of the same bit.
+Every south pin stands under the slice pin that it joins, found through its
+net, so the port buffer sits on one vertical wire in the band. The lane pins
+stand above the slice's lane pins of the same bit. Where that track falls
+under an M7 strap pair, or within 0.15 um of one, the pin moves to the
+nearest clear M5 track, keeping the order of the slice pins: the pair's via
+stacks down to the rails of the edge rows put M5 shapes there, and the
+router left 24 violations between them and south port wires (run 012) and
+16 at the north edge once the slice's pins had moved (run 014). The
+floorplan reports how many pins moved (232 of 1,208 south, 160 of 560
+north), and the pdn stage stops if any M5 port lies within 0.15 um of an M7
+strap that it built (a floorplan without the clearance stopped it there).
 
 .. list-table::
    :header-rows: 1
