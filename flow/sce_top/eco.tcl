@@ -55,14 +55,48 @@ foreach inst $locked {
 
 # NETS TO REROUTE
 # Every net on a new, resized or moved cell loses its wires and is routed
-# again from fresh guides.
-set touched {}
+# again from fresh guides. So does every net on a cell within 0.5 um of
+# one: a hold buffer placed beside an unchanged flop took its scan input's
+# only access point, and the router stopped with DRT-1231 on that pin
+# (run 014, on the top).
+set dbu [$block getDbUnitsPerMicron]
+set changed {}
+set buckets {}
+set bucket_size [expr {5.0 * $dbu}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
+    if {!([dict exists $before $name] && [dict get $before $name] eq $now)} {
+        lappend changed $inst
     }
+    set box [$inst getBBox]
+    dict lappend buckets "[expr {int([$box xMin] / $bucket_size)}],[expr {int([$box yMin] / $bucket_size)}]" $inst
+}
+set reach [expr {round(0.5 * $dbu)}]
+set reroute {}
+foreach inst $changed {
+    dict set reroute [$inst getName] $inst
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {int($x0 / $bucket_size) - 1}]} {$bx <= int($x1 / $bucket_size)} {incr bx} {
+        for {set by [expr {int($y0 / $bucket_size) - 1}]} {$by <= int($y1 / $bucket_size)} {incr by} {
+            if {![dict exists $buckets "$bx,$by"]} {
+                continue
+            }
+            foreach other [dict get $buckets "$bx,$by"] {
+                set near [$other getBBox]
+                if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
+                    dict set reroute [$other getName] $other
+                }
+            }
+        }
+    }
+}
+set touched {}
+dict for {name inst} $reroute {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -70,6 +104,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+puts "ECO [llength $changed] cells new, resized or moved, [dict size $reroute] with their neighbours"
 puts "ECO rerouting [dict size $touched] nets"
 dict for {name net} $touched {
     set wire [$net getWire]
