@@ -89,3 +89,57 @@ record beside this table.
      - 0
      - 8,317 at 90% of the first pass
      - 6,186 (cells, 42,010)
+   * - :doc:`009-slice-layer-adjustment`
+     - slice
+     - global route (adjustment trials)
+     - not timed at global route
+     - not timed
+     - not timed
+     - 4 markers at the west SRAM column
+     - not routed
+     - as run 008
+   * - :doc:`010-slice-route`
+     - slice
+     - final, GDS and views
+     - +17.3
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 12 (M5, edge pins beside straps)
+     - 6,206.6 (cells, 42,247)
+   * - :doc:`011-top-route-trial`
+     - top
+     - detailed route, stopped in pass 10 (stand-in views)
+     - +5.2 (global route)
+     - 0
+     - +10.1 (global route)
+     - 0
+     - 39 (M5, south edge)
+     - not recorded
+   * - :doc:`012-top-route-new-pins`
+     - top
+     - detailed route (stand-in views)
+     - +22.3
+     - 0
+     - +10.1
+     - 0
+     - 25 (M5, south edge)
+     - 2,585.8 (cells, 20,256)
+   * - :doc:`013-slice-routed-clean`
+     - slice
+     - final, GDS and views
+     - +39.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 6,177.7 (cells, 41,858)
+   * - :doc:`014-top-route-cts-views`
+     - top
+     - final (stand-in views, GDS without the slice)
+     - +86.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 2 (M3, spine)
+     - 2,545.4 (cells, 19,761)
