@@ -29,6 +29,12 @@ fail once. Each check fails on a missing file, a crash or a time-out.
        stops at 483 of 954); a layer file of M2 to M7; and, in a CI trial
        of this pass, M4 supply pins made by straps that reached the die
        edge
+   * - pin clearance in each level's pdn stage
+     - every M5 signal pin of the slice 0.1 um clear of its M5 straps, every
+       M5 port of the top 0.15 um clear of its M7 strap pairs
+     - a slice floorplan whose pins ignore the straps (``cfg_rdata[24]``
+       beside the strap at 31.836 um) and a top floorplan whose ports ignore
+       them (``fmt_load[102]`` under the strap at 139.92 um)
    * - ``scripts/scan_shift.sh``
      - a pattern shifts through every chain of a level's database, with the
        traced length and inversion
