@@ -1,0 +1,53 @@
+015: top on the routed slice's views, to GDS
+============================================
+
+``make top-final`` from synthesis, on the hand-off views of the slice of
+run 013 (LEF, Liberty at SS and FF from sessions of their own, GDS), with
+the ports kept off the M7 strap pairs on both edges and the router on its
+pinned eight threads. The run was built in a folder of its own while run
+014's top still held the usual one, and took that folder's place once it
+had finished.
+
+Report lines::
+
+    FLOORPLAN die 704.160 x 176.040 ratio 4.0000
+    FLOORPLAN south band 4.320 channel 6.048 spine 20.520
+    FLOORPLAN south ports 1208, 232 moved off the M7 strap pairs
+    FLOORPLAN north ports 560, 160 moved off the M7 strap pairs
+    PDN 1768 M5 ports clear of 158 M7 straps
+    SCAN 2903 flops on 8 chains
+    PLACE cells 16215 slvt 0.0%
+    PLACE spine cell area 2173.3 um2 rows 13864.5 um2 utilization 15.7%
+    PLACE wns_ps 29.6 tns_ps 0.0
+    CTS slice insertion delay from its SS view 305.9 ps
+    CTS slice 0 clock pin arrival 247.8 ps   (slice 7: 246.1 ps)
+    [INFO RSZ-0032] Inserted 2786 hold buffers.
+    CTS cells 19627 area_um2 2536.8 slvt_pct 0.1
+    CTS setup_wns_ps 20.0 setup_tns_ps 0.0 hold_wns_ps 15.1 hold_with_scan_ps 15.1
+    ROUTE_GLOBAL setup_wns_ps -39.8 setup_tns_ps -186.2 hold_wns_ps -23.6
+    [INFO RSZ-0032] Inserted 94 hold buffers.
+    ROUTE_REPAIRED cells 19721 area_um2 2544.6 slvt_pct 0.1
+    ROUTE_REPAIRED setup_wns_ps -0.7 setup_tns_ps -0.7 hold_wns_ps 10.1
+    ROUTE drc_violations 1
+    ROUTE setup_wns_ps 39.1 setup_tns_ps 0.0 hold_wns_ps 5.8 hold_with_scan_ps 5.8
+    ECO nothing to repair
+    FINAL cells 19721 area_um2 2544.6 slvt_pct 0.1
+    FINAL setup_wns_ps 39.1 setup_tns_ps 0.0 hold_wns_ps 5.8 hold_with_scan_ps 5.8
+
+Global routing had no overflow before or after repair. Detailed routing
+took 48 minutes (peak 10.5 GB) and left 5,196, 383, 198, 6, 2 and 1
+violations after its six passes. The one left is M5 spacing between the
+top's wire on ``cfg_rdata[80]`` and the pin shape of ``u_slice_2`` at the
+slice's north edge (208.75, 155.52 um). Setup rose from -0.7 ps at global
+route to +39.1 ps once extracted, as in the slice.
+
+The routed slice's insertion delay (305.9 ps at SS) is 76 ps above that of
+the stand-in views of run 014 (230.0 ps), and the top's tree was balanced
+to it here. Run 014's route, timed again on the routed views before this
+run, read hold -20.0 ps at 576 endpoints: the ECO that followed inserted
+1,102 hold buffers and then stopped in detailed routing with DRT-1231 on
+the scan input of an unchanged flop beside a new buffer. The ECO stage
+now also reroutes the nets of every cell within 0.5 um of a changed one.
+
+.. image:: 015-top-final.png
+   :width: 600

@@ -23,21 +23,24 @@ placement or global-route parasitics, so it is an estimate.
 | shift rate, workload | 1000 per 1000 clocks | 1000 | bench `test=workload` |
 | literal-only rate | about 333 | 332 | bench `test=literal` |
 | halt on fail | at most 10 clocks | 6 | bench `test=halt` |
-| setup at SS, slice | WNS >= 0 | +12.8 ps after global route | runs 008 |
-| hold at SS and FF, slice | >= 0 | +14.7 ps after global route | runs 008 |
-| setup at SS, top | WNS >= 0 | +7.6 ps after global route, on stand-in slice views | runs 007 |
-| hold at SS and FF, top | >= 0 | +9.8 ps after global route, on stand-in slice views | runs 007 |
-| detailed routing | no violation | slice 8,317, top 10,221 when stopped in the first pass | runs 007, 008 |
-| cells off the list | 0 | 0 in every netlist built (synthesis and placement, both levels) | runs 001, 002 |
-| SLVT share | at most 25% per level | slice 0.2%, top 0.1% after the clock tree | runs 007, 008 |
-| slice cells | 27,000 planned, 54,000 ceiling | 35,250 at synthesis (`XBAR_REACH` 32) | runs 003, 008 |
-| top cells (own) | 14,000 planned, 28,000 ceiling | 16,083 placed | runs 007 |
-| channels between slices | at most 12 um | 6.048 um | runs 007 |
-| static IR drop | 1.0% slice, 1.0% top | not analysed | |
+| setup at SS, slice | WNS >= 0, both modes | +39.2 ps (func), +5,464 ps (shift), sign-off | runs 013 |
+| hold at SS and FF, slice | >= 0, both modes | +10.2 ps at FF, +35.7 ps at SS, sign-off | runs 013 |
+| setup at SS, top | WNS >= 0 | TOP_SETUP | TOP_RUN |
+| hold at SS and FF, top | >= 0 | TOP_HOLD | TOP_RUN |
+| flat timing across the hierarchy | >= 0, both modes and corners | FLAT | FLAT_RUN |
+| detailed routing | no violation | slice 0; top TOP_DRC | runs 013, TOP_RUN |
+| DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 | runs 013 |
+| cells off the list | 0 | slice 0 of 42,317 (final netlist); top TOP_OFFLIST | runs 013, TOP_RUN |
+| SLVT share | at most 25% per level | slice 0.2% (final); top TOP_SLVT | runs 013, TOP_RUN |
+| clock slew | at most 60 ps | slice 82.3 ps at TT on the SRAM leaves (37 pins over) | runs 013 |
+| slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,858 routed (5,647 hold buffers) | runs 013 |
+| top cells (own) | 14,000 planned, 28,000 ceiling | TOP_CELLS | TOP_RUN |
+| channels between slices | at most 12 um | 6.048 um | runs 013, TOP_RUN |
+| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.33% (VDD), 0.33% (VSS); top TOP_IR | runs 013, TOP_RUN |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | CI |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI |
+| mutants | 85% all, 70% control | slice 73.3% (22 of 30) and 95%; top 18 of 20 in CI | runs 013, CI |
 
-Neither level is routed clean, so no level has had a whole sign-off run.
+TOP_NOTE
 
 ## RTL freeze
 
