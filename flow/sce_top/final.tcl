@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# NET NAMES
+# A netlist reader rejects a net named like a cell (the delay buffers of run
+# 015 and their output nets shared a name), so such a net is renamed.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL" && [$block findBTerm $name] eq "NULL"} {
+        $net rename ${name}_net
+        puts "FINAL renamed the net $name"
+    }
+}
+
 # DATABASE, DEF AND NETLIST
 write_db $::env(STAGE_OUTPUT)
 write_def ${stage_root}.def
