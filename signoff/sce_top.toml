@@ -52,22 +52,22 @@ reason = "the specification ignores the APB protection bits and the byte offset,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["request"]
+from = ["u_apb_slave.request"]
 reason = "four-phase request from the APB slave to the core-side responder"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["acknowledge"]
+from = ["u_cfg_responder.acknowledge"]
 reason = "four-phase acknowledge from the core-side responder back to the APB slave"
 
 [[crossing]]
 scheme = "qualified"
-from = ["held_read", "held_write", "held_window", "held_offset", "held_wdata"]
+from = ["u_apb_slave.held_read", "u_apb_slave.held_write", "u_apb_slave.held_window", "u_apb_slave.held_offset", "u_apb_slave.held_wdata"]
 reason = "the access is held while the request is high and is used only after the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["response_error", "response_data"]
+from = ["u_cfg_responder.response_error", "u_cfg_responder.response_data"]
 reason = "the response is held while the acknowledge is high and is taken only after the synchronized acknowledge is seen"
 
 [[crossing]]
@@ -75,12 +75,6 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer and then used as a synchronous reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "the synchronizer flops are scan flops with the scan mux inside the cell, so the reset still reaches only their first stages"
 
 # POWER
 
