@@ -49,5 +49,16 @@ run, read hold -20.0 ps at 576 endpoints: the ECO that followed inserted
 the scan input of an unchanged flop beside a new buffer. The ECO stage
 now also reroutes the nets of every cell within 0.5 um of a changed one.
 
+The sign-off's netlist reader rejected the final netlist, because the
+H-tree's delay buffers and two of its branch buffers share their names with
+their output nets. The final stage now renames such nets, and was run again
+on the same ECO database (the 43 nets renamed), which gave::
+
+    FINAL cells 19721 area_um2 2544.6 slvt_pct 0.1
+    FINAL setup_wns_ps 33.4 setup_tns_ps 0.0 hold_wns_ps 5.7 hold_with_scan_ps 5.7
+
+Setup reads 5.7 ps lower than in the first final stage on the same
+database; the cause was not traced.
+
 .. image:: 015-top-final.png
    :width: 600

@@ -143,3 +143,12 @@ record beside this table.
      - 0
      - 2 (M3, spine)
      - 2,545.4 (cells, 19,761)
+   * - :doc:`015-top-routed-views`
+     - top
+     - final and GDS (routed slice views)
+     - +33.4
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 1 (M5, at a slice pin)
+     - 2,544.6 (cells, 19,721)
