@@ -34,12 +34,17 @@ The runs use their cases in this order, from the bench's reset:
 - registers: the APB script alone, with pat_source_ready high and no words.
 - crossbar: overflow, then crossbar_0 to crossbar_7, each after a FLUSH.
   Before the start of overflow the bench fills every FIFO and sends one word
-  more on each stream, which the engine must drop. The crossbar cases give
-  every load and unload map of every slice a new offset in each of the first
-  six, with random data, an unmasked random expected word and a random unload
-  word at every shift, so every shift fails. Case k holds back the last one
-  to four load words of lane k until the strip has stalled, so that slice
-  meets the end of the run short of data.
+  more on each stream, which the engine must drop. Each crossbar case gives
+  every load and unload map of every slice a new offset, with random data
+  after two words of alternating bits, an unmasked random expected word and
+  a random unload word at every shift, so every shift fails. Case k holds
+  back the last one to four load words of lane k until the strip has
+  stalled, so that slice meets the end of the run short of data.
+- maps: maps_0 to maps_7, each after a FLUSH but the first, continue the map
+  walk of the crossbar cases in six shifts each, so that over the sixteen
+  maps every output of both crossbars takes every odd offset. Then the APB
+  script of maps_read reads back every map entry of slice 0, the bench
+  applies a core reset, and maps_reset runs on the maps that the reset left.
 
 Map offsets stay within -16 to 15, so the results hold for any XBAR_REACH
 from 32 to 64.
@@ -55,6 +60,7 @@ MASK64 = model.MASK64
 TERMINATOR = 0xFFFF00000000
 PAUSE_END = (1 << 64) - 1
 OFFSET_RANGE = (-16, 15)
+MAP_READ_MASK = 0xFFFFFFDF
 
 
 # REGISTER VALUES
@@ -333,6 +339,7 @@ class Case:
         self.advances = 0
         self.misr = [model.SEED_RESET] * model.SLICES
         self.sticky = [0] * model.SLICES
+        self.maps = None
 
 
 def prepare(engine, case, desired):
@@ -704,23 +711,59 @@ WALK_TABLES = [
 ]
 
 
-WALK_MAPS = 6
+WALK_MAPS = 16
+WINDOW = 32
+PATTERNS = [0x5555555555555555, 0xAAAAAAAAAAAAAAAA]
 
 
 def walk_offset(value):
-    return value - 32 if value >= 16 else value
+    return value - WINDOW if value >= WINDOW // 2 else value
 
 
 def walk_maps(index):
-    # Each of the first six cases gives every map a new offset, and the top
-    # three select bits differ between them, so every node of the upper two
-    # tree levels of every output is used from both sides. The last cases
-    # keep the maps, because every map write costs a slow APB access.
-    choice = min(index, WALK_MAPS - 1)
-    top = int("{:03b}".format(choice)[::-1], 2)
-    load = [walk_offset((top << 2) | ((channel + choice) % 4)) for channel in range(model.CHANNELS)]
-    unload = [walk_offset((top << 2) | ((channel + 2 * choice + 1) % 4)) for channel in range(model.CHANNELS)]
+    # Map k of the walk gives every output an odd window position, and over
+    # the sixteen maps each output takes every odd position once. Every node
+    # of the lowest tree level is then used from its odd side, and every node
+    # above it from both sides.
+    load = [walk_offset(2 * ((channel + index) % 16) + 1) for channel in range(model.CHANNELS)]
+    unload = [walk_offset(2 * ((channel + 3 * index + 5) % 16) + 1) for channel in range(model.CHANNELS)]
     return [load] * model.SLICES, [unload] * model.SLICES
+
+
+def patterned(rng, count):
+    # Neighbouring channels differ in the first two words, so each node of
+    # the lowest tree level sees both values on its selected input with the
+    # other input opposite.
+    return PATTERNS[:count] + [dense(rng) for _ in range(count - len(PATTERNS))]
+
+
+def window_source(output, position):
+    return (output + position - (WINDOW if position >= WINDOW // 2 else 0)) % model.CHANNELS
+
+
+def check_walk(cases):
+    # Each odd window position of each output, selected with a one and with
+    # a zero beside a one
+    seen = set()
+    for case in cases:
+        load_offsets, unload_offsets = case.maps
+        for number in range(model.SLICES):
+            loads, _ = model.expand(case.streams[number][model.LOAD])
+            for side, offsets, words in ((0, load_offsets, loads), (1, unload_offsets, case.unloads[number])):
+                for output in range(model.CHANNELS):
+                    position = offsets[output] % WINDOW
+                    if position % 2 == 0:
+                        continue
+                    chosen = window_source(output, position)
+                    beside = window_source(output, position - 1)
+                    for word in words:
+                        if (word >> chosen) & 1:
+                            seen.add((number, side, output, position, 1))
+                        elif (word >> beside) & 1:
+                            seen.add((number, side, output, position, 0))
+    wanted = model.SLICES * 2 * model.CHANNELS * (WINDOW // 2) * 2
+    if len(seen) != wanted:
+        raise RuntimeError("map walk leaves %d of %d odd window cases unused" % (wanted - len(seen), wanted))
 
 
 def overflow_case(rng, engine):
@@ -747,23 +790,32 @@ def walk_case(rng, engine, index):
     case = Case("crossbar_%d" % index, "flush")
     shifts = prepare(engine, case, desired)
     late = 4 - index % 4
+    case.maps = (load_maps[0], unload_maps[0])
     builders = []
     for number in range(model.SLICES):
         load = Stream(rng)
         if number == index:
-            load.literal([dense(rng) for _ in range(shifts - late)])
+            load.literal(patterned(rng, shifts - late))
             held = len(load.words)
             load.literal([dense(rng) for _ in range(late)])
             case.pauses.append(pause(number, model.LOAD, load.words, held, 40, margin=0))
         else:
-            load.literal([dense(rng) for _ in range(shifts)])
-        expected = Stream(rng)
-        expected.literal([dense(rng) for _ in range(shifts)])
-        mask = Stream(rng)
-        mask.fill(0, shifts)
-        builders.append([load, expected, mask])
+            load.literal(patterned(rng, shifts))
+        builders.append(walk_streams(rng, load, shifts))
+    return walk_finish(rng, engine, case, builders, shifts)
+
+
+def walk_streams(rng, load, shifts):
+    expected = Stream(rng)
+    expected.literal([dense(rng) for _ in range(shifts)])
+    mask = Stream(rng)
+    mask.fill(0, shifts)
+    return [load, expected, mask]
+
+
+def walk_finish(rng, engine, case, builders, shifts):
     collect_streams(case, builders)
-    case.unloads = [[dense(rng) for _ in range(shifts)] for _ in range(model.SLICES)]
+    case.unloads = [patterned(rng, shifts) for _ in range(model.SLICES)]
     conclude(engine, case)
     for number in range(model.SLICES):
         if len(case.result.slices[number].records) != shifts:
@@ -777,6 +829,50 @@ def run_crossbar():
     cases = [overflow_case(rng, engine)]
     for index in range(len(WALK_TABLES)):
         cases.append(walk_case(rng, engine, index))
+    return cases
+
+
+# MAP WALK AND MAP RESET
+
+MAP_SHIFTS = 6
+
+
+def map_case(rng, engine, name, action, load_maps, unload_maps):
+    desired = configuration(0, [step(0, MAP_SHIFTS)], loop(0, 0, 0), 0, load_maps, unload_maps)
+    case = Case(name, action)
+    case.maps = (load_maps[0], unload_maps[0])
+    shifts = prepare(engine, case, desired)
+    builders = []
+    for number in range(model.SLICES):
+        load = Stream(rng)
+        load.literal(patterned(rng, shifts))
+        builders.append(walk_streams(rng, load, shifts))
+    return walk_finish(rng, engine, case, builders, shifts)
+
+
+def run_maps():
+    rng = random.Random(1111)
+    engine = model.Engine()
+    cases = []
+    for index in range(len(WALK_TABLES), WALK_MAPS):
+        load_maps, unload_maps = walk_maps(index)
+        name = "maps_%d" % (index - len(WALK_TABLES))
+        cases.append(map_case(rng, engine, name, "flush" if cases else None, load_maps, unload_maps))
+
+    # Read-back of every map entry of slice 0, the instance that stands for
+    # the slice, since each entry has its own read-back gates.
+    script = Script(engine)
+    for channel in range(model.CHANNELS):
+        script.read(slice_address(0, model.LOAD_MAP + 4 * channel), MAP_READ_MASK)
+        script.read(slice_address(0, model.UNLOAD_MAP + 4 * channel), MAP_READ_MASK)
+    read = Case("maps_read", None)
+    read.apb = script.lines
+    cases.append(read)
+
+    # After a core reset every map entry must be back at offset 0, because
+    # each has its own clock gate that reset must open.
+    zero = [[0] * model.CHANNELS] * model.SLICES
+    cases.append(map_case(rng, engine, "maps_reset", "reset", zero, zero))
     return cases
 
 
@@ -1002,7 +1098,7 @@ def replay(cases, reach):
 # MAIN
 
 RUNS = [run_workload, run_literal, run_halt, run_starve, run_signature, run_reset_core, run_reset_apb,
-        run_backpressure, run_restart, run_registers, run_crossbar]
+        run_backpressure, run_restart, run_registers, run_crossbar, run_maps]
 
 
 def main(arguments):
@@ -1010,15 +1106,18 @@ def main(arguments):
         sys.stderr.write("usage: make_cases.py OUTPUT_FOLDER\n")
         return 2
     folder = arguments[0]
+    walked = []
     for generate in RUNS:
         cases = generate()
         replay(cases, 32)
+        walked += [case for case in cases if case.maps]
         for case in cases:
             write_case(folder, case)
             records = sum(len(slice_result.records) for slice_result in case.result.slices) if case.result else 0
             ratio = lane_ratio(case) if case.shifts else 0.0
             print("%-14s advances %5d shifts %5d records %5d words per shift %.2f"
                   % (case.name, case.advances, case.shifts, records, ratio))
+    check_walk(walked)
     return 0
 
 
