@@ -60,7 +60,8 @@
       "+test=backpressure",
       "+test=restart",
       "+test=registers",
-      "+test=crossbar"
+      "+test=crossbar",
+      "+test=maps"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1959,6 +1959,26 @@ module sce_top_tb;
     brief_checks = 1'b0;
   endtask
 
+  task automatic test_maps();
+    set_formatter(1, 8, 0);
+
+    // rest of the map walk
+    light_checks = 1'b1;
+    brief_checks = 1'b1;
+    for (int index = 0; index < 8; index++) run_file_case($sformatf("maps_%0d", index), index % 2 == 0);
+    light_checks = 1'b0;
+    brief_checks = 1'b0;
+
+    // read-back of the maps of slice 0
+    run_script("maps_read");
+
+    // a run on the maps that a core reset left
+    core_reset_pulse(RESET_SETTLE + 4);
+    wait_link(1'b1, 400, "after the core reset");
+    wait_full_credits("after the core reset");
+    run_file_case("maps_reset", 1'b0);
+  endtask
+
   // MAIN
   initial begin
     test_name = "workload";
@@ -2030,6 +2050,7 @@ module sce_top_tb;
       "restart": test_restart();
       "registers": test_registers();
       "crossbar": test_crossbar();
+      "maps": test_maps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
