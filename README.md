@@ -8,7 +8,7 @@ records. It is a 4:1 strip of eight hardened slices of 64 channels
 (`sce_slice`) under a spine of top logic (`sce_top`), built only from the
 yield-approved cell list.
 
-![placed top](runs/007-top-place.png)
+![routed top](runs/015-top-final.png)
 
 The design is **not signed off**. Open items stand in `signoff/pending`.
 
@@ -25,22 +25,26 @@ placement or global-route parasitics, so it is an estimate.
 | halt on fail | at most 10 clocks | 6 | bench `test=halt` |
 | setup at SS, slice | WNS >= 0, both modes | +39.2 ps (func), +5,464 ps (shift), sign-off | runs 013 |
 | hold at SS and FF, slice | >= 0, both modes | +10.2 ps at FF, +35.7 ps at SS, sign-off | runs 013 |
-| setup at SS, top | WNS >= 0 | TOP_SETUP | TOP_RUN |
-| hold at SS and FF, top | >= 0 | TOP_HOLD | TOP_RUN |
-| flat timing across the hierarchy | >= 0, both modes and corners | FLAT | FLAT_RUN |
-| detailed routing | no violation | slice 0; top TOP_DRC | runs 013, TOP_RUN |
+| setup at SS, top | WNS >= 0, both modes | +49.0 ps (func), +513.9 ps (shift), sign-off on the slice views | runs 015 |
+| hold at SS and FF, top | >= 0, both modes | +1.4 ps at FF, +35.2 ps at SS, sign-off on the slice views | runs 015 |
+| flat timing across the hierarchy | >= 0, both modes and corners | setup +39.2 ps and hold +15.0 ps at SS; hold -4.0 ps (func) and -3.2 ps (shift) at FF, at the slices' fmt_unload and test_si inputs | runs 013, 015 |
+| detailed routing | no violation | slice 0; top 1 (M5 spacing at a slice pin) | runs 013, 015 |
 | DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 | runs 013 |
-| cells off the list | 0 | slice 0 of 42,317 (final netlist); top TOP_OFFLIST | runs 013, TOP_RUN |
-| SLVT share | at most 25% per level | slice 0.2% (final); top TOP_SLVT | runs 013, TOP_RUN |
-| clock slew | at most 60 ps | slice 82.3 ps at TT on the SRAM leaves (37 pins over) | runs 013 |
+| cells off the list | 0 | 0 in the final netlists of both levels | runs 013, 015 |
+| SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 013, 015 |
+| clock slew | at most 60 ps | slice 82.3 ps at TT on the SRAM leaves (37 pins over); top within | runs 013, 015 |
 | slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,858 routed (5,647 hold buffers) | runs 013 |
-| top cells (own) | 14,000 planned, 28,000 ceiling | TOP_CELLS | TOP_RUN |
-| channels between slices | at most 12 um | 6.048 um | runs 013, TOP_RUN |
-| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.33% (VDD), 0.33% (VSS); top TOP_IR | runs 013, TOP_RUN |
+| top cells (own) | 14,000 planned, 28,000 ceiling | 14,421 at synthesis, 19,721 routed | runs 015 |
+| channels between slices | at most 12 um | 6.048 um | runs 015 |
+| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.33% (VDD and VSS); top 4.81% (VDD) and 5.38% (VSS) | runs 013, 015 |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | CI |
-| mutants | 85% all, 70% control | slice 73.3% (22 of 30) and 95%; top 18 of 20 in CI | runs 013, CI |
+| mutants | 85% all, 70% control | slice 93.3% (28 of 30) and 95% with the maps run (73.3% in run 013 before it); top passes | runs 013, 015 |
 
-TOP_NOTE
+Both levels are routed to GDS and have had a whole sign-off run (runs 013
+and 015). Neither passes yet: the open items, with their figures, stand in
+`signoff/pending`. Slack on the top rests on the slice's Liberty views and
+on a typical-only SRAM model, so it is an estimate. Flat timing of both
+netlists with each level's SPEF is the project's own check.
 
 ## RTL freeze
 
@@ -48,9 +52,11 @@ The RTL is frozen from this pass on, together with the slice outline
 (82.512 x 151.200 um, from 46% starting utilization) and the 4:1 top
 outline (704.160 x 176.040 um) that it gives. A later change to `rtl/`, to
 either outline or to the slice's pin order needs a reason from a report, a
-review or a failing test, named in its commit message. The slice's north
-pins were moved clear of the SRAM columns in this pass (runs 009); that is
-a floorplan change and leaves both outlines as they were.
+review or a failing test, named in its commit message. In this pass the
+slice's north pins were moved clear of the SRAM columns (runs 009), the
+slice's pins clear of its M5 straps (runs 013) and the top's edge ports
+clear of its M7 strap pairs (runs 014, 015). These are floorplan changes
+and leave both outlines as they were.
 
 ## Use
 
