@@ -371,15 +371,16 @@ top has no routed database yet.
 Not done
 --------
 
-- The top has not yet been built on the routed slice's views, which had
-  not been written. Its clock tree and routing figures rest on the views of
-  the slice after its clock tree.
-- Detailed routing does not converge yet (10,221 violations after the
-  first pass), so the ECO and final stages and the GDS have not run.
-- The GDS lacks the slice's layout until the routed slice's GDS exists.
-- The balance of the taps is judged at SS only. At FF the slices clock
-  after the top's registers, which cost some 1,100 hold chains on the port
-  inputs.
-- Static drop of the top grid.
+- Static drop of the top grid is 4.81% on VDD and 5.38% on VSS in the
+  middle of the slices (run 015), against the top's share of 1%. The path
+  from the M8 and M9 mesh down to the slices' M5 straps (M6 straps of
+  0.288 um every 10.8 um, M7 pairs every 8.856 um) carries about 0.6 A and
+  needs more metal.
+- Flat timing misses hold at FF by 4.0 ps from the ``fmt_unload`` ports
+  and by 3.2 ps from the ``test_si`` ports into the slices' first flops
+  (run 015). The top's port buffers there need a hold margin that covers
+  the slices' own insertion at FF.
+- Slew in ``u_merge_quarter_1`` is over the limit at 28 pins (run 015),
+  and one M5 spacing fault is left beside a slice pin.
 - The shift mode is repaired with the scan enable free, but not reported
   on its own.
