@@ -85,3 +85,29 @@ own, netlist, SPEF, GDS, both SDCs) are in ``build/sce_slice/views``.
 
 .. image:: 013-slice-final.png
    :width: 400
+
+Sign-off
+--------
+
+``signoff run signoff/sce_slice.toml -j 4`` on this database. Every check
+passed but for:
+
+- clocks: 37 of 7,532 clock pins over the 60 ps slew limit at TT, worst
+  82.3 ps at ``u_packer/first_pending``. The pins lie on the five leaf nets
+  that also carry the SRAMs' ``wclk`` and ``rclk``, which are hung on the
+  register tree after it is built (leaf 228 drives seven flops and the low
+  fail buffer's clock pins, 15 um away, from one BUFx8).
+- electrical: ``cfg_req`` and ``fmt_unload_valid`` meet logic with no port
+  buffer between.
+- mutants: 22 of 30 caught (73.3%, the limit is 85%). A new bench run
+  (``+test=maps``) then caught 28 of 30 (93.3%) in ``--only
+  lock,design,bench,coverage,mutants``; its runs took 46 s in all, over the
+  40 s that the sign-off advises.
+- record: written by the first whole run that passes.
+
+Figures: setup +39.2 ps (SS), hold +10.2 ps (FF) and +35.7 ps (SS) in
+functional mode, +5,464 ps setup in shift; clock skew 45.7 ps, port skew
+25.7 ps; static drop 0.33% on each rail (2.3 mV, at the low fail buffer);
+DRC 0 beyond the stock classes (36 of 144 windows); 52.0 mW; 250,961 um of
+wire and 435,180 vias. LVS traced metal only (the kit has no LVS deck),
+and the kit has no antenna rules.

@@ -62,3 +62,64 @@ database; the cause was not traced.
 
 .. image:: 015-top-final.png
    :width: 600
+
+Sign-off
+--------
+
+``signoff run signoff/sce_top.toml -j 8`` on this database, with the
+routed slice's views of run 013. Every check that had finished when this
+record was written passed but for:
+
+- crossings: the configuration named the APB crossings by bare register
+  names, which match nothing in the flat routed netlist (190 crossings
+  unlisted). Named by instance path, the check passes (``--only
+  crossings`` on the same database); the shift-mode reset entry was
+  dropped, since shift mode is not searched.
+- electrical: 28 pins over the 0.32 ns slew limit at SS (26 at TT, 38 at
+  FF), worst 0.332 ns at SS and 0.354 ns at FF, all in
+  ``u_merge_quarter_1``.
+- routing: the one M5 spacing fault beside ``u_slice_2``.
+- ir: 4.81% on VDD and 5.38% on VSS, worst in the middle of ``u_slice_7``
+  and ``u_slice_6``, against the top's share of 1% (ideal supplies on the
+  17 M9 pin shapes, each slice at its own run's 52.05 mW).
+
+Figures: setup +49.0 ps (functional, SS), hold +1.4 ps (FF) and +35.2 ps
+(SS) in both modes; mutants and coverage pass. LVS traced metal only, the
+slices to their pins. The DRC deck ran on 256 windows of the top's GDS
+and had finished 101 of them after 35 minutes; its result, and the levels
+and record checks after it, are not in this record.
+
+Flat timing (``scripts/flat_timing.sh``, both netlists, each level's SPEF,
+one sta session per mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - worst hold across the slice boundary
+   * - func, SS
+     - +39.2
+     - +15.0
+     - +46.7 (``fmt_unload`` inputs)
+   * - func, FF
+     - +237.8
+     - -4.0 (TNS -24.5)
+     - -4.0 (``fmt_unload[160]`` to ``u_slice_2/unload[32]``)
+   * - shift, SS
+     - +513.9
+     - +10.2
+     - +51.7
+   * - shift, FF
+     - +758.7
+     - -3.2 (TNS -4.8)
+     - -3.2 (``test_si`` inputs)
+
+At FF the slices' registers are clocked later against the top's port
+timing than the slice's Liberty view lets the top see, so the top's hold
+repair stops short on the paths that go from a port straight into a
+slice's first flop.
+
+Own scripts on this database: scan shift through all 72 chains passes
+(308 s), off-list 0 of the top's cells, SLVT 0.1%.
