@@ -116,10 +116,11 @@ one sta session per mode and corner):
      - -3.2 (TNS -4.8)
      - -3.2 (``test_si`` inputs)
 
-At FF the slices' registers are clocked later against the top's port
-timing than the slice's Liberty view lets the top see, so the top's hold
-repair stops short on the paths that go from a port straight into a
-slice's first flop.
+The top's own timing on the slice's Liberty view shows these paths met,
+so the view and the flat netlist disagree by some 5 ps of hold at the
+slice's inputs at FF. That difference has not been traced yet; the trap
+note of the flow's guide gives 4 to 6 ps for such blocks, which the
+slice's hold margin does not leave.
 
 Own scripts on this database: scan shift through all 72 chains passes
 (308 s), off-list 0 of the top's cells, SLVT 0.1%.
