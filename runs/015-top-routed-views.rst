@@ -118,9 +118,10 @@ one sta session per mode and corner):
 
 The top's own timing on the slice's Liberty view shows these paths met,
 so the view and the flat netlist disagree by some 5 ps of hold at the
-slice's inputs at FF. That difference has not been traced yet; the trap
-note of the flow's guide gives 4 to 6 ps for such blocks, which the
-slice's hold margin does not leave.
+slice's inputs at FF. That difference has not been traced yet. The
+sign-off command's notes on closing (ASAP7 at 20,000 cells and more) give
+4 to 6 ps worse hold inside a block timed flat than alone, a margin that
+the slice's inputs do not leave.
 
 Own scripts on this database: scan shift through all 72 chains passes
 (308 s), off-list 0 of the top's cells, SLVT 0.1%.
