@@ -45,3 +45,34 @@ The other three lie in the spine on M3 (a short between VDD and a net of
 
 The lane ports therefore moved off the strap pairs too, and the run was
 made again from the floorplan.
+
+Second attempt: lane ports off the strap pairs too
+--------------------------------------------------
+
+Report lines::
+
+    FLOORPLAN south ports 1208, 232 moved off the M7 strap pairs
+    FLOORPLAN north ports 560, 160 moved off the M7 strap pairs
+    PDN 1768 M5 ports clear of 158 M7 straps
+    PLACE wns_ps 31.0 tns_ps 0.0
+    CTS slice insertion delay from its SS view 230.0 ps
+    CTS cells 19395 area_um2 2518.7 slvt_pct 0.1
+    CTS setup_wns_ps 21.5 setup_tns_ps 0.0 hold_wns_ps 15.0 hold_with_scan_ps 15.0
+    ROUTE drc_violations 2
+    ROUTE setup_wns_ps 86.6 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_with_scan_ps 10.0
+    ECO nothing to repair
+    FINAL cells 19761 area_um2 2545.4 slvt_pct 0.1
+    FINAL setup_wns_ps 86.6 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_with_scan_ps 10.0
+
+Detailed routing (1 h 13 min on five threads, peak 9.7 GB) left 5,445,
+466, 223, 5, 2 and 2 violations after its six passes. No edge violation is
+left: the two that remain are an M3 spacing and an end-of-line fault
+between one net and VSS in the spine (441.04, 167.69 um). The final stage
+(``make top-final SLICE_VIEW_SOURCE=cts``) wrote a GDS without the slice.
+
+Timed again on the routed slice's views, this route read hold -20.0 ps at
+576 endpoints, since the routed slice's insertion delay is 76 ps above the
+stand-in's; run 015 therefore rebuilt the top on the routed views.
+
+.. image:: 014-top-final-cts-views.png
+   :width: 600
