@@ -29,7 +29,7 @@ placement or global-route parasitics, so it is an estimate.
 | hold at SS and FF, top | >= 0, both modes | +1.4 ps at FF, +35.2 ps at SS, sign-off on the slice views | runs 015 |
 | flat timing across the hierarchy | >= 0, both modes and corners | setup +39.2 ps and hold +15.0 ps at SS; hold -4.0 ps (func) and -3.2 ps (shift) at FF, at the slices' fmt_unload and test_si inputs | runs 013, 015 |
 | detailed routing | no violation | slice 0; top 1 (M5 spacing at a slice pin) | runs 013, 015 |
-| DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 | runs 013 |
+| DRC (ASAP7 deck) | no class beyond a stock block's | 0 at both levels (slice 36 of 144 windows, top 256 of 1,278) | runs 013, 015 |
 | cells off the list | 0 | 0 in the final netlists of both levels | runs 013, 015 |
 | SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 013, 015 |
 | clock slew | at most 60 ps | slice 82.3 ps at TT on the SRAM leaves (37 pins over); top within | runs 013, 015 |
