@@ -58,9 +58,10 @@ nearest clear M5 track, keeping the order of the slice pins: the pair's via
 stacks down to the rails of the edge rows put M5 shapes there, and the
 router left 24 violations between them and south port wires (run 012) and
 16 at the north edge once the slice's pins had moved (run 014). The
-floorplan reports how many pins moved (232 of 1,208 south, 160 of 560
-north), and the pdn stage stops if any M5 port lies within 0.15 um of an M7
-strap that it built (a floorplan without the clearance stopped it there).
+floorplan reports how many pins moved (272 of 1,208 south and 176 of 560
+north with the 0.416 um pairs of run 016), and the pdn stage stops if any
+M5 port lies within 0.15 um of an M7 strap that it built and that reaches
+the edge rows (a floorplan without the clearance stopped it there).
 
 .. list-table::
    :header-rows: 1
@@ -106,16 +107,20 @@ Power grid
      - rails, 0.018 um, on every row
      - band, channels, spine
    * - M6
-     - straps, 0.288 um, pitch 10.8 um
+     - straps, 0.288 um, pitch 10.8 um, and pairs of 0.544 um along the
+       middle and both ends of each slice
      - over each slice (macro grid)
    * - M7
-     - straps, 0.288 um, pitch 8.856 um (a tenth of the slice pitch)
-     - whole core
+     - straps, 0.416 um, pitch 8.856 um (a tenth of the slice pitch)
+     - band, channels, spine
+   * - M7
+     - straps, 0.416 um, pitch 2.214 um
+     - over each slice (macro grid)
    * - M8
-     - straps, 1.6 um, pitch 21.6 um
+     - straps, 2.0 um, pitch 10.8 um
      - whole core
    * - M9
-     - straps, 1.6 um, pitch 43.2 um, the supply pins
+     - straps, 1.6 um, pitch 10.8 um, the supply pins
      - whole core
 
 The rails join the M7 straps through via stacks. M6 straps in the spine
@@ -131,9 +136,21 @@ The stage fails if any supply pin is on a layer other than M9. That check
 failed on the first grid, which reached the die edge with rails and straps
 and got pins on M1, M2, M6 and M8 there, so the side margin was added.
 
-We have not yet analysed the static drop. The timing view of the slice
-carries no power, so an analysis needs the slice's power from its own run.
-M8 and M9 also need ``set_layer_rc`` for the analysis.
+Nearly all of the top's static drop comes from the slices' 0.6 A. The
+drop analysis draws a slice's current at the centres of its supply pin
+shapes, which lie along the slice's middle and its two ends, so the wide
+M6 pairs run along those lines and the M7 pairs over the slices are dense.
+Those M7 pairs belong to the slice grid, because in the spine and the band
+every M7 pair has via stacks down to the rails, and doubling them there
+raised the first routing pass from 7,430 to 11,148 violations (run 016).
+The top routes almost no wire on M7. On run 015's grid (M6 every 10.8 um,
+M7 of 0.288 um every 8.856 um, M8 every 21.6 um, M9 every 43.2 um) the
+sign-off read 4.81% on VDD and 5.38% on VSS. The grid trials of run 016
+estimate 0.70% and 0.48% for this grid, without the top's own cells.
+
+The port check failed on run 015's floorplan once the straps were
+widened (``fmt_load[102]`` beside the strap at x 140.592 um), and passes on
+the floorplan that places the ports for the new width.
 
 Slice views
 -----------
