@@ -154,7 +154,12 @@ drive a subtree of their own.
 The tree builder would put the SRAMs on a macro tree of their own, clocked
 well before the flops around them. Their clock pins are therefore taken off
 the clock net for the build and then joined to the nearest leaf net of the
-free-running tree, so each SRAM is clocked like the flops beside it.
+free-running tree, so each SRAM is clocked like the flops beside it. That
+leaf's buffer then drives its flops and both pins of one SRAM over up to
+15 um, which gave 82.3 ps of slew at TT against the 60 ps limit (runs 013).
+A leaf buffer of its own for each SRAM, beside that one and on the same
+parent net, keeps its clock arrival and fixes the slew. It could not be
+added by ECO on the routed slice (runs 017), so it belongs in this stage.
 
 The port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree exists. Setup and hold are then

@@ -152,3 +152,21 @@ record beside this table.
      - 0
      - 1 (M5, at a slice pin)
      - 2,544.6 (cells, 19,721)
+   * - :doc:`016-top-grid-trials`
+     - top
+     - power grid (run 015 floorplan), drop estimates
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - grid only
+   * - :doc:`017-slice-eco-attempt`
+     - slice
+     - ECO on run 013's route (stopped, DRT-1231)
+     - +39.2 (before)
+     - 0
+     - +10.1 (FF, before)
+     - 0
+     - 657 after the second pass
+     - run 013's database kept
