@@ -350,11 +350,25 @@ carry the supply mesh only. The slices block M1 to M5 over their outline,
 so wiring along the strip stays in the spine or crosses the slices on M6
 and M7. The global router keeps half of M2 and M3 and a fifth of M4 to M7 back
 for the detailed router (a quarter and a tenth until run 011). The
-detailed router stops after eight passes, since its stubborn-tile passes
-took 10 minutes and 26 GB each without a change in run 011, and the ECO
-stage routes what is left. Setup and hold are repaired again on the
-global routes, and detailed routing starts only on a route without overflow
-and with setup within 20 ps and hold within 5 ps.
+detailed router stops after its first guide-tile passes, since its
+stubborn-tile passes took 10 minutes and 26 GB each without a change in
+run 011, and the ECO stage routes what is left. Setup and hold are
+repaired again on the global routes, with slew and capacitance kept 15%
+below their limits for the detailed routes' extra capacitance, and
+detailed routing starts only on a route without overflow and with setup
+within 20 ps and hold within 5 ps.
+
+The ECO stage times the routed top on extracted parasitics. It stops at
+once when setup, hold, slew and capacitance are met and the router left
+no violation. Otherwise it repairs slew, setup and hold in that order,
+keeps every unchanged cell in place, and routes again the nets of every
+new, resized or moved cell, of every cell within 0.5 um of one, and of
+every violation in the routing stage's report.
+
+Hold repair at every stage sees the ``fmt_unload`` and core ``test_si``
+inputs 8 ps earlier than their constraints, and restores them afterwards.
+Flat timing across the hierarchy read hold at the slices' first flops 4 to
+6 ps worse than the top did through the slice's timing view (run 015).
 
 The first global route (on the views of the slice after its clock tree)
 had no overflow, and used little of any layer:

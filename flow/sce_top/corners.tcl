@@ -68,3 +68,19 @@ proc report_stage {stage} {
     puts [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_with_scan_ps %.1f" $stage \
         [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_shift]]
 }
+
+# HOLD REPAIR
+# Flat timing read hold at the slices' fmt_unload and test_si pins 4 to 6 ps
+# worse than the slice's timing view did (run 015), so hold repair sees the
+# formatter and core scan inputs 8 ps early. Their constraints are restored
+# once the repair is done.
+proc repair_hold {margin} {
+    set core [at_mean_arrival core_clk]
+    set inputs [get_ports {fmt_unload[*] fmt_unload_valid[*]}]
+    for {set chain 0} {$chain < 71} {incr chain} {
+        lappend inputs [get_ports [format {test_si[%d]} $chain]]
+    }
+    set_input_delay {*}$core -min -8 $inputs
+    repair_timing -hold -hold_margin $margin
+    set_input_delay {*}$core -min 0 $inputs
+}

@@ -248,7 +248,7 @@ report_stage CTS_TREE
 # Hold is repaired with a margin for the routed parasitics.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold 15
 
 # LEGALIZATION
 detailed_placement

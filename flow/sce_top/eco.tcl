@@ -20,8 +20,29 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
     >> ${stage_root}_before.paths.txt
 unset_case_analysis [get_ports test_se]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
 
-if {$setup >= 0 && $hold >= 0} {
+# The routing stage's report names the nets of every violation it left.
+set route_violations 0
+set violation_nets {}
+set report_channel [open [file rootname $::env(STAGE_INPUT)]_drc.rpt]
+foreach line [split [read $report_channel] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr route_violations
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni {VDD VSS}} {
+            dict set violation_nets $name 1
+        }
+    }
+}
+close $report_channel
+puts "ECO_BEFORE slew_violations $slew_violations capacitance_violations $capacitance_violations\
+    route_violations $route_violations"
+
+if {$setup >= 0 && $hold >= 0 && $slew_violations == 0 && $capacitance_violations == 0 \
+        && $route_violations == 0} {
     puts "ECO nothing to repair"
     write_db $::env(STAGE_OUTPUT)
     exit
@@ -36,8 +57,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Slew repair on the routed wires first: run 015 left 28 pins in one merge
+# node up to 0.332 ns against the 0.32 ns limit at SS.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -103,6 +127,17 @@ dict for {name inst} $reroute {
             dict set touched [$net getName] $net
         }
     }
+}
+# The nets of the routing stage's violations are routed again too.
+foreach name [dict keys $violation_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "violation net $name is not in the database"
+    }
+    dict set touched [$net getName] $net
 }
 puts "ECO [llength $changed] cells new, resized or moved, [dict size $reroute] with their neighbours"
 puts "ECO rerouting [dict size $touched] nets"

@@ -36,9 +36,11 @@ puts "ROUTE congestion_markers $overflow"
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_stage ROUTE_GLOBAL
-repair_design
+# Detailed routing adds to the global routes' capacitance, so the repair
+# keeps a margin below the slew and capacitance limits.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${stage_root}_congestion_repair.rpt
