@@ -170,3 +170,12 @@ record beside this table.
      - 0
      - 657 after the second pass
      - run 013's database kept
+   * - :doc:`018-top-new-grid`
+     - top
+     - detailed route; ECO stopped (DRT-1231); final stage by hand
+     - +21.3 (sign-off, before ECO)
+     - 0
+     - -4.4 (FF, before ECO)
+     - 0
+     - 11 (M3, spine)
+     - 2,564.6 (cells, 19,952)

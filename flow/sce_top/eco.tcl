@@ -152,7 +152,28 @@ global_route -end_incremental -congestion_report_file ${stage_root}_congestion.r
 # Its stubborn-tile passes took 10 minutes each without a change on the top
 # (run 011), so an ECO stops after six passes and reports what is left.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6
+
+# On a routed database the router computes access points only for the pins
+# of the nets it has to route. When a later pass rips up an untouched net
+# next to a violation, it stops with DRT-1231 on that net's pin (run 018,
+# third pass, on a flop's scan input; run 017 on the slice). Every signal
+# net then loses its wires and is routed again from its guides.
+if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "ECO routing every signal net again after $message"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6
+}
 puts "ECO drc_violations [detailed_route_num_drvs]"
 
 # Extraction drops the router's patches, so it follows the write.

@@ -133,16 +133,16 @@ set m7_size {0.032 0.216}
 # it, moves to the nearest clear track: the pair's via stacks to the bottom
 # row's rails put M5 shapes there, and run 012 left 24 violations between
 # them and port wires. The pairs repeat as the pdn stage builds them: pitch
-# a tenth of the slice pitch, two straps of 0.416 um 0.384 um apart,
-# the first centred at the core's west edge plus the stage's offset (the
+# a tenth of the slice pitch, two straps of 0.288 um 0.384 um apart, the
+# first centred at the core's west edge plus the stage's offset (the
 # channel's middle less half a strap and a spacing, modulo the pitch). The
 # pdn stage checks the ports against the straps it builds.
 set first_slice [dict get $slices 0]
 set second_slice [dict get $slices 1]
 set strap_pitch [expr {($slice_width + $channel) / 10}]
 set channel_middle [expr {([[$first_slice getBBox] xMax] + [lindex [$second_slice getLocation] 0]) / 2.0 / $dbu}]
-set strap_first [expr {$margin_x + fmod($channel_middle - (0.416 + 0.384) / 2, $strap_pitch) - 0.208}]
-set strap_pair 1.216
+set strap_first [expr {$margin_x + fmod($channel_middle - (0.288 + 0.384) / 2, $strap_pitch) - 0.144}]
+set strap_pair 0.96
 set strap_clearance 0.15
 
 proc south_track_clear {track} {

@@ -20,7 +20,7 @@ set second [$block findInst u_slice_1]
 set slice_pitch [expr {double([lindex [$second getLocation] 0] - [lindex [$first getLocation] 0]) / $dbu}]
 set slice_height [expr {double([[$first getBBox] getDY]) / $dbu}]
 set channel_middle [expr {([[$first getBBox] xMax] + [lindex [$second getLocation] 0]) / 2.0 / $dbu}]
-set strap_width 0.416
+set strap_width 0.288
 set strap_spacing 0.384
 set strap_pitch [expr {$slice_pitch / 10}]
 set strap_offset [expr {fmod($channel_middle - ($strap_width + $strap_spacing) / 2, $strap_pitch)}]
@@ -44,7 +44,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # The sign-off drop analysis draws a slice's whole current from the middle
 # and the two ends of its M5 pins, so wide M6 pairs run along those three
 # lines. The slice grid replaces the top grid's M7 over the slices with
-# four times as many pairs, which take the current up to M8. The top routes
+# four times as many pairs, and wider ones, which take the current up to M8. The top routes
 # almost no wire on M7, and over the slices these pairs add no via stacks
 # to the rails of the spine and the band. On the grid of run 015 (M6 every
 # 10.8 um, M7 of 0.288 um at a tenth of the slice pitch, M8 every 21.6 um
@@ -59,7 +59,7 @@ add_pdn_stripe -grid slice -layer M6 -width $wide -spacing $strap_spacing \
     -pitch $slice_height -offset [expr {$slice_height / 2 - $wide_pair / 2 + $wide / 2}]
 set slice_left [expr {double([[$first getBBox] xMin]) / $dbu}]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-add_pdn_stripe -grid slice -layer M7 -width $strap_width -spacing $strap_spacing \
+add_pdn_stripe -grid slice -layer M7 -width 0.416 -spacing $strap_spacing \
     -pitch [expr {$strap_pitch / 4}] -offset [expr {fmod($core_left + $strap_offset - $slice_left, $strap_pitch / 4)}]
 add_pdn_connect -grid slice -layers {M5 M6}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078

@@ -25,10 +25,10 @@ placement or global-route parasitics, so it is an estimate.
 | halt on fail | at most 10 clocks | 6 | bench `test=halt` |
 | setup at SS, slice | WNS >= 0, both modes | +39.2 ps (func), +5,464 ps (shift), sign-off | runs 013 |
 | hold at SS and FF, slice | >= 0, both modes | +10.2 ps at FF, +35.7 ps at SS, sign-off | runs 013 |
-| setup at SS, top | WNS >= 0, both modes | +49.0 ps (func), +513.9 ps (shift), sign-off on the slice views | runs 015 |
-| hold at SS and FF, top | >= 0, both modes | +1.4 ps at FF, +35.2 ps at SS, sign-off on the slice views | runs 015 |
-| flat timing across the hierarchy | >= 0, both modes and corners | setup +39.2 ps and hold +15.0 ps at SS; hold -4.0 ps (func) and -3.2 ps (shift) at FF, at the slices' fmt_unload and test_si inputs | runs 013, 015 |
-| detailed routing | no violation | slice 0; top 1 (M5 spacing at a slice pin) | runs 013, 015 |
+| setup at SS, top | WNS >= 0, both modes | +49.0 ps (func), +513.9 ps (shift), sign-off on the slice views (run 018 before its ECO: +21.3 ps and +593.6 ps) | runs 015, 018 |
+| hold at SS and FF, top | >= 0, both modes | +1.4 ps at FF, +35.2 ps at SS, sign-off on the slice views (run 018 before its ECO: -4.4 ps at FF in the fail merge's scan path) | runs 015, 018 |
+| flat timing across the hierarchy | >= 0, both modes and corners | run 018 before its ECO: setup +31.6 ps and hold +26.2 ps at SS; at FF the slice boundary holds +2.9 ps (func) and +0.6 ps (shift), up from -4.0 ps and -3.2 ps in run 015, and the top's own hold misses by 4.0 ps | runs 013, 015, 018 |
+| detailed routing | no violation | slice 0; top 1 (M5 spacing at a slice pin) in run 015, 11 on M3 in the spine in run 018 | runs 013, 015, 018 |
 | DRC (ASAP7 deck) | no class beyond a stock block's | 0 at both levels (slice 36 of 144 windows, top 256 of 1,278) | runs 013, 015 |
 | cells off the list | 0 | 0 in the final netlists of both levels | runs 013, 015 |
 | SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 013, 015 |
@@ -36,13 +36,17 @@ placement or global-route parasitics, so it is an estimate.
 | slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,858 routed (5,647 hold buffers) | runs 013 |
 | top cells (own) | 14,000 planned, 28,000 ceiling | 14,421 at synthesis, 19,721 routed | runs 015 |
 | channels between slices | at most 12 um | 6.048 um | runs 015 |
-| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.33% (VDD and VSS); top 4.81% (VDD) and 5.38% (VSS) | runs 013, 015 |
+| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.33% (VDD and VSS); top 0.70% (VDD) and 0.48% (VSS) on the new grid, from 4.81% and 5.38% | runs 013, 015, 018 |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | CI |
 | mutants | 85% all, 70% control | slice 93.3% (28 of 30) and 95% with the maps run (73.3% in run 013 before it); top passes | runs 013, 015 |
 
 Both levels are routed to GDS and have had a whole sign-off run (runs 013
 and 015). Neither passes yet: the open items, with their figures, stand in
-`signoff/pending`. Slack on the top rests on the slice's Liberty views and
+`signoff/pending`. The top's grid was then rebuilt for the static drop
+(runs 016 and 018). Run 018 routed the top on it, and its ECO stopped in
+detailed routing, so its figures come from the layout and timing groups of
+the sign-off on the routing stage's database, and the latest top with a
+final database and GDS is run 015's. Slack on the top rests on the slice's Liberty views and
 on a typical-only SRAM model, so it is an estimate. Flat timing of both
 netlists with each level's SPEF is the project's own check.
 
