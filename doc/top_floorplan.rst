@@ -58,8 +58,8 @@ nearest clear M5 track, keeping the order of the slice pins: the pair's via
 stacks down to the rails of the edge rows put M5 shapes there, and the
 router left 24 violations between them and south port wires (run 012) and
 16 at the north edge once the slice's pins had moved (run 014). The
-floorplan reports how many pins moved (272 of 1,208 south and 176 of 560
-north with the 0.416 um pairs of run 016), and the pdn stage stops if any
+floorplan reports how many pins moved (232 of 1,208 south and 160 of 560
+north), and the pdn stage stops if any
 M5 port lies within 0.15 um of an M7 strap that it built and that reaches
 the edge rows (a floorplan without the clearance stopped it there).
 
@@ -111,7 +111,7 @@ Power grid
        middle and both ends of each slice
      - over each slice (macro grid)
    * - M7
-     - straps, 0.416 um, pitch 8.856 um (a tenth of the slice pitch)
+     - straps, 0.288 um, pitch 8.856 um (a tenth of the slice pitch)
      - band, channels, spine
    * - M7
      - straps, 0.416 um, pitch 2.214 um
@@ -146,11 +146,13 @@ raised the first routing pass from 7,430 to 11,148 violations (run 016).
 The top routes almost no wire on M7. On run 015's grid (M6 every 10.8 um,
 M7 of 0.288 um every 8.856 um, M8 every 21.6 um, M9 every 43.2 um) the
 sign-off read 4.81% on VDD and 5.38% on VSS. The grid trials of run 016
-estimate 0.70% and 0.48% for this grid, without the top's own cells.
+estimated 0.70% and 0.48% for this grid, without the top's own cells, and
+the sign-off read the same on run 018's route.
 
-The port check failed on run 015's floorplan once the straps were
-widened (``fmt_load[102]`` beside the strap at x 140.592 um), and passes on
-the floorplan that places the ports for the new width.
+The port check failed on run 015's floorplan when the straps in the spine
+and the band were 0.416 um wide, as in run 018 (``fmt_load[102]`` beside
+the strap at x 140.592 um), and passed on the floorplan that placed the
+ports for that width.
 
 Slice views
 -----------
@@ -402,16 +404,13 @@ top has no routed database yet.
 Not done
 --------
 
-- Static drop of the top grid is 4.81% on VDD and 5.38% on VSS in the
-  middle of the slices (run 015), against the top's share of 1%. The path
-  from the M8 and M9 mesh down to the slices' M5 straps (M6 straps of
-  0.288 um every 10.8 um, M7 pairs every 8.856 um) carries about 0.6 A and
-  needs more metal.
-- Flat timing misses hold at FF by 4.0 ps from the ``fmt_unload`` ports
-  and by 3.2 ps from the ``test_si`` ports into the slices' first flops
-  (run 015). The top's port buffers there need a hold margin that covers
-  the slices' own insertion at FF.
-- Slew in ``u_merge_quarter_1`` is over the limit at 28 pins (run 015),
-  and one M5 spacing fault is left beside a slice pin.
+- The top on the new grid (run 018) left 11 router violations on M3 in
+  the spine, where its 0.416 um M7 pairs had wider via stacks than run
+  015's. The pdn stage builds 0.288 um pairs there again, which has not
+  been routed yet.
+- The ECO of run 018 stopped in detailed routing with DRT-1231 on an
+  untouched flop's scan input, so its hold repair (-4.4 ps at FF) and slew
+  repair (2 pins at SS, 12 at FF) did not land. The stage now routes every
+  signal net again from its guides after that error, which has not run yet.
 - The shift mode is repaired with the scan enable free, but not reported
   on its own.

@@ -99,3 +99,8 @@ checks the ports only against the straps that reach the edge rows::
 These figures leave out the top's own cells (about 9 mW of run 015's 425 mW)
 and rest on the slice's power from its own run, so they are estimates.
 The sign-off figure comes from the run that routes this grid.
+
+Run 018 routed this grid. Its M7 pairs of 0.416 um in the spine then
+proved too wide for the spine's routing, and they are 0.288 um again, with
+the same estimate (0.70% and 0.48%), since the drop comes from the pairs
+over the slices.
