@@ -157,9 +157,13 @@ the clock net for the build and then joined to the nearest leaf net of the
 free-running tree, so each SRAM is clocked like the flops beside it. That
 leaf's buffer then drives its flops and both pins of one SRAM over up to
 15 um, which gave 82.3 ps of slew at TT against the 60 ps limit (runs 013).
-A leaf buffer of its own for each SRAM, beside that one and on the same
-parent net, keeps its clock arrival and fixes the slew. It could not be
-added by ECO on the routed slice (runs 017), so it belongs in this stage.
+The stage therefore gives each SRAM a leaf buffer of its own (``BUFx12``,
+since its two clock pins load 50 fF) beside its clock pins, fed from the
+parent net of that leaf, so that the SRAM is still clocked about as the
+flops beside it. On placement parasitics at SS that took the worst slew
+there from 116 ps to 49 ps (runs 019). The ECO of runs 017 could not add
+these buffers on the routed slice. The stage also puts a ``BUFx2`` at the
+two inputs that met logic directly, ``cfg_req`` and ``fmt_unload_valid``.
 
 The port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree exists. Setup and hold are then

@@ -179,3 +179,12 @@ record beside this table.
      - 0
      - 11 (M3, spine)
      - 2,564.6 (cells, 19,952)
+   * - :doc:`019-slice-cts-sram-buffers`
+     - slice
+     - clock tree (trial on run 013's placement)
+     - +14.5
+     - 0
+     - +11.6
+     - not routed
+     - not routed
+     - 6,126.3 (cells, 41,142)

@@ -92,6 +92,78 @@ foreach pin $sram_clock_pins {
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# SRAM LEAF BUFFERS
+# A register leaf that also drove both clock pins of an SRAM over up to
+# 15 um reached 82.3 ps of slew at TT, against 60 ps (run 013). Each SRAM
+# gets a leaf buffer of its own beside its clock pins, on the parent net of
+# that leaf, so that its clock arrives about as the flops' does. The two
+# clock pins load it with 50 fF. On placement parasitics at SS, a BUFx4
+# beside the leaf's buffer gave them 144 ps of slew, and one beside the pins
+# 121 ps.
+set clock_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {rclk wclk}} {
+            lappend pins $iterm
+        }
+    }
+    set leaf_buffer ""
+    foreach iterm [[[lindex $pins 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    set parent ""
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set parent [$iterm getNet]
+        }
+    }
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        incr pin_x $x
+        incr pin_y $y
+    }
+    set name clkbuf_sram_$sram_index
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    $buffer setLocation [expr {$pin_x / [llength $pins]}] [expr {$pin_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$sram_index]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $parent
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "CTS [$inst getName] on $name, fed from the parent of [$leaf_buffer getName]"
+    incr sram_index
+}
+global_connect
+
+# PORT BUFFERS
+# Two inputs meet logic directly (run 013), which the sign-off rejects at a
+# block's ports. Each gets a buffer at its pin.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {cfg_req fmt_unload_valid} {
+    set box [[$block findBTerm $port] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $port] \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+        -buffer_name input_$port -net_name ${port}_buffered
+}
+
 # BUDGETS ON THE BUILT TREE
 # Port delays count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.
