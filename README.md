@@ -46,7 +46,9 @@ and 015). Neither passes yet: the open items, with their figures, stand in
 (runs 016 and 018). Run 018 routed the top on it, and its ECO stopped in
 detailed routing, so its figures come from the layout and timing groups of
 the sign-off on the routing stage's database, and the latest top with a
-final database and GDS is run 015's. Slack on the top rests on the slice's Liberty views and
+final database and GDS is run 015's. The slice's clock tree stage now adds
+a leaf buffer for each SRAM and two port buffers (run 019), and the slice
+has not been routed with them yet, so `make` builds both levels again. Slack on the top rests on the slice's Liberty views and
 on a typical-only SRAM model, so it is an estimate. Flat timing of both
 netlists with each level's SPEF is the project's own check.
 
