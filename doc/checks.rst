@@ -31,10 +31,13 @@ fail once. Each check fails on a missing file, a crash or a time-out.
        edge
    * - pin clearance in each level's pdn stage
      - every M5 signal pin of the slice 0.1 um clear of its M5 straps, every
-       M5 port of the top 0.15 um clear of its M7 strap pairs
+       M5 port of the top 0.15 um clear of the M7 strap pairs that reach
+       its edge rows (the slice grid's pairs over the slices end there)
      - a slice floorplan whose pins ignore the straps (``cfg_rdata[24]``
-       beside the strap at 31.836 um) and a top floorplan whose ports ignore
-       them (``fmt_load[102]`` under the strap at 139.92 um)
+       beside the strap at 31.836 um), a top floorplan whose ports ignore
+       them (``fmt_load[102]`` under the strap at 139.92 um), and run 015's
+       floorplan under the wider pairs of run 018 (``fmt_load[102]`` beside
+       the strap at 140.592 um)
    * - ``scripts/scan_shift.sh``
      - a pattern shifts through every chain of a level's database, with the
        traced length and inversion
