@@ -188,3 +188,12 @@ record beside this table.
      - not routed
      - not routed
      - 6,126.3 (cells, 41,142)
+   * - :doc:`020-top-spine-straps-trial`
+     - top
+     - first detailed-routing pass (trial, stopped)
+     - +6.3 (global route)
+     - 0
+     - +9.7 (global route)
+     - 0
+     - 7,542 after the first pass
+     - 2,575.7 (cells, 20,157)
