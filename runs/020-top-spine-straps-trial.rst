@@ -43,11 +43,11 @@ The first pass of detailed routing (18 minutes on eight threads) left::
      - 7,542
    * - M3 spacing / shorts
      - 206 / 363
-     - not recorded
+     - 279 / 713
      - 227 / 276
    * - M6 spacing
      - 495
-     - not recorded
+     - 594
      - 496
 
 The first pass is back at run 015's level, which routed down to one
