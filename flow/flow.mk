@@ -6,9 +6,9 @@ LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLOW_THREADS := 4
 # Detailed routing takes most of a run and gets more threads of its own.
 # The router's result depends on its thread count, so each level's count is
-# pinned: ten for the slice, whose routing is the longest stage of the
-# flow, and eight for the top.
-SLICE_ROUTE_THREADS := 10
+# pinned: fourteen for the slice, whose routing is the longest stage of the
+# flow and runs alone, and eight for the top.
+SLICE_ROUTE_THREADS := 14
 TOP_ROUTE_THREADS := 8
 PYTHON_EXE ?= python3
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
