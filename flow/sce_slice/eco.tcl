@@ -21,10 +21,28 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
     >> ${stage_root}_before.paths.txt
 unset_case_analysis [get_ports test_se]
 
-# With timing met the routed database stands as it is. A detailed-routing
-# pass on it reroutes every tile: in run 010 it stood at 327 new violations
-# a third of the way through its first pass after 10 minutes.
-if {$setup >= 0 && $hold >= 0} {
+# The routing stage's report names the nets of every violation it left.
+set route_violations 0
+set violation_nets {}
+set report_channel [open [file rootname $::env(STAGE_INPUT)]_drc.rpt]
+foreach line [split [read $report_channel] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr route_violations
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni {VDD VSS}} {
+            dict set violation_nets $name 1
+        }
+    }
+}
+close $report_channel
+puts "ECO_BEFORE route_violations $route_violations"
+
+# With timing met and no violation left the routed database stands as it
+# is. A detailed-routing pass on it reroutes every tile: in run 010 it stood
+# at 327 new violations a third of the way through its first pass after 10
+# minutes.
+if {$setup >= 0 && $hold >= 0 && $route_violations == 0} {
     puts "ECO nothing to repair"
     write_db $::env(STAGE_OUTPUT)
     exit
@@ -73,6 +91,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The nets of the routing stage's violations are routed again too.
+foreach name [dict keys $violation_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "violation net $name is not in the database"
+    }
+    dict set touched [$net getName] $net
+}
 puts "ECO rerouting [dict size $touched] nets"
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -85,7 +114,28 @@ global_route -end_incremental -congestion_report_file ${stage_root}_congestion.r
 # Its stubborn-tile passes took 10 minutes each without a change on the top
 # (run 011), so an ECO stops after six passes and reports what is left.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6
+
+# On a routed database the router computes access points only for the pins
+# of the nets it has to route, and a later pass that rips up an untouched
+# net stops with DRT-1231 on that net's pin (run 017, third pass). Every
+# signal net then loses its wires and is routed again from its guides, with
+# as many passes as the routing stage allows.
+if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "ECO routing every signal net again after $message"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
+}
 puts "ECO drc_violations [detailed_route_num_drvs]"
 
 # Extraction drops the router's patches, so it follows the write.

@@ -157,7 +157,8 @@ set_thread_count $::env(ROUTE_THREADS)
 # of the nets it has to route. When a later pass rips up an untouched net
 # next to a violation, it stops with DRT-1231 on that net's pin (run 018,
 # third pass, on a flop's scan input; run 017 on the slice). Every signal
-# net then loses its wires and is routed again from its guides.
+# net then loses its wires and is routed again from its guides, with as
+# many passes as the routing stage allows.
 if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
@@ -172,7 +173,7 @@ if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_
             odb::dbWire_destroy $wire
         }
     }
-    detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6
+    detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
 }
 puts "ECO drc_violations [detailed_route_num_drvs]"
 
