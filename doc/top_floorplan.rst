@@ -404,13 +404,9 @@ top has no routed database yet.
 Not done
 --------
 
-- The top on the new grid (run 018) left 11 router violations on M3 in
-  the spine, where its 0.416 um M7 pairs had wider via stacks than run
-  015's. The pdn stage builds 0.288 um pairs there again, which has not
-  been routed yet.
-- The ECO of run 018 stopped in detailed routing with DRT-1231 on an
-  untouched flop's scan input, so its hold repair (-4.4 ps at FF) and slew
-  repair (2 pins at SS, 12 at FF) did not land. The stage now routes every
-  signal net again from its guides after that error, which has not run yet.
+- The ECO stage's rerouting and its fallback after DRT-1231 (every signal
+  net routed again from its guides) have not run. The top of run 022, on
+  run 013's slice views, routed with no violation and met timing, so its
+  ECO had nothing to repair.
 - The shift mode is repaired with the scan enable free, but not reported
   on its own.

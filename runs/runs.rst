@@ -197,3 +197,21 @@ record beside this table.
      - 0
      - 7,542 after the first pass
      - 2,575.7 (cells, 20,157)
+   * - :doc:`021-slice-route-sram-buffers`
+     - slice
+     - detailed route (first try stopped by the kernel, out of memory)
+     - +24.7 (global route)
+     - 0
+     - +14.4 (global route)
+     - 0
+     - 881 after the third pass
+     - 6,157.8 (cells, 41,574)
+   * - :doc:`022-top-routed-clean`
+     - top
+     - GDS and whole sign-off (on run 013's slice views)
+     - +24.7 (sign-off)
+     - 0
+     - +5.2 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 2,575.7 (cells, 20,157)

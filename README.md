@@ -8,7 +8,7 @@ records. It is a 4:1 strip of eight hardened slices of 64 channels
 (`sce_slice`) under a spine of top logic (`sce_top`), built only from the
 yield-approved cell list.
 
-![routed top](runs/015-top-final.png)
+![routed top](runs/022-top-final.png)
 
 The design is **not signed off**. Open items stand in `signoff/pending`.
 
@@ -25,32 +25,32 @@ placement or global-route parasitics, so it is an estimate.
 | halt on fail | at most 10 clocks | 6 | bench `test=halt` |
 | setup at SS, slice | WNS >= 0, both modes | +39.2 ps (func), +5,464 ps (shift), sign-off | runs 013 |
 | hold at SS and FF, slice | >= 0, both modes | +10.2 ps at FF, +35.7 ps at SS, sign-off | runs 013 |
-| setup at SS, top | WNS >= 0, both modes | +49.0 ps (func), +513.9 ps (shift), sign-off on the slice views (run 018 before its ECO: +21.3 ps and +593.6 ps) | runs 015, 018 |
-| hold at SS and FF, top | >= 0, both modes | +1.4 ps at FF, +35.2 ps at SS, sign-off on the slice views (run 018 before its ECO: -4.4 ps at FF in the fail merge's scan path) | runs 015, 018 |
-| flat timing across the hierarchy | >= 0, both modes and corners | run 018 before its ECO: setup +31.6 ps and hold +26.2 ps at SS; at FF the slice boundary holds +2.9 ps (func) and +0.6 ps (shift), up from -4.0 ps and -3.2 ps in run 015, and the top's own hold misses by 4.0 ps | runs 013, 015, 018 |
-| detailed routing | no violation | slice 0; top 1 (M5 spacing at a slice pin) in run 015, 11 on M3 in the spine in run 018 | runs 013, 015, 018 |
-| DRC (ASAP7 deck) | no class beyond a stock block's | 0 at both levels (slice 36 of 144 windows, top 256 of 1,278) | runs 013, 015 |
-| cells off the list | 0 | 0 in the final netlists of both levels | runs 013, 015 |
-| SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 013, 015 |
-| clock slew | at most 60 ps | slice 82.3 ps at TT on the SRAM leaves (37 pins over); top within | runs 013, 015 |
+| setup at SS, top | WNS >= 0, both modes | +24.7 ps (func), +513.3 ps (shift), sign-off on run 013's slice views | runs 022 |
+| hold at SS and FF, top | >= 0, both modes | +5.2 ps at FF, +46.3 ps at SS, sign-off on run 013's slice views | runs 022 |
+| flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +29.7 ps and hold +33.0 ps at SS (func), hold +5.5 ps (func) and +3.2 ps (shift) at FF, with run 013's slice | runs 013, 022 |
+| detailed routing | no violation | slice 0; top 0 | runs 013, 022 |
+| DRC (ASAP7 deck) | no class beyond a stock block's | 0 at both levels (slice 36 of 144 windows, top 256 of 1,278) | runs 013, 022 |
+| cells off the list | 0 | 0 in the final netlists of both levels | runs 013, 022 |
+| SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 013, 022 |
+| clock slew | at most 60 ps | slice 82.3 ps at TT on the SRAM leaves (37 pins over); top 19.4 ps | runs 013, 022 |
 | slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,858 routed (5,647 hold buffers) | runs 013 |
-| top cells (own) | 14,000 planned, 28,000 ceiling | 14,421 at synthesis, 19,721 routed | runs 015 |
-| channels between slices | at most 12 um | 6.048 um | runs 015 |
-| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.33% (VDD and VSS); top 0.70% (VDD) and 0.48% (VSS) on the new grid, from 4.81% and 5.38% | runs 013, 015, 018 |
+| top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,157 routed | runs 022 |
+| channels between slices | at most 12 um | 6.048 um | runs 015, 022 |
+| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.33% (VDD and VSS); top 0.70% (VDD) and 0.48% (VSS) | runs 013, 022 |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | CI |
-| mutants | 85% all, 70% control | slice 93.3% (28 of 30) and 95% with the maps run (73.3% in run 013 before it); top passes | runs 013, 015 |
+| mutants | 85% all, 70% control | slice 93.3% (28 of 30) and 95% with the maps run (73.3% in run 013 before it); top 100% and 90% | runs 013, 022 |
 
-Both levels are routed to GDS and have had a whole sign-off run (runs 013
-and 015). Neither passes yet: the open items, with their figures, stand in
-`signoff/pending`. The top's grid was then rebuilt for the static drop
-(runs 016 and 018). Run 018 routed the top on it, and its ECO stopped in
-detailed routing, so its figures come from the layout and timing groups of
-the sign-off on the routing stage's database, and the latest top with a
-final database and GDS is run 015's. The slice's clock tree stage now adds
-a leaf buffer for each SRAM and two port buffers (run 019), and the slice
-has not been routed with them yet, so `make` builds both levels again. Slack on the top rests on the slice's Liberty views and
-on a typical-only SRAM model, so it is an estimate. Flat timing of both
-netlists with each level's SPEF is the project's own check.
+Both levels are routed to GDS and have had a whole sign-off run. The
+slice's run 013 fails on clock slew at the SRAM leaves and two unbuffered
+ports. Its clock tree stage now adds a leaf buffer for each SRAM and the
+two port buffers (run 019), and make routes the slice again with them (run
+021). The top on its new grid (run 022) passes every check of the
+sign-off except the two that wait for the slice (levels and record). It
+was built with the committed stage scripts on run 013's slice views, in a
+folder of its own, so make builds it again on the views of the new slice.
+Slack on the top rests on the slice's Liberty views and on a typical-only
+SRAM model, so it is an estimate. Flat timing of both netlists with each
+level's SPEF is the project's own check.
 
 ## RTL freeze
 
