@@ -35,15 +35,16 @@ beside it, since it is the longest stage of the flow.
 Second try
 ----------
 
-Passes on fourteen threads, with the top's sign-off deck (four KLayout
-processes) beside the first three:
+Detailed routing on fourteen threads took 2 h 25 min, with the top's
+sign-off deck (four KLayout processes) beside its first three passes, and
+reached no violation in its ninth and last pass:
 
 .. list-table::
    :header-rows: 1
 
    * - after each pass
-     - run 013
-     - run 021
+     - run 013 (ten threads)
+     - run 021 (fourteen threads)
    * - 1
      - 6,680
      - 10,647
@@ -53,6 +54,105 @@ processes) beside the first three:
    * - 3
      - 634
      - 881
+   * - 4
+     - 63
+     - 49
+   * - 5
+     - 24
+     - 11
+   * - 6
+     - 19
+     - 4
+   * - 7
+     - 4
+     - 2
+   * - 8
+     - 4
+     - 2
+   * - 9
+     - 0
+     - 0
 
 The first pass's violations are mostly on M2 and M3 (2,231 and 1,498
-rechecks, 2,457 end-of-line keep-outs on M2), spread over the core.
+rechecks, 2,457 end-of-line keep-outs on M2), spread over the core. Report
+lines after routing::
+
+    ROUTE drc_violations 0
+    ROUTE cells 41574 area_um2 6157.8 slvt_pct 0.2
+    ROUTE setup_wns_ps 35.5 setup_tns_ps 0.0 hold_wns_ps 9.3
+    ECO_BEFORE route_violations 0
+    ECO nothing to repair
+    FINAL setup_wns_ps 35.5 setup_tns_ps 0.0 hold_wns_ps 9.3
+
+The views were written again from the final database, one corner a
+session. The LEF abstract is the same file byte for byte as run 013's,
+since the pins and the blocked layers did not change, so the top's
+floorplan and routing stay valid. The Liberty views change, and make
+builds the top again on them (run 023).
+
+Sign-off of the routed slice
+----------------------------
+
+A whole ``signoff run`` on the final stage (no ECO change yet) passed 26
+checks and failed one::
+
+    FAIL  electrical   12 of 13 items passed, 268 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cfg_addr[1]
+    SIGNOFF FAIL sce_slice (not signed off): 26 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 013
+     - run 021
+   * - clock slew at TT
+     - 82.3 ps (37 pins over 60 ps)
+     - 26.6 ps (0 pins over)
+   * - ports without a buffer
+     - cfg_req, fmt_unload_valid
+     - cfg_addr[1]
+   * - setup at SS, func
+     - +39.2 ps
+     - +35.5 ps
+   * - hold at FF
+     - +10.2 ps
+     - +9.6 ps
+   * - static drop VDD / VSS
+     - 0.33% / 0.33%
+     - 0.84% / 0.78%
+   * - worst slew at SS
+     - under 0.32 ns
+     - 0.3057 ns (0 pins over)
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+   * - mutants, all / control
+     - 93.3% / 95%
+     - 93.3% / 95%
+
+Both fixes of the clock tree stage worked. In run 013, ``cfg_addr[1]``
+met a hold buffer, which the check counts as a port buffer, and in this run
+hold repair left it on its flop. Nothing in the flow buffered the slice's
+inputs on purpose, so the ECO stage now gives a BUFx2 at its pin to every
+input but the clock and the scan enable that meets any cell other than a
+buffer. The drop rose to 0.84% at the new SRAM leaf buffers (worst at
+``clkbuf_sram_2``), which draw their current beside the SRAM columns, and
+stays under the slice's 1% share.
+
+ECO
+---
+
+The ECO stage with that check found the one input and, with its 10 ps
+hold margin, two hold endpoints::
+
+    ECO_BEFORE route_violations 0
+    ECO_BEFORE unbuffered_inputs 1 {cfg_addr[1]}
+    [INFO RSZ-0046] Found 2 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    ECO rerouting 6 nets
+
+Its first routing pass stood at 474 violations at 70%, since the router
+works every tile of a routed database. The stage had not ended when this
+record was written, so the slice's final database, views and sign-off
+above are those before the ECO.

@@ -38,11 +38,37 @@ foreach line [split [read $report_channel] \n] {
 close $report_channel
 puts "ECO_BEFORE route_violations $route_violations"
 
-# With timing met and no violation left the routed database stands as it
-# is. A detailed-routing pass on it reroutes every tile: in run 010 it stood
-# at 327 new violations a third of the way through its first pass after 10
-# minutes.
-if {$setup >= 0 && $hold >= 0 && $route_violations == 0} {
+# Every input but the clock and the scan enable meets a buffer at its pin.
+# Hold repair can leave an input that meets a flop directly (cfg_addr[1] in
+# run 021), which the sign-off rejects at a block's ports. The scan enable
+# is held constant in each mode and drives 18 flops and two buffers, which
+# one more buffer at its pin would slow.
+set skipped_ports {test_se}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend skipped_ports [get_full_name $source]
+    }
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skipped_ports || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend unbuffered [$bterm getName]
+            break
+        }
+    }
+}
+puts "ECO_BEFORE unbuffered_inputs [llength $unbuffered] $unbuffered"
+
+# With timing met, no violation left and every input buffered, the routed
+# database stands as it is. A detailed-routing pass on it reroutes every
+# tile: in run 010 it stood at 327 new violations a third of the way
+# through its first pass after 10 minutes.
+if {$setup >= 0 && $hold >= 0 && $route_violations == 0 && [llength $unbuffered] == 0} {
     puts "ECO nothing to repair"
     write_db $::env(STAGE_OUTPUT)
     exit
@@ -57,6 +83,14 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+foreach port $unbuffered {
+    set box [[$block findBTerm $port] getBBox]
+    set name [regsub -all {[][]} $port _]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[[$block findBTerm $port] getNet] getName]] \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+        -buffer_name input_$name -net_name ${name}buffered
+}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 
