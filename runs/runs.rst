@@ -199,12 +199,12 @@ record beside this table.
      - 2,575.7 (cells, 20,157)
    * - :doc:`021-slice-route-sram-buffers`
      - slice
-     - detailed route (first try stopped by the kernel, out of memory)
-     - +24.7 (global route)
+     - GDS and whole sign-off (one port buffer short); ECO not ended
+     - +35.5 (sign-off)
      - 0
-     - +14.4 (global route)
+     - +9.6 (FF, sign-off)
      - 0
-     - 881 after the third pass
+     - 0 (router and deck)
      - 6,157.8 (cells, 41,574)
    * - :doc:`022-top-routed-clean`
      - top

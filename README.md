@@ -23,34 +23,36 @@ placement or global-route parasitics, so it is an estimate.
 | shift rate, workload | 1000 per 1000 clocks | 1000 | bench `test=workload` |
 | literal-only rate | about 333 | 332 | bench `test=literal` |
 | halt on fail | at most 10 clocks | 6 | bench `test=halt` |
-| setup at SS, slice | WNS >= 0, both modes | +39.2 ps (func), +5,464 ps (shift), sign-off | runs 013 |
-| hold at SS and FF, slice | >= 0, both modes | +10.2 ps at FF, +35.7 ps at SS, sign-off | runs 013 |
+| setup at SS, slice | WNS >= 0, both modes | +35.5 ps (func), +5,458 ps (shift), sign-off | runs 021 |
+| hold at SS and FF, slice | >= 0, both modes | +9.6 ps at FF, +11.5 ps at SS, sign-off | runs 021 |
 | setup at SS, top | WNS >= 0, both modes | +24.7 ps (func), +513.3 ps (shift), sign-off on run 013's slice views | runs 022 |
 | hold at SS and FF, top | >= 0, both modes | +5.2 ps at FF, +46.3 ps at SS, sign-off on run 013's slice views | runs 022 |
 | flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +29.7 ps and hold +33.0 ps at SS (func), hold +5.5 ps (func) and +3.2 ps (shift) at FF, with run 013's slice | runs 013, 022 |
-| detailed routing | no violation | slice 0; top 0 | runs 013, 022 |
-| DRC (ASAP7 deck) | no class beyond a stock block's | 0 at both levels (slice 36 of 144 windows, top 256 of 1,278) | runs 013, 022 |
+| detailed routing | no violation | slice 0; top 0 | runs 021, 022 |
+| DRC (ASAP7 deck) | no class beyond a stock block's | 0 at both levels (slice 36 of 144 windows, top 256 of 1,278) | runs 021, 022 |
 | cells off the list | 0 | 0 in the final netlists of both levels | runs 013, 022 |
 | SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 013, 022 |
-| clock slew | at most 60 ps | slice 82.3 ps at TT on the SRAM leaves (37 pins over); top 19.4 ps | runs 013, 022 |
-| slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,858 routed (5,647 hold buffers) | runs 013 |
+| clock slew | at most 60 ps | slice 26.6 ps (82.3 ps on the SRAM leaves in run 013); top 19.4 ps | runs 021, 022 |
+| slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,574 routed (5,356 hold buffers) | runs 021 |
 | top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,157 routed | runs 022 |
 | channels between slices | at most 12 um | 6.048 um | runs 015, 022 |
-| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.33% (VDD and VSS); top 0.70% (VDD) and 0.48% (VSS) | runs 013, 022 |
+| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.84% (VDD) and 0.78% (VSS); top 0.70% (VDD) and 0.48% (VSS) | runs 021, 022 |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | CI |
 | mutants | 85% all, 70% control | slice 93.3% (28 of 30) and 95% with the maps run (73.3% in run 013 before it); top 100% and 90% | runs 013, 022 |
 
 Both levels are routed to GDS and have had a whole sign-off run. The
-slice's run 013 fails on clock slew at the SRAM leaves and two unbuffered
-ports. Its clock tree stage now adds a leaf buffer for each SRAM and the
-two port buffers (run 019), and make routes the slice again with them (run
-021). The top on its new grid (run 022) passes every check of the
-sign-off except the two that wait for the slice (levels and record). It
-was built with the committed stage scripts on run 013's slice views, in a
-folder of its own, so make builds it again on the views of the new slice.
-Slack on the top rests on the slice's Liberty views and on a typical-only
-SRAM model, so it is an estimate. Flat timing of both netlists with each
-level's SPEF is the project's own check.
+slice of run 021, with a leaf buffer for each SRAM and two port buffers
+added in its clock tree stage, passes every check but one: the input
+`cfg_addr[1]` meets its flop with no buffer. Its ECO stage now buffers
+such inputs, and has not yet finished a run. The top on its new grid (run
+022) passes every check of the sign-off except the two that wait for the
+slice (levels and record). It was built with the committed stage scripts
+on run 013's slice views, in a folder of its own. The slice's LEF is the
+same file in runs 013 and 021, but its Liberty views differ, so make
+builds the top again on the new views. Slack on the top rests on the
+slice's Liberty views and on a typical-only SRAM model, so it is an
+estimate. Flat timing of both netlists with each level's SPEF is the
+project's own check.
 
 ## RTL freeze
 
