@@ -152,7 +152,24 @@ hold margin, two hold endpoints::
     [INFO RSZ-0032] Inserted 3 hold buffers.
     ECO rerouting 6 nets
 
-Its first routing pass stood at 474 violations at 70%, since the router
-works every tile of a routed database. The stage had not ended when this
-record was written, so the slice's final database, views and sign-off
-above are those before the ECO.
+Its first two routing passes (18 and 20 minutes on fourteen threads)
+left::
+
+    [INFO DRT-0199]   Number of violations = 692.
+    Viol/Layer          M1     M2     M3     V3     V4     M5
+    Metal Spacing      282    388      3      0      0      0
+    [INFO DRT-0199]   Number of violations = 671.
+    Viol/Layer          M1     M2     M3
+    Metal Spacing      282    388      1
+
+The stage was stopped in its third pass, because it did not converge. The
+run 017 ECO showed the same pattern (258 and 403 spacing violations on M1
+and M2 after its first pass, 255 and 385 after its second), although that
+ECO changed other cells and nets. Routing has no wire on M1, so the M1
+violations lie between shapes that the router does not draw, and the
+router cannot remove them by rerouting. The cause has not been found, and a
+detailed-routing pass on run 021's route with no change at all was started
+to see whether they come from rerouting a routed database as such.
+
+The slice's final database, views and sign-off above are therefore those
+before the ECO, and ``cfg_addr[1]`` is still without a buffer.

@@ -199,7 +199,7 @@ record beside this table.
      - 2,575.7 (cells, 20,157)
    * - :doc:`021-slice-route-sram-buffers`
      - slice
-     - GDS and whole sign-off (one port buffer short); ECO not ended
+     - GDS and whole sign-off (one port buffer short); ECO stopped, not converging
      - +35.5 (sign-off)
      - 0
      - +9.6 (FF, sign-off)
