@@ -167,9 +167,21 @@ run 017 ECO showed the same pattern (258 and 403 spacing violations on M1
 and M2 after its first pass, 255 and 385 after its second), although that
 ECO changed other cells and nets. Routing has no wire on M1, so the M1
 violations lie between shapes that the router does not draw, and the
-router cannot remove them by rerouting. The cause has not been found, and a
-detailed-routing pass on run 021's route with no change at all was started
-to see whether they come from rerouting a routed database as such.
+router cannot remove them by rerouting. A detailed-routing pass on run 021's routed database with no change at
+all (read the database, set the routing layers, ``detailed_route
+-droute_end_iter 1``) gave the same count::
+
+    [INFO DRT-0199]   Number of violations = 671.
+    Viol/Layer          M1     M2     M3
+    Metal Spacing      282    388      1
+
+So the violations come from routing a routed database again, not from the
+ECO's edits. The routing stage ended at 0, and the sign-off's routing check
+and DRC deck found none on the same layout, so the router reads some shapes
+of the stored database differently from how it drew them. Which shapes has
+not been found yet. Until it is, an ECO stage that reroutes on this
+database cannot reach 0, and an input without a buffer has to be buffered
+in the clock tree stage, before routing.
 
 The slice's final database, views and sign-off above are therefore those
 before the ECO, and ``cfg_addr[1]`` is still without a buffer.
