@@ -88,7 +88,7 @@ The views were written again from the final database, one corner a
 session. The LEF abstract is the same file byte for byte as run 013's,
 since the pins and the blocked layers did not change, so the top's
 floorplan and routing stay valid. The Liberty views change, and make
-builds the top again on them (run 023).
+builds the top again on them (run 023, stopped at its routing stage).
 
 Sign-off of the routed slice
 ----------------------------

@@ -215,3 +215,21 @@ record beside this table.
      - 0
      - 0 (router and deck)
      - 2,575.7 (cells, 20,157)
+   * - :doc:`023-top-make-021-views`
+     - top
+     - clock tree (stopped at routing)
+     - +16.0
+     - 0
+     - +15.1
+     - not routed
+     - not routed
+     - 2,553.2 (cells, 19,860)
+   * - :doc:`024-slice-cts-port-buffers`
+     - slice
+     - clock tree (by make; routing next)
+     - +14.5
+     - 0
+     - +11.6
+     - not routed
+     - not routed
+     - 6,126.6 (cells, 41,145)

@@ -89,7 +89,7 @@ foreach port $unbuffered {
     set name [regsub -all {[][]} $port _]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[[$block findBTerm $port] getNet] getName]] \
         -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-        -buffer_name input_$name -net_name ${name}buffered
+        -buffer_name input_$name -net_name ${name}_buffered
 }
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10

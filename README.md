@@ -43,9 +43,11 @@ placement or global-route parasitics, so it is an estimate.
 Both levels are routed to GDS and have had a whole sign-off run. The
 slice of run 021, with a leaf buffer for each SRAM and two port buffers
 added in its clock tree stage, passes every check but one: the input
-`cfg_addr[1]` meets its flop with no buffer. Its ECO stage now buffers
-such inputs, but its detailed routing on the routed slice stopped
-converging at about 670 spacing violations on M1 and M2, as run 017's had. The top on its new grid (run
+`cfg_addr[1]` meets its flop with no buffer. An ECO cannot add one,
+because a routing pass on the routed slice, even with no change, finds
+about 670 spacing violations on M1 and M2. The clock tree stage now
+buffers every input that hold repair leaves unbuffered (run 024), and make
+routes the slice again from there. The top on its new grid (run
 022) passes every check of the sign-off except the two that wait for the
 slice (levels and record). It was built with the committed stage scripts
 on run 013's slice views, in a folder of its own. The slice's LEF is the
