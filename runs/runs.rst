@@ -233,3 +233,12 @@ record beside this table.
      - not routed
      - not routed
      - 6,126.6 (cells, 41,145)
+   * - :doc:`025-slice-signed-off`
+     - slice
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +36.2 (sign-off)
+     - 0
+     - +9.1 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 6,155.7 (cells, 41,545)

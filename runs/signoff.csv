@@ -1,0 +1,16 @@
+name,figure,value
+sce_slice,bench_halt_clocks,6
+sce_slice,bench_literal_permille,332
+sce_slice,bench_shift_permille,1000
+sce_slice,cell_area_um2,6175.59
+sce_slice,core_area_um2,12040
+sce_slice,die_area_um2,12475.8
+sce_slice,excepted_endpoints,0
+sce_slice,exceptions,2
+sce_slice,hold_slack_ns,0.009109
+sce_slice,period_ns,1
+sce_slice,power_mw,52.0471
+sce_slice,setup_slack_ns,0.036168
+sce_slice,synth_cells,35245
+sce_slice,timed_endpoints,31736
+sce_slice,wire_length_um,250368
