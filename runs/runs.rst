@@ -242,3 +242,12 @@ record beside this table.
      - 0
      - 0 (router and deck)
      - 6,155.7 (cells, 41,545)
+   * - :doc:`026-top-make-025-views`
+     - top
+     - GDS; sign-off stopped in DRC, one slew miss (0.3284 ns)
+     - +26.6 (ECO); flat +21.7
+     - 0
+     - +10.7 (ECO); flat +9.1 (FF)
+     - 0
+     - 0 (router); deck not run
+     - 2,603.4 (cells, 20,484)

@@ -56,6 +56,59 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# DRIVERS NEAR THE SLEW LIMIT
+# repair_design works on the global route's parasitics, which give some
+# long spine nets less load than extraction does. In run 026 it left a
+# BUFx2 with a 220 um net at 328 ps extracted, against the 0.32 ns limit. A
+# driver within 10% of the limit on extracted parasitics is therefore given
+# the next stronger approved cell of its kind first, at least twice its drive
+# where there is one.
+set slew_ceiling_ps 288.0
+set upsized 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base drive fast flavor]} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst <= $slew_ceiling_ps} {
+        continue
+    }
+    set stronger {}
+    foreach cell [get_lib_cells -quiet "*/${base}x*_ASAP7_75t_$flavor"] {
+        set name [get_name $cell]
+        if {[regexp "^${base}x(\\d+)f?_ASAP7_75t_${flavor}\$" $name -> other]
+                && $other > $drive && $name ni $dont_use_cells} {
+            lappend stronger [list $other $name]
+        }
+    }
+    set stronger [lsort -integer -index 0 [lsort -unique $stronger]]
+    set choice [lindex $stronger end 1]
+    foreach candidate $stronger {
+        if {[lindex $candidate 0] >= 2 * $drive} {
+            set choice [lindex $candidate 1]
+            break
+        }
+    }
+    if {$choice eq ""} {
+        puts "ECO no stronger cell for [$inst getName] ([$master getName]) at [format %.1f $worst] ps"
+        continue
+    }
+    puts "ECO upsized [$inst getName] from [$master getName] to $choice at [format %.1f $worst] ps"
+    $inst swapMaster [$db findMaster $choice]
+    incr upsized
+}
+puts "ECO upsized $upsized drivers"
+
 global_route -start_incremental
 # Slew repair on the routed wires first: run 015 left 28 pins in one merge
 # node up to 0.332 ns against the 0.32 ns limit at SS.
