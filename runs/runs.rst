@@ -251,3 +251,12 @@ record beside this table.
      - 0
      - 0 (router); deck not run
      - 2,603.4 (cells, 20,484)
+   * - :doc:`027-top-eco-upsize`
+     - top
+     - GDS and whole sign-off (DRC running at this record)
+     - +37.9 (final); flat +21.6
+     - 0
+     - +9.8 (final); flat +9.1 (FF)
+     - 0
+     - 0 (router)
+     - 2,603.5 (cells, 20,483)

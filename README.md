@@ -8,11 +8,12 @@ records. It is a 4:1 strip of eight hardened slices of 64 channels
 (`sce_slice`) under a spine of top logic (`sce_top`), built only from the
 yield-approved cell list.
 
-![routed top](runs/022-top-final.png)
+![routed top](runs/027-top-final.png)
 
-The design is **not signed off**. The slice gives SIGNOFF PASS (run 025); the
-top's whole run on that slice's views is open. Open items stand in
-`signoff/pending`.
+The design is **not signed off**. The slice gives SIGNOFF PASS (run 025). The
+top built on that slice's views (run 027) passed every check of its whole run
+up to LVS, and its DRC, levels and record checks are open. Open items stand
+in `signoff/pending`.
 
 ## Targets
 
@@ -27,31 +28,32 @@ placement or global-route parasitics, so it is an estimate.
 | halt on fail | at most 10 clocks | 6 | bench `test=halt` |
 | setup at SS, slice | WNS >= 0, both modes | +36.2 ps (func), +5,455 ps (shift), sign-off | runs 025 |
 | hold at SS and FF, slice | >= 0, both modes | +9.1 ps at FF, +37.8 ps at SS, sign-off | runs 025 |
-| setup at SS, top | WNS >= 0, both modes | +24.7 ps (func), +513.3 ps (shift), sign-off on run 013's slice views | runs 022 |
-| hold at SS and FF, top | >= 0, both modes | +5.2 ps at FF, +46.3 ps at SS, sign-off on run 013's slice views | runs 022 |
-| flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +29.7 ps and hold +33.0 ps at SS (func), hold +5.5 ps (func) and +3.2 ps (shift) at FF, with run 013's slice | runs 013, 022 |
-| detailed routing | no violation | slice 0; top 0 | runs 025, 022 |
-| DRC (ASAP7 deck) | no class beyond a stock block's | 0 at both levels (slice 36 of 144 windows, top 256 of 1,278) | runs 025, 022 |
-| cells off the list | 0 | 0 in the final netlists of both levels | runs 025, 022 |
-| SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 025, 022 |
+| setup at SS, top | WNS >= 0, both modes | +37.9 ps (func, final stage), sign-off slack check passed | runs 027 |
+| hold at SS and FF, top | >= 0, both modes | +9.8 ps (final stage), sign-off slack check passed | runs 027 |
+| flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +21.6 ps and hold +30.7 ps at SS (func), hold +9.1 ps at FF in both modes | runs 025, 027 |
+| detailed routing | no violation | slice 0; top 0 | runs 025, 027 |
+| DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 (36 of 144 windows); top 0 on run 022 (256 of 1,278), open on run 027 | runs 025, 022 |
+| cells off the list | 0 | 0 in the final netlists of both levels | runs 025, 027 |
+| SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 025, 027 |
 | clock slew | at most 60 ps | slice 25.5 ps (82.3 ps on the SRAM leaves in run 013); top 19.4 ps | runs 025, 022 |
 | slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,545 routed | runs 025 |
-| top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,157 routed | runs 022 |
+| top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,483 routed | runs 027 |
 | channels between slices | at most 12 um | 6.048 um | runs 015, 022 |
-| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.84% (VDD) and 0.78% (VSS); top 0.70% (VDD) and 0.48% (VSS) | runs 025, 022 |
+| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.84% (VDD) and 0.78% (VSS); top 0.70% (VDD) and 0.48% (VSS) | runs 025, 027 |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | CI |
-| mutants | 85% all, 70% control | slice 93.3% (28 of 30) and 95% (19 of 20); top 100% and 90% | runs 025, 022 |
+| mutants | 85% all, 70% control | slice 93.3% (28 of 30) and 95% (19 of 20); top 100% (30 of 30) and 90% (18 of 20) | runs 025, 027 |
 
-Both levels are routed to GDS. The slice of run 025 gives SIGNOFF PASS
-in a whole run. Its clock tree stage gives each SRAM a leaf buffer and
+Both levels are routed to GDS by make. The slice of run 025 gives SIGNOFF
+PASS in a whole run. Its clock tree stage gives each SRAM a leaf buffer and
 buffers every input that hold repair leaves on logic, and its ECO stage
-found nothing to repair. The top on its new grid (run 022) passed every
-check of its whole run but the two that wait for the slice (levels and
-record), on run 013's slice views. Make builds the top again on run 025's
-views (run 026), and its whole run and flat timing follow. Slack on the
-top rests on the slice's Liberty views and on a typical-only SRAM model, so
-it is an estimate. Flat timing of both netlists with each level's SPEF is
-the project's own check.
+found nothing to repair. Make then built the top on run 025's views. Its
+first build (run 026) left one spine buffer at 0.3284 ns of slew against
+0.32 ns, which the ECO stage now removes by upsizing drivers on extracted
+slew (run 027). Run 027's whole sign-off passed every check up to LVS, and
+flat timing, scan shift, the off-list and Vt reports pass on it. Slack on
+the top rests on the slice's Liberty views and on a typical-only SRAM
+model, so it is an estimate. Flat timing of both netlists with each
+level's SPEF is the project's own check.
 
 ## RTL freeze
 
