@@ -38,8 +38,43 @@ A whole ``signoff run -j 13 --record`` on run 025's slice views::
     PASS  mutants      2 of 2 items passed, 1455 s
     PASS  lvs          7 of 7 items passed, 1460 s
 
-Every check up to LVS passed (26 checks). The DRC deck, levels and record
-were still running when this record was written.
+    PASS  drc          3 of 3 items passed, 3446 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS sce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The deck ran on 256 of the die's 1,278 windows and found no marker outside
+the 16 rules that stock blocks break too. Levels passed on the slice's
+whole run of the same views (run 025). Figures from the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 022 (run 013's slice)
+     - run 027 (run 025's slice)
+   * - setup at SS, func
+     - +24.7 ps
+     - +28.6 ps (``fmt_unload_valid[7]`` into slice 7)
+   * - setup at SS, shift
+     - +513.3 ps
+     - +552.2 ps
+   * - hold at FF
+     - +5.2 ps
+     - +9.8 ps (lane 5 to lane 6 scan input)
+   * - worst slew at SS
+     - 0.3116 ns
+     - 0.2854 ns (0 pins over 0.32 ns)
+   * - clock slew at TT
+     - 19.4 ps
+     - 20.8 ps (0 of 2,903 pins over)
+   * - static drop VDD / VSS
+     - 0.70% / 0.48%
+     - 0.70% / 0.48%
+   * - mutants, all / control
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 18 of 20
+
+The record of the top's figures joins the slice's in ``runs/signoff.csv``.
 
 Own checks
 ----------

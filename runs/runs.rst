@@ -253,10 +253,10 @@ record beside this table.
      - 2,603.4 (cells, 20,484)
    * - :doc:`027-top-eco-upsize`
      - top
-     - GDS and whole sign-off (DRC running at this record)
-     - +37.9 (final); flat +21.6
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +28.6 (sign-off); flat +21.6
      - 0
-     - +9.8 (final); flat +9.1 (FF)
+     - +9.8 (FF, sign-off); flat +9.1
      - 0
-     - 0 (router)
+     - 0 (router and deck)
      - 2,603.5 (cells, 20,483)

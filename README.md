@@ -10,10 +10,10 @@ yield-approved cell list.
 
 ![routed top](runs/027-top-final.png)
 
-The design is **not signed off**. The slice gives SIGNOFF PASS (run 025). The
-top built on that slice's views (run 027) passed every check of its whole run
-up to LVS, and its DRC, levels and record checks are open. Open items stand
-in `signoff/pending`.
+Both levels give SIGNOFF PASS in a whole `signoff run`: the slice in run 025
+and the top, built on that slice's views, in run 027. The project's own
+checks pass on the same builds. Each level was built by make stage by stage,
+and `make signoff` has not yet run as one command from a clean checkout.
 
 ## Targets
 
@@ -28,14 +28,14 @@ placement or global-route parasitics, so it is an estimate.
 | halt on fail | at most 10 clocks | 6 | bench `test=halt` |
 | setup at SS, slice | WNS >= 0, both modes | +36.2 ps (func), +5,455 ps (shift), sign-off | runs 025 |
 | hold at SS and FF, slice | >= 0, both modes | +9.1 ps at FF, +37.8 ps at SS, sign-off | runs 025 |
-| setup at SS, top | WNS >= 0, both modes | +37.9 ps (func, final stage), sign-off slack check passed | runs 027 |
-| hold at SS and FF, top | >= 0, both modes | +9.8 ps (final stage), sign-off slack check passed | runs 027 |
+| setup at SS, top | WNS >= 0, both modes | +28.6 ps (func), +552.2 ps (shift), sign-off | runs 027 |
+| hold at SS and FF, top | >= 0, both modes | +9.8 ps at FF, +40.4 ps at SS, sign-off | runs 027 |
 | flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +21.6 ps and hold +30.7 ps at SS (func), hold +9.1 ps at FF in both modes | runs 025, 027 |
 | detailed routing | no violation | slice 0; top 0 | runs 025, 027 |
-| DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 (36 of 144 windows); top 0 on run 022 (256 of 1,278), open on run 027 | runs 025, 022 |
+| DRC (ASAP7 deck) | no class beyond a stock block's | 0 at both levels (slice 36 of 144 windows, top 256 of 1,278) | runs 025, 027 |
 | cells off the list | 0 | 0 in the final netlists of both levels | runs 025, 027 |
 | SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 025, 027 |
-| clock slew | at most 60 ps | slice 25.5 ps (82.3 ps on the SRAM leaves in run 013); top 19.4 ps | runs 025, 022 |
+| clock slew | at most 60 ps | slice 25.5 ps (82.3 ps on the SRAM leaves in run 013); top 20.8 ps | runs 025, 027 |
 | slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,545 routed | runs 025 |
 | top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,483 routed | runs 027 |
 | channels between slices | at most 12 um | 6.048 um | runs 015, 022 |
@@ -49,8 +49,10 @@ buffers every input that hold repair leaves on logic, and its ECO stage
 found nothing to repair. Make then built the top on run 025's views. Its
 first build (run 026) left one spine buffer at 0.3284 ns of slew against
 0.32 ns, which the ECO stage now removes by upsizing drivers on extracted
-slew (run 027). Run 027's whole sign-off passed every check up to LVS, and
-flat timing, scan shift, the off-list and Vt reports pass on it. Slack on
+slew (run 027). Run 027's whole sign-off gives SIGNOFF PASS, and flat
+timing, scan shift, the off-list and Vt reports pass on it. The DRC deck
+checks a drawn sample of windows at each level (36 of 144 and 256 of
+1,278). Slack on
 the top rests on the slice's Liberty views and on a typical-only SRAM
 model, so it is an estimate. Flat timing of both netlists with each
 level's SPEF is the project's own check.
