@@ -404,9 +404,8 @@ top has no routed database yet.
 Not done
 --------
 
-- The ECO stage's rerouting and its fallback after DRT-1231 (every signal
-  net routed again from its guides) have not run. The top of run 022, on
-  run 013's slice views, routed with no violation and met timing, so its
-  ECO had nothing to repair.
+- The ECO stage's fallback after DRT-1231 (every signal net routed again
+  from its guides) has not run. Its rerouting ran in runs 026 and 027 and
+  reached no violation in five passes each time.
 - The shift mode is repaired with the scan enable free, but not reported
   on its own.
