@@ -24,3 +24,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Frozen at RTL freeze: 82.512 x 151.200 um, from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12476

@@ -86,3 +86,9 @@ min = 1000
 [[goal]]
 figure = "bench_halt_clocks"
 max = 10
+
+# OUTLINE
+# Frozen at RTL freeze: 704.160 x 176.040 um, 4:1, eight slices in one row with 6.048 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 123961
