@@ -511,8 +511,96 @@ Each crossbar output is a ``XBAR_REACH``:1 selection from a window of channels
 centred on its own, with wrap-around, built as a tree of 2:1 AND-OR stages
 between two registers. The first synthesis gave 9,350 cells per crossbar at a
 reach of 64 and 4,169 at 32, with the whole slice at 60,638 cells against the
-planned 27,000 (run 001). ``XBAR_REACH`` is therefore 32, so a map offset
-reaches from -16 to +15.
+first estimate of 27,000 (run 001). ``XBAR_REACH`` is therefore 32, the
+smallest reach accepted, so a map offset reaches from -16 to +15.
+
+Slice size
+----------
+
+The planned slice is 35,250 cells with 7,532 flops and 163 clock gates at
+synthesis (run 028, ``XBAR_REACH`` 32), of which five cells are the SRAMs.
+The first estimate was 27,000 cells with about 6,500 flops at a reach of
+64. Placement, the clock tree and repair add about 6,000 buffers and
+clock cells on top of the synthesized count. The table gives each unit's
+cells and flops from the synthesis report, against its first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - cells
+     - flops
+   * - ingress
+     - 400
+     - 143
+     - 68
+   * - stream FIFOs (three, SRAMs apart)
+     - 600
+     - 639
+     - 96
+   * - decompressors (three)
+     - 4,500
+     - 11,112
+     - 2,157
+   * - alignment FIFO
+     - 4,500
+     - 5,653
+     - 3,165
+   * - load and unload crossbars
+     - 8,800 (reach 64)
+     - 8,338
+     - 128
+   * - sequencer
+     - 1,600
+     - 3,730
+     - 281
+   * - compare
+     - 900
+     - 1,179
+     - 218
+   * - fail packer
+     - 800
+     - 728
+     - 160
+   * - configuration target
+     - 2,500
+     - 3,240
+     - 1,174
+   * - clock gates
+     - not counted
+     - 163
+     -
+   * - control and slice ports
+     - not counted
+     - 315
+     - 85
+   * - SRAMs and their wrappers
+     - not counted
+     - 10
+     -
+   * - slice
+     - 27,000
+     - 35,250
+     - 7,532
+
+The crossbars came in under their estimate only because the reach went
+from 64 to 32. Two units account for most of the excess.
+
+- Each decompressor holds an eight-entry queue of decoded 64-bit slices
+  with their source tags, a prefetch word and the head's repeat count. Its
+  read side selects one of eight 64-bit entries every clock, and without a
+  multiplexer cell in the list that selection is a tree of AND-OR cells.
+  The estimate was made for a buffer of about six entries.
+- The sequencer selects its 22-bit step entry from the 16 steps of the
+  table, and it keeps two 47-bit run lengths (shifts and advances left),
+  each summed over the steps and multiplied by the pass count with a
+  23-bit adder, so that the slice's ready flag can look ahead. These run
+  lengths were not part of the unit when it was estimated.
+
+The alignment FIFO and the configuration target hold their storage in
+plain scan flops, because the list has no enable flop, so both grow with
+their bit count. Nothing is padded or cut to reach a count.
 
 Scan
 ----

@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 .PHONY: FORCE celllist slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check top-synth \
-	slice-cts slice-route slice-eco slice-final slice-views
+	slice-tree slice-cts slice-route slice-eco slice-final slice-views
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -116,7 +116,7 @@ $(SLICE)/place.sha: $(SLICE)/4_scan.odb $(SCE_ROOT)/flow/load.tcl \
 
 $(SLICE)/5_place.odb: $(SLICE)/place.sha
 	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/place.tcl,$(SLICE)/4_scan.odb,$@)
-	@$(PYTHON_EXE) $(SCE_ROOT)/flow/picture.py $(SLICE)/5_place.def $(PLATFORM_DIR)/lef $(SLICE)/5_place.png
+	@$(PYTHON_EXE) $(SCE_ROOT)/flow/picture.py $(SLICE)/5_place.def $(PLATFORM_DIR)/lef $(SLICE)/5_place.png 300
 
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn: $(SLICE)/3_pdn.odb
@@ -127,13 +127,20 @@ slice-place: $(SLICE)/5_place.odb
 # These stages read the constraints with the scan enable free, so that
 # repair also sees the shift paths, and load the SS and FF libraries.
 SLICE_STAGE_TCL := $(SCE_ROOT)/flow/sce_slice/corners.tcl $(SCE_ROOT)/flow/sce_slice/layers.tcl \
+	$(SCE_ROOT)/flow/scan_chains.tcl \
 	$(SLICE_SDC) $(DONT_USE)
 
-$(SLICE)/cts.sha: $(SLICE)/5_place.odb $(SCE_ROOT)/flow/sce_slice/cts.tcl $(SLICE_STAGE_TCL) FORCE
+$(SLICE)/tree.sha: $(SLICE)/5_place.odb $(SCE_ROOT)/flow/sce_slice/tree.tcl $(SLICE_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(SLICE)/6_tree.odb: $(SLICE)/tree.sha
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/tree.tcl,$(SLICE)/5_place.odb,$@,SCE_SCAN_FREE=1)
+
+$(SLICE)/cts.sha: $(SLICE)/6_tree.odb $(SCE_ROOT)/flow/sce_slice/cts.tcl $(SLICE_STAGE_TCL) FORCE
 	$(call content_stamp)
 
 $(SLICE)/6_cts.odb: $(SLICE)/cts.sha
-	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/cts.tcl,$(SLICE)/5_place.odb,$@,SCE_SCAN_FREE=1)
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/cts.tcl,$(SLICE)/6_tree.odb,$@,SCE_SCAN_FREE=1)
 
 $(SLICE)/route.sha: $(SLICE)/6_cts.odb $(SCE_ROOT)/flow/sce_slice/route.tcl $(SLICE_STAGE_TCL) FORCE
 	$(call content_stamp)
@@ -147,6 +154,7 @@ $(SLICE)/eco.sha: $(SLICE)/7_route.odb $(SCE_ROOT)/flow/sce_slice/eco.tcl $(SLIC
 $(SLICE)/8_eco.odb: $(SLICE)/eco.sha
 	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/eco.tcl,$(SLICE)/7_route.odb,$@,SCE_SCAN_FREE=1 ROUTE_THREADS=$(SLICE_ROUTE_THREADS))
 
+slice-tree: $(SLICE)/6_tree.odb
 slice-cts: $(SLICE)/6_cts.odb
 slice-route: $(SLICE)/7_route.odb
 slice-eco: $(SLICE)/8_eco.odb
@@ -180,7 +188,7 @@ $(SLICE_FINAL).gds: $(SLICE_FINAL).odb $(SLICE_LYT)
 		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/9_gds.log 2>&1 \
 		|| (tail -20 $(SLICE)/9_gds.log; rm -f $@; exit 1)
 	@grep -E "ERROR|WARNING" $(SLICE)/9_gds.log || true
-	$(PYTHON_EXE) $(SCE_ROOT)/flow/picture.py $(SLICE_FINAL).def $(PLATFORM_DIR)/lef $(SLICE_FINAL).png
+	$(PYTHON_EXE) $(SCE_ROOT)/flow/picture.py $(SLICE_FINAL).def $(PLATFORM_DIR)/lef $(SLICE_FINAL).png 300
 
 slice-final: $(SLICE_FINAL).gds
 

@@ -1,9 +1,18 @@
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 definition, lef_dir, image = sys.argv[1:4]
+width = int(sys.argv[4]) if len(sys.argv) > 4 else 800
+
+# DIE FROM THE DEF
+with open(definition) as channel:
+    text = channel.read()
+units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+corners = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+left, bottom, right, top = (int(value) / units for value in corners.groups())
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.produce_cell_outlines = True
@@ -22,6 +31,7 @@ options.lefdef_config.lef_files = [
 view = lay.LayoutView()
 view.load_layout(definition, options, True)
 view.max_hier()
+view.set_config("grid-visible", "false")
 
 # Rails and cell internals hide the placement, so only cell outlines, the
 # SRAM pins, the M5 straps and pins, and the keep-outs stay.
@@ -33,5 +43,10 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-view.zoom_fit()
-view.save_image(image, 700, 1300)
+# FRAME
+# The picture is cut to the die with a margin of 1%, and its height
+# follows the die's shape.
+margin = 0.01 * max(right - left, top - bottom)
+view.zoom_box(db.DBox(left - margin, bottom - margin, right + margin, top + margin))
+height = round(width * (top - bottom + 2 * margin) / (right - left + 2 * margin))
+view.save_image(image, width, height)

@@ -1,4 +1,4 @@
-.PHONY: top-abstract top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final top-views
+.PHONY: top-abstract top-floorplan top-pdn top-scan top-place top-tree top-cts top-route top-eco top-final top-views
 
 # SLICE VIEWS
 # The top is built on the routed slice's views: LEF, Liberty at SS and FF
@@ -131,15 +131,21 @@ top-place: $(TOP)/5_place.odb
 # TOP CLOCK TREE, ROUTING AND ECO
 # These stages load SS and FF and read the constraints with the scan enable
 # free, so that repair also sees the shift paths.
-TOP_STAGE_TCL := $(SCE_ROOT)/flow/sce_top/corners.tcl $(SLICE_LIBERTY) $(SLICE_LIBERTY_FAST) \
-	$(TOP_SDC) $(DONT_USE)
+TOP_STAGE_TCL := $(SCE_ROOT)/flow/sce_top/corners.tcl $(SCE_ROOT)/flow/scan_chains.tcl \
+	$(SLICE_LIBERTY) $(SLICE_LIBERTY_FAST) $(TOP_SDC) $(DONT_USE)
 TOP_CORNERS := SLICE_LIBERTY_FAST=$(SLICE_LIBERTY_FAST) SCE_SCAN_FREE=1
 
-$(TOP)/cts.sha: $(TOP)/5_place.odb $(SCE_ROOT)/flow/sce_top/cts.tcl $(TOP_STAGE_TCL) FORCE
+$(TOP)/tree.sha: $(TOP)/5_place.odb $(SCE_ROOT)/flow/sce_top/tree.tcl $(TOP_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(TOP)/5_0_tree.odb: $(TOP)/tree.sha
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/tree.tcl,$(TOP)/5_place.odb,$@,$(TOP_CORNERS))
+
+$(TOP)/cts.sha: $(TOP)/5_0_tree.odb $(SCE_ROOT)/flow/sce_top/cts.tcl $(TOP_STAGE_TCL) FORCE
 	$(call content_stamp)
 
 $(TOP)/5_1_cts.odb: $(TOP)/cts.sha
-	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/cts.tcl,$(TOP)/5_place.odb,$@,$(TOP_CORNERS))
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/cts.tcl,$(TOP)/5_0_tree.odb,$@,$(TOP_CORNERS))
 
 $(TOP)/route.sha: $(TOP)/5_1_cts.odb $(SCE_ROOT)/flow/sce_top/route.tcl $(TOP_STAGE_TCL) FORCE
 	$(call content_stamp)
@@ -159,6 +165,7 @@ $(TOP)/final.sha: $(TOP)/5_3_eco.odb $(SCE_ROOT)/flow/sce_top/final.tcl $(TOP_ST
 $(TOP)/6_final.odb: $(TOP)/final.sha
 	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/final.tcl,$(TOP)/5_3_eco.odb,$@,$(TOP_CORNERS))
 
+top-tree: $(TOP)/5_0_tree.odb
 top-cts: $(TOP)/5_1_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
@@ -180,7 +187,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_LYT) $(SLICE_GDS)
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 \
 		|| (tail -20 $(TOP)/6_gds.log; rm -f $@; exit 1)
 	@grep -E "ERROR|WARNING" $(TOP)/6_gds.log || true
-	$(PYTHON_EXE) $(SCE_ROOT)/flow/picture.py $(TOP)/6_final.def $(PLATFORM_DIR)/lef $(TOP)/6_final.png
+	$(PYTHON_EXE) $(SCE_ROOT)/flow/picture.py $(TOP)/6_final.def $(PLATFORM_DIR)/lef $(TOP)/6_final.png 800
 
 top-final: $(TOP)/6_final.gds
 

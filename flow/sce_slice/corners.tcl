@@ -65,3 +65,5 @@ proc report_stage {stage} {
     puts [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $stage \
         [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 }
+
+source [file join [file dirname [info script]] .. scan_chains.tcl]

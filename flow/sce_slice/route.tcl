@@ -83,7 +83,7 @@ estimate_parasitics -global_routing
 report_stage ROUTE_GLOBAL
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold_by_mode 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${stage_root}_congestion_repair.rpt
@@ -95,6 +95,7 @@ set overflow_total $repair_total
 set overflow_at_pins $repair_at_pins
 estimate_parasitics -global_routing
 report_stage ROUTE_REPAIRED
+report_hold_buffers ROUTE_REPAIRED
 write_db ${stage_root}_global.odb
 
 # GATE TO DETAILED ROUTING
@@ -109,6 +110,12 @@ if {$overflow_total > 0} {
 }
 if {$setup < -20.0 || $hold < -5.0} {
     error [format "timing too far off for detailed routing: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
+# A trial of an earlier stage is judged on the global route alone.
+if {[info exists ::env(SCE_GLOBAL_ONLY)]} {
+    puts "ROUTE stopped after global routing"
+    exit
 }
 
 # DETAILED ROUTE

@@ -81,6 +81,8 @@ proc repair_hold {margin} {
         lappend inputs [get_ports [format {test_si[%d]} $chain]]
     }
     set_input_delay {*}$core -min -8 $inputs
-    repair_timing -hold -hold_margin $margin
+    repair_hold_by_mode $margin
     set_input_delay {*}$core -min 0 $inputs
 }
+
+source [file join [file dirname [info script]] .. scan_chains.tcl]

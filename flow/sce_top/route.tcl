@@ -51,6 +51,7 @@ puts "ROUTE after repair congestion_markers $repair_overflow"
 set overflow $repair_overflow
 estimate_parasitics -global_routing
 report_stage ROUTE_REPAIRED
+report_hold_buffers ROUTE_REPAIRED
 write_db ${stage_root}_global.odb
 
 # GATE TO DETAILED ROUTING
@@ -63,6 +64,12 @@ if {$overflow > 0} {
 }
 if {$setup < -20.0 || $hold < -5.0} {
     error [format "timing too far off for detailed routing: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
+# A trial of an earlier stage is judged on the global route alone.
+if {[info exists ::env(SCE_GLOBAL_ONLY)]} {
+    puts "ROUTE stopped after global routing"
+    exit
 }
 
 # DETAILED ROUTE
