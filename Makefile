@@ -13,11 +13,19 @@ SIGNOFF_RUN := signoff run -j $(SIGNOFF_THREADS)
 # A test run writes to its own folder, so that it never empties the report
 # of a whole run, which the top's levels check reads. The slice is tested
 # where it stands in the top's bench, so its mutants are drawn at the top,
-# over every module. Both levels run even when the first fails.
+# over every module. Every run goes ahead even when an earlier one fails.
+# CI starts each run alone (TEST_RUNS=sce_top:mutants), so that they run
+# side by side.
+TEST_RUNS := sce_slice:lock,design,bench sce_slice:coverage \
+	sce_top:lock,design,bench sce_top:coverage sce_top:mutants
+
 test:
 	status=0; \
-	$(SIGNOFF_RUN) signoff/sce_slice.toml --only lock,design,bench,coverage --out build/signoff/test/sce_slice || status=1; \
-	$(SIGNOFF_RUN) signoff/sce_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/test/sce_top || status=1; \
+	for run in $(TEST_RUNS); do \
+		level=$${run%%:*}; \
+		checks=$${run#*:}; \
+		$(SIGNOFF_RUN) signoff/$$level.toml --only $$checks --out build/signoff/test/$$level-$${checks##*,} || status=1; \
+	done; \
 	exit $$status
 
 cases:
