@@ -68,6 +68,45 @@ proc scan_remove_unloaded {net} {
     }
 }
 
+# Flop at each end of a stitched chain, found through any buffers between
+# it and its scan pin.
+proc scan_chain_head {index} {
+    set pending [list [[[ord::get_db_block] findBTerm "test_si\[$index\]"] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $load
+            }
+            if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+                lappend pending [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    error "test_si\[$index\] reaches no scan input"
+}
+proc scan_chain_tail {index} {
+    set net [[[ord::get_db_block] findBTerm "test_so\[$index\]"] getNet]
+    while {1} {
+        set driver [scan_driver_of_net $net]
+        if {$driver eq ""} {
+            error "test_so\[$index\] has no driver"
+        }
+        if {[$driver findITerm SI] ne "NULL"} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            error "test_so\[$index\] is driven by [$driver getName]"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 proc scan_location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -84,7 +123,10 @@ proc scan_location {inst} {
 # strips by x that run north and back; ports on the west edge give the
 # same strips, run east along the north half and back west along the
 # south half. A pair of flops that must stay neighbours (a synchronizer's
-# two stages) is passed as one unit and kept in its order.
+# two stages) is passed as one unit and kept in its order. The flops at
+# both ends of each chain stay where they were, because placement drew
+# them to the scan pins: a chain of the top's east end that ended on its
+# own strip needed 600 um of wire to its pin on the west edge (run 028).
 proc scan_restitch {ports clock edge {pairs {}}} {
     set block [ord::get_db_block]
 
@@ -103,6 +145,12 @@ proc scan_restitch {ports clock edge {pairs {}}} {
     set chain_count [llength $ports]
     if {$total < $chain_count} {
         error "$clock has $total flops for $chain_count chains"
+    }
+
+    # Chain ends
+    set ends [dict create]
+    foreach index $ports {
+        dict set ends $index [list [scan_chain_head $index] [scan_chain_tail $index]]
     }
 
     # Old links
@@ -134,16 +182,37 @@ proc scan_restitch {ports clock edge {pairs {}}} {
     foreach pair $pairs {
         dict set second_of [lindex $pair 0] [lindex $pair 1]
     }
-    set seconds [dict values $second_of]
+    set first_of [dict create]
     foreach pair $pairs {
         lassign $pair first second
         if {($first in $flops) != ($second in $flops)} {
             error "[$first getName] and [$second getName] are not on one clock"
         }
+        dict set first_of $second $first
+    }
+    set end_units [dict create]
+    set end_flops {}
+    dict for {index pair} $ends {
+        set units {}
+        foreach inst $pair {
+            if {[dict exists $first_of $inst]} {
+                set inst [dict get $first_of $inst]
+            }
+            set unit [list $inst]
+            if {[dict exists $second_of $inst]} {
+                lappend unit [dict get $second_of $inst]
+            }
+            lappend units $unit
+            lappend end_flops {*}$unit
+        }
+        if {[lindex $units 0] eq [lindex $units 1]} {
+            error "chain $index starts and ends on one flop"
+        }
+        dict set end_units $index $units
     }
     set groups [dict create]
     foreach inst $flops {
-        if {$inst in $seconds} {
+        if {[dict exists $first_of $inst] || $inst in $end_flops} {
             continue
         }
         set unit [list $inst]
@@ -175,7 +244,7 @@ proc scan_restitch {ports clock edge {pairs {}}} {
     for {set k 0} {$k < $chain_count} {incr k} {
         set size [expr {($k + 1) * $total / $chain_count - $k * $total / $chain_count}]
         set chain {}
-        set length 0
+        set length [llength [concat {*}[dict get $end_units [lindex $ports $k]]]]
         while {$length < $size} {
             if {![llength $ordered_units]} {
                 error "ran out of flops in chain $k"
@@ -254,6 +323,8 @@ proc scan_restitch {ports clock edge {pairs {}}} {
         foreach centre [lsort -integer -decreasing -index $run_axis $back_leg] {
             lappend order {*}[lreverse [lsort -command $by_axis [lindex $centre 2]]]
         }
+        lassign [dict get $end_units $index] head_unit tail_unit
+        set order [concat [list $head_unit] $order [list $tail_unit]]
 
         set previous_net [[$block findBTerm "test_si\[$index\]"] getNet]
         if {$previous_net eq "NULL"} {
