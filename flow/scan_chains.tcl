@@ -164,16 +164,19 @@ proc scan_restitch {ports clock edge {pairs {}}} {
             incr old_hops
         }
     }
+    # The ends keep their wiring to the pins, with any buffers that
+    # placement put on it.
+    set heads {}
+    foreach pair [dict values $ends] {
+        lappend heads [lindex $pair 0]
+    }
     foreach inst $flops {
+        if {$inst in $heads} {
+            continue
+        }
         set iterm [$inst findITerm SI]
         set net [$iterm getNet]
         $iterm disconnect
-        scan_remove_unloaded $net
-    }
-    foreach index $ports {
-        set bterm [$block findBTerm "test_so\[$index\]"]
-        set net [$bterm getNet]
-        $bterm disconnect
         scan_remove_unloaded $net
     }
 
@@ -326,16 +329,14 @@ proc scan_restitch {ports clock edge {pairs {}}} {
         lassign [dict get $end_units $index] head_unit tail_unit
         set order [concat [list $head_unit] $order [list $tail_unit]]
 
-        set previous_net [[$block findBTerm "test_si\[$index\]"] getNet]
-        if {$previous_net eq "NULL"} {
-            set previous_net [odb::dbNet_create $block "test_si\[$index\]"]
-            [$block findBTerm "test_si\[$index\]"] connect $previous_net
-        }
+        set previous_net ""
         set previous_leaf ""
         set length 0
         foreach unit $order {
             foreach inst $unit {
-                [$inst findITerm SI] connect $previous_net
+                if {$previous_net ne ""} {
+                    [$inst findITerm SI] connect $previous_net
+                }
                 set leaf [scan_driver [$inst findITerm CLK]]
                 if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
                     incr new_hops
@@ -350,7 +351,9 @@ proc scan_restitch {ports clock edge {pairs {}}} {
                 incr length
             }
         }
-        [$block findBTerm "test_so\[$index\]"] connect $previous_net
+        if {[scan_chain_head $index] ne [lindex $order 0 0] || [scan_chain_tail $index] ne [lindex $order end end]} {
+            error "chain $index lost one of its ends"
+        }
         puts "SCAN chain $index: $length flops on [dict size $chain_groups] clock leaves, test_si\[$index\] to test_so\[$index\]"
     }
     puts "SCAN $clock: $total flops on $chain_count chains, shift paths across two leaves $old_hops before and $new_hops after"
