@@ -609,14 +609,24 @@ Full scan with one chain set per clock domain: eight chains in each slice
 (``test_si[7:0]`` to ``test_so[7:0]``) and eight in the top
 (``test_si[71:64]``), of which chain 71 is on ``apb_clk``. The RTL declares the
 scan ports and ties the outputs low. The flow swaps flops for scan flops and
-stitches the chains by location. In ``shift`` mode ``test_se`` is 1 and both
-clocks run at 100 MHz.
+stitches the chains by location before placement. In ``shift`` mode
+``test_se`` is 1 and both clocks run at 100 MHz.
 
 The top's ``core_clk`` flops form chains 64 to 70 in seven strips of equal
 count from west to east, each running east and back west so that both ends
 are at the west edge. Chain 71 holds the ``apb_clk`` flops. The second stage
 of each synchronizer follows its first stage directly on its chain, so that
 no chain ends on a first stage.
+
+Once the clock tree is built, each domain's chains are stitched again so
+that neighbours on a chain share a clock leaf where they can. The flops are
+grouped by the cell that drives their clock pin, the groups are cut into
+chains of equal length (within one flop) in the same strips, and the flop
+at each end of a chain keeps its place and its wiring to the scan pin.
+Chain lengths and the synchronizer rule are as above. In the slice this
+leaves 957 of 7,532 shift paths between two leaves instead of 5,605
+(run 028). The order of the flops on a chain is therefore a result of the
+layout and is given by the final netlist, not by this specification.
 
 Memories
 --------

@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 OPENROAD := openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 .PHONY: FORCE celllist slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check top-synth \
-	slice-tree slice-cts slice-route slice-eco slice-final slice-views
+	slice-tree slice-cts slice-route slice-eco slice-eco-trial slice-final slice-views
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -158,6 +158,20 @@ slice-tree: $(SLICE)/6_tree.odb
 slice-cts: $(SLICE)/6_cts.odb
 slice-route: $(SLICE)/7_route.odb
 slice-eco: $(SLICE)/8_eco.odb
+
+# SLICE ECO TRIAL
+# The ECO stage on the routed slice with one port buffer upsized, which
+# shows that an ECO can reroute the routed database to no violation. Its
+# database stays apart from the flow's.
+SLICE_ECO_TRIAL := input_cfg_req* BUFx4_ASAP7_75t_R
+
+$(SLICE)/eco_trial/eco.sha: $(SLICE)/7_route.odb $(SCE_ROOT)/flow/sce_slice/eco.tcl $(SLICE_STAGE_TCL) FORCE
+	$(call content_stamp,$(SCE_ROOT)/flow/flow.mk)
+
+$(SLICE)/eco_trial/8_eco.odb: $(SLICE)/eco_trial/eco.sha
+	$(call run_stage,$(SCE_ROOT)/flow/sce_slice/eco.tcl,$(SLICE)/7_route.odb,$@,SCE_SCAN_FREE=1 ROUTE_THREADS=$(SLICE_ROUTE_THREADS) SCE_ECO_RESIZE="$(SLICE_ECO_TRIAL)")
+
+slice-eco-trial: $(SLICE)/eco_trial/8_eco.odb
 
 # SLICE FINAL DATABASE AND GDS
 # KLayout streams the DEF with the kit's cells. The SRAM has no layout, so

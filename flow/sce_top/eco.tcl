@@ -206,6 +206,25 @@ global_route -end_incremental -congestion_report_file ${stage_root}_congestion.r
 # (run 011), so an ECO stops after six passes and reports what is left.
 set_thread_count $::env(ROUTE_THREADS)
 
+# CLOCK SPACING RULES ON KEPT WIRES
+# The clock tree builder puts the top nets of its trees on a rule of default
+# width and double spacing, which the router tapers to the default rule at
+# their pins. The router reads stored wires back without their tapers, so it
+# checks double spacing at every pin of an untouched clock net, and its
+# first three passes on a routed database never rip such a net up. Nets
+# that keep their wires therefore lose their rule while the router runs and
+# get it back after it, which changes no shape since the widths are the
+# default ones (run 029).
+set kept_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend kept_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+puts "ECO [expr {[llength $kept_rules] / 2}] routed nets keep their wires without their spacing rule"
+
 # On a routed database the router computes access points only for the pins
 # of the nets it has to route. When a later pass rips up an untouched net
 # next to a violation, it stops with DRT-1231 on that net's pin (run 018,
@@ -226,9 +245,15 @@ if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_
             odb::dbWire_destroy $wire
         }
     }
+    foreach {net rule} $kept_rules {
+        $net setNonDefaultRule $rule
+    }
     detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
 }
 puts "ECO drc_violations [detailed_route_num_drvs]"
+foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
+}
 
 # Extraction drops the router's patches, so it follows the write.
 write_db $::env(STAGE_OUTPUT)

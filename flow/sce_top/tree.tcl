@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] corners.tcl]
 set dbu [$block getDbUnitsPerMicron]
 set stage_root [file rootname $::env(STAGE_OUTPUT)]
 
+# A net never takes the name of an instance, because a Verilog module
+# cannot hold both: Verilator stopped on the net clock_tree_level2_1 of the
+# written netlist (run 028).
 proc new_clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
@@ -80,7 +83,7 @@ set tree_cells {}
 
 set root [place_buffer $trunk_cell clock_tree_root $root_x $trunk_y]
 [$root findITerm A] connect $clock_net
-set level1_net [new_clock_net clock_tree_level1]
+set level1_net [new_clock_net clock_trunk]
 [$root findITerm Y] connect $level1_net
 lappend tree_cells $root
 
@@ -90,7 +93,7 @@ foreach half {0 1} {
     set level1_x [expr {([lindex $slice_x [expr {$first + 1}]] + [lindex $slice_x [expr {$first + 2}]]) / 2}]
     set level1 [place_buffer $trunk_cell clock_tree_level1_$half $level1_x $trunk_y]
     [$level1 findITerm A] connect $level1_net
-    set level2_net [new_clock_net clock_tree_level2_$half]
+    set level2_net [new_clock_net clock_half_$half]
     [$level1 findITerm Y] connect $level2_net
     lappend tree_cells $level1
     foreach pair {0 1} {
@@ -98,7 +101,7 @@ foreach half {0 1} {
         set level2_x [expr {([lindex $slice_x $left] + [lindex $slice_x [expr {$left + 1}]]) / 2}]
         set level2 [place_buffer $branch_cell clock_tree_level2_[expr {$left / 2}] $level2_x $trunk_y]
         [$level2 findITerm A] connect $level2_net
-        set level3_net [new_clock_net clock_tree_level3_[expr {$left / 2}]]
+        set level3_net [new_clock_net clock_pair_[expr {$left / 2}]]
         [$level2 findITerm Y] connect $level3_net
         lappend tree_cells $level2
         foreach k [list $left [expr {$left + 1}]] {
@@ -223,7 +226,7 @@ dict for {k registers} $tap_registers {
         set delay [place_buffer $delay_cell clock_delay_${k}_$added \
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($added % 2 + 1)}]]
         [$delay findITerm A] connect $input_net
-        set delayed [new_clock_net clock_delay_${k}_$added]
+        set delayed [new_clock_net clock_delayed_${k}_$added]
         [$delay findITerm Y] connect $delayed
         [$tap findITerm A] disconnect
         [$tap findITerm A] connect $delayed

@@ -36,7 +36,7 @@ placement or global-route parasitics, so it is an estimate.
 | cells off the list | 0 | 0 in the final netlists of both levels | runs 025, 027 |
 | SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | runs 025, 027 |
 | clock slew | at most 60 ps | slice 25.5 ps (82.3 ps on the SRAM leaves in run 013); top 20.8 ps | runs 025, 027 |
-| slice cells | 27,000 planned, 54,000 ceiling | 35,245 at synthesis, 41,545 routed | runs 025 |
+| slice cells | 35,250 planned (specification, Slice size), 54,000 ceiling | 35,250 at synthesis, 41,545 routed | runs 028, 025 |
 | top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,483 routed | runs 027 |
 | channels between slices | at most 12 um | 6.048 um | runs 015, 022 |
 | static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.84% (VDD) and 0.78% (VSS); top 0.70% (VDD) and 0.48% (VSS) | runs 025, 027 |
@@ -76,9 +76,13 @@ OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and the ASAP7 kit.
 
 The test command is `make test`. It runs `signoff run --only lock,design,bench`
-on the slice and on the top, with mutants at the top. CI (`.ci/run`) also
-runs the model's self-test, the slice flow through placement, the early
-constraint check of both levels and the floorplan check.
+and coverage on the slice and on the top, with mutants at the top, one run
+after another. CI (`.ci/run`) starts those five runs side by side, together
+with the model's self-test, the slice flow through placement followed by
+its early check and the floorplan check, and the top's synthesis followed by
+its early check. Each step keeps its log in `build/ci/` and prints its time.
+A trial of `.ci/run` on a clean clone took 895 s (longest step: the top's
+mutants, 891 s), with other jobs using part of the machine's 15 cores.
 
 Other targets: `make cases` writes the bench's cases from the reference
 model; `make slice-views` and `make top-final` run each level's flow (the
