@@ -165,12 +165,24 @@ there from 116 ps to 49 ps (runs 019). The ECO of runs 017 could not add
 these buffers on the routed slice. The stage also puts a ``BUFx2`` at the
 two inputs that met logic directly, ``cfg_req`` and ``fmt_unload_valid``.
 
+The scan chains are stitched again on the built tree, so that neighbours
+on a chain share a clock leaf where they can (see the specification,
+section Scan). The chains were stitched by location before placement, so
+5,605 of the 7,532 shift paths ran between two leaves, and 3,328 of the
+4,110 hold buffers after the tree drove a scan input. With the new order
+957 paths cross leaves and 173 of 978 hold buffers drive a scan input
+(runs 028). The tree and the chains form a stage of their own, which ends
+with its database, because repair in the session that had rewired the
+chains crashed.
+
 The port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree exists. Setup and hold are then
 repaired with the SS and FF libraries loaded together, with a setup margin
-of 10 ps and a hold margin of 15 ps, which covers the routed parasitics and
-the top's flat timing. Hold buffers, like every other cell, come from the
-approved list. SLVT is not used in the tree.
+of 10 ps. Functional hold is repaired with the scan enable held at 0 and a
+margin of 15 ps, which covers the routed parasitics and the top's flat
+timing. Shift hold is repaired with the scan enable held at 1 and no
+margin over the clock's 8 ps hold uncertainty. Hold buffers, like every
+other cell, come from the approved list. SLVT is not used in the tree.
 
 Routing
 -------
@@ -190,7 +202,14 @@ beside the SRAM pins apart. ASAP7 has no antenna rules.
 
 An ECO stage then times the routed slice on extracted parasitics at SS and
 FF. Where a path fails, it repairs it, keeps every other cell in place and
-routes the touched nets again. The final stage fills the rows with plain
+routes the touched nets again. The clock tree builder puts the top nets of
+its trees on a rule of default width and double spacing, and the router
+reads such a net's stored wires back without the tapers to the default
+rule that it drew at the pins. It then flagged double spacing at every pin
+of those nets, 671 markers on M1 and M2 that its first passes on a routed
+database never rip up (runs 021). While the ECO routes, nets that keep
+their wires therefore have no rule, and they get it back afterwards. No
+shape changes, since the rule only widens the spacing. The final stage fills the rows with plain
 fillers, connects the supplies and writes the database, DEF, netlist,
 parasitics and GDS. The GDS holds the kit's cells, and the SRAM cell stays
 empty, since the kit has no layout for it.

@@ -211,6 +211,14 @@ its own first stage. No chain can then end on a first stage, and a first
 stage drives nothing outside its synchronizer. ``test_so[63:0]`` pass the
 slices' chains straight through.
 
+Once the clock tree is built, chains 64 to 71 are stitched again by clock
+leaf, as in the slice, with the same strips, the same ends and their
+wiring to the pins, and each synchronizer's stages kept together. That
+took the ``core_clk`` shift paths between two leaves from 1,350 to 295 and
+the hold buffers on scan inputs from 78 to 19 after global routing, on
+stand-in slice views (runs 028). Most of the top's hold buffers drive slice
+pins and functional data pins, so the total hardly changed.
+
 Placement
 ---------
 
@@ -369,6 +377,10 @@ every violation in the routing stage's report.
 
 Hold repair at every stage sees the ``fmt_unload`` and core ``test_si``
 inputs 8 ps earlier than their constraints, and restores them afterwards.
+It runs once with the scan enable held at 0, with the stage's margin, and
+once with it held at 1, with no margin, so that shift paths are repaired
+only to their own requirement. The ECO stage lifts the clock nets' spacing
+rule from the wires it keeps while it routes, as the slice's does.
 Flat timing across the hierarchy read hold at the slices' first flops 4 to
 6 ps worse than the top did through the slice's timing view (run 015).
 

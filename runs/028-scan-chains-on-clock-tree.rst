@@ -173,6 +173,13 @@ are now named ``clock_delayed_*``, ``clock_trunk``, ``clock_half_*`` and
 ``clock_pair_*``. The balance buffers appear only on stand-in views, whose
 insertion delay is short, but the H-tree nets are in every build.
 
+With the nets renamed, the scan shift simulation passes through all 72
+chains of the top on the new order, on its clock tree database and the
+slice's clock tree netlist::
+
+    SCAN chain 71: length 87, inversion parity 1, 1368 pattern bits compared, 0 mismatches
+    SCAN SHIFT PASS sce_top: 72 chains in 361 s
+
 Outcome
 -------
 
