@@ -74,3 +74,137 @@ Weaknesses that stand:
   941 and 942 flops, 64 s) and on the top's scanned database (all 72
   chains, 225 s), both before the clock tree.
 - The four-state run covers the RTL, not a netlist.
+
+Bench runs
+----------
+
+The top testbench runs once for each entry below, from the project's root,
+with the cases that the reference model writes into ``tests/cases``. Every
+run checks ``fmt_load``, the advance codes, the records and the lockstep of
+the eight slices in every clock, and the credit and reset rules of the
+ports. The sign-off command allows twelve runs, and all twelve are in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it adds
+   * - ``test=workload``
+     - the sustained workload, its shift rate over the longest block of
+       shifts (``shift_permille``) and the activity for power, then
+       ``clear_sticky`` on loaded slices
+   * - ``test=literal``
+     - literal-only data, shift rate between 300 and 340 per 1,000 clocks
+   * - ``test=halt``
+     - eleven halt cases with the fail met while shifting, stalled and in a
+       capture step, at most 10 clocks from the failing bit to the last shift
+       (``halt_clocks``)
+   * - ``test=starve``
+     - paused streams stall the strip, once with 1 to 3 shifts left
+   * - ``test=signature``
+     - signature mode in every slice, the MISR against the model, and
+       ``load_seed`` in one slice
+   * - ``test=reset_core``
+     - a core reset in mid-run, accesses during it ending with
+       ``apb_pslverr``, a word and a start in the first clocks after it,
+       reset values and full credits afterwards, then a fresh case
+   * - ``test=reset_apb``
+     - an APB reset in the middle of a read and of a write while the strip
+       runs, writes and reads meeting short core resets at several phases,
+       and an access in the first APB clock after each core reset
+   * - ``test=backpressure``
+     - round trip 8 with ``fail_ready`` low in long stretches, so the fail
+       buffers hold the strip
+   * - ``test=restart``
+     - a halt, a start while halted, ``CLEAR_ERRORS``, flushes by
+       ``pat_source_ready`` and by command (one while shifting), the case
+       again whole, and slice ``STATUS`` reads meeting a flush by
+       ``pat_source_ready`` at 16 phases, none of which may show a slice
+       idle without its link up
+   * - ``test=registers``
+     - reset values, scripted accesses, map width, step and map read-back,
+       partial strobes, unmapped offsets, three sequencer runs without data,
+       and the error bits with ``clear_errors``
+   * - ``test=crossbar``
+     - an overflow of every stream, then the first half of the map walk, each
+       case starving one lane in its last shifts
+   * - ``test=maps``
+     - the second half of the map walk, read-back of the maps, a run on the
+       maps that a core reset left, and unload map writes during a run (see
+       below)
+
+The unload map writes run 1,000 shifts at one shift per clock with a fixed
+round trip of 3 clocks. Four unload maps of slice 2 (chains 0, 16, 17 and 63)
+are each pointed 4 channels up and back while the strip shifts, and only then
+does the chain fail. The records give the first and the last unload word that
+met each value. Every access starts at the same phase of ``core_clk`` with
+the handshake idle, so the bench requires all eight writes to take effect
+at the same number of clocks after their APB setup edge. This holds a map
+register to the rule that a write takes effect in the next clock, which no
+read-back can show.
+
+Surviving mutants
+-----------------
+
+Three mutants that the sign-off draw holds change nothing that the
+specification states, so no bench check can catch them. The command's proof
+does not set them aside, so they stay counted as survivors.
+
+**Load stream cleared only by the flush.** The mutant drops the slice reset
+from ``reset | flush``, the clear of the load stream's FIFO, credit counter
+and decompressor.
+
+- Every slice reset also starts the link-down time of the flush, so the
+  flush clears the same registers from the second clock of the slice reset
+  on, until 16 clocks after it.
+- The stream therefore runs for one extra clock at the start of a reset,
+  and it is empty after the reset with or without the mutant.
+- A credit pulse from that clock reaches the lane port register while the
+  top's own synchronized reset still holds it low, because a core reset
+  lasts at least four clocks. ``pat_credit`` stays low.
+- An overflow event from that clock reaches the slice's error bits while the
+  slice reset still clears them.
+- The load crossbar register is clocked in every clock of the slice reset,
+  so ``fmt_load`` shows the stream's head slice for one clock longer, in the
+  seventh clock after ``core_rst_n`` falls, where the design already shows
+  zero. The slice is still in its own reset then, also after a reset of four
+  clocks. The specification requires the ``fmt_`` outputs low only from the
+  twelfth clock of the reset on, so both values are allowed.
+
+We compared the port traces of all twelve runs with and without the
+mutant. They differ only in ``fmt_load`` in one clock of three core resets,
+in ``test=reset_core``, ``test=reset_apb`` and ``test=maps``.
+
+**Fail packer written when full.** The mutant holds ``!full`` at 1 in the
+packer's write enable, so a record that finds 128 records in the buffer
+overwrites the oldest one instead of being dropped. This needs a record to
+arrive while the buffer is full, which the ready rule rules out whatever the
+formatter does:
+
+- A slice raises ``ctl_ready`` only while the records held plus the compares
+  in flight (alignment entries and the two unload stages) are at most 124.
+- A ready sampled at one edge leads to a write into the alignment FIFO three
+  clocks later, so at most three earlier readies are not yet counted when a
+  ready is sampled. With the ready itself, at most four shifts are added
+  after a count of 124.
+- Every record comes from a compare, every compare from an alignment entry,
+  and a word without an entry is dropped as an orphan. Records, compares and
+  entries therefore never exceed 128 together, and a record never meets a
+  full buffer.
+
+The bench drives the fail buffers to the rule's limit in
+``test=backpressure`` and checks ``err_record_drop`` after every case. With
+the mutant in slice 3, the port traces of all twelve runs are the same as
+without it.
+
+**Advance count reset value.** The mutant sets bit 34 of the sequencer's
+advance count at reset instead of zero. The count feeds only
+``advances_many`` and ``advances_low``, and these feed only the advance term
+of ``ctl_ready``, which is ANDed with ``stepping``. From reset until a start
+no step is loaded, so ``stepping`` is low. The sequencer leaves its stopped
+state only through a start, and the start clears the count. One clock later
+``advances_many`` follows the cleared count, and the first step is loaded
+about 40 clocks after that. Bit 34 is never seen by a ready that can rise.
+With the mutant in slice 3, the port traces of all twelve runs are the same
+as without it.

@@ -260,3 +260,12 @@ record beside this table.
      - 0
      - 0 (router and deck)
      - 2,603.5 (cells, 20,483)
+   * - :doc:`028-scan-chains-on-clock-tree`
+     - slice and top
+     - global route (chains stitched on the clock tree; top on stand-in views)
+     - slice +6.0; top +23.2
+     - 0
+     - slice +15.0 (FF); top +10.0 (FF)
+     - 0
+     - not routed
+     - slice 5,913.3 (cells, 38,220); top 2,544.7 (cells, 19,700)

@@ -18,6 +18,8 @@ module sce_top_tb;
   localparam int SCRIPT_DEPTH = 1024;
   localparam longint STALL_REPORT = 30;
   localparam longint PROGRESS_LIMIT = 6000;
+  localparam int LIVE_SHIFTS = 1000;
+  localparam int LIVE_OFFSET = 4;
 
   // TOP ADDRESSES
   localparam logic [15:0] TOP_ID = 16'h0000;
@@ -250,6 +252,11 @@ module sce_top_tb;
   logic [511:0] next_unload;
   logic next_fail_ready;
   int ready_stretch;
+  int unload_driven [8];
+  longint unload_clock [8][SHIFT_DEPTH];
+  bit record_capture;
+  int captured_count [8];
+  logic [127:0] captured_record [8][RECORD_DEPTH];
 
   // APB STATE
   int apb_asks;
@@ -262,6 +269,7 @@ module sce_top_tb;
   bit apb_answer_error;
   logic [31:0] apb_random;
   int apb_reset_clocks;
+  longint apb_setup_clock;
   bit apb_abort;
   int halt_worst;
   logic [2:0] halt_states;
@@ -585,6 +593,7 @@ module sce_top_tb;
       record_seen[slice] = 0;
       sticky_seen[slice] = 64'd0;
       halt_record_seen[slice] = 1'b0;
+      unload_driven[slice] = 0;
     end
   end
 
@@ -668,11 +677,25 @@ module sce_top_tb;
     last_progress = clock;
   endtask
 
+  // Records whose shifts the bench cannot know beforehand are kept for a
+  // check after the run.
+  task automatic capture_record(input logic [127:0] data);
+    int slice;
+    slice = int'(data[7:5]);
+    if (captured_count[slice] >= RECORD_DEPTH) fail($sformatf("case %s slice %0d: more than %0d records", case_name, slice, RECORD_DEPTH));
+    if (int'(data[63:32]) >= shifts_seen) fail($sformatf("case %s slice %0d: record of advance %0d before that advance was made", case_name, slice, data[63:32]));
+    captured_record[slice][captured_count[slice]] = data;
+    captured_count[slice]++;
+    sticky_seen[slice] = sticky_seen[slice] | data[127:64];
+    last_progress = clock;
+  endtask
+
   task automatic observe_records();
     if (fail_valid) begin
       if (record_waiting && fail_data != record_previous) fail("fail_data changed before its record moved");
       if (fail_ready) begin
-        check_record(fail_data);
+        if (record_capture) capture_record(fail_data);
+        else check_record(fail_data);
         record_waiting = 1'b0;
       end else begin
         record_waiting = 1'b1;
@@ -931,6 +954,18 @@ module sce_top_tb;
 
   // CORE INPUT DRIVE
   always @(negedge core_clk) begin
+    // A xorshift state never reaches zero, so zero means that the simulator
+    // lost the state in a split function.
+    if (core_random == 32'd0 || apb_random == 32'd0) fail("random generator state is zero");
+
+    // clock of every unload word, in shift order
+    for (int slice = 0; slice < 8; slice++) begin
+      if (next_unload_valid[slice] && unload_driven[slice] < SHIFT_DEPTH) begin
+        unload_clock[slice][unload_driven[slice]] = clock;
+        unload_driven[slice]++;
+      end
+    end
+
     if (core_rst_n == 1'b0 && !core_reset_asserted && fault_at_release) release_fault_clocks = 2;
     core_rst_n <= !core_reset_asserted;
     pat_source_ready <= source_ready_level;
@@ -994,6 +1029,7 @@ module sce_top_tb;
       apb_pprot = 3'(shuffle(apb_random) % 8);
       @(posedge apb_clk);
       begin_time = $realtime;
+      apb_setup_clock = clock;
       @(negedge apb_clk);
       apb_penable = 1'b1;
       waits = 0;
@@ -1464,6 +1500,8 @@ module sce_top_tb;
   task automatic test_restart();
     logic [31:0] status;
     int quiet_clocks;
+    int idle_reads;
+    int flushing_reads;
     set_formatter(1, 8, 1);
     prepare_case("restart_a", 1'b1);
     if (!halt_expected) fail("case restart_a does not halt");
@@ -1510,6 +1548,34 @@ module sce_top_tb;
     // the same case whole, with no error left by the dropped unload words
     run_file_case("restart_b", 1'b1);
     gap_permille = 0;
+
+    // status reads meeting a flush by pat_source_ready at 16 phases
+    // A slice counts as idle only while its link is up, so no read may show
+    // idle without link up, whichever slice pair it samples first.
+    send_enable = 1'b0;
+    idle_reads = 0;
+    flushing_reads = 0;
+    for (int phase = 0; phase < 16; phase++) begin
+      fork
+        begin
+          apb_read(broadcast_address(SLICE_STATUS), status);
+        end
+        begin
+          @(posedge apb_psel);
+          wait_core(phase);
+          source_ready_level = 1'b0;
+        end
+      join
+      if (status[0] && !status[3]) fail($sformatf("phase %0d: slice STATUS %08x shows idle without link up", phase, status));
+      if (status[2:1] != 2'd0 || status[31:4] != '0) fail($sformatf("phase %0d: slice STATUS %08x during a flush", phase, status));
+      if (status[0]) idle_reads++;
+      else flushing_reads++;
+      wait_core(8);
+      source_ready_level = 1'b1;
+      wait_link(1'b1, 400, "after a flush by pat_source_ready");
+    end
+    $display("restart: %0d status reads before the flush, %0d after", idle_reads, flushing_reads);
+    if (idle_reads == 0 || flushing_reads == 0) fail("restart: the status reads did not span the flush");
   endtask
 
   task automatic core_reset_pulse(input int clocks);
@@ -1959,6 +2025,120 @@ module sce_top_tb;
     brief_checks = 1'b0;
   endtask
 
+  // Unload map writes in a running strip. Each of the chains below fails
+  // only while its map points 4 channels up, so the records show the first
+  // and the last unload word that met each value. Every access here starts
+  // at the same phase of core_clk and finds the handshake idle, so each map
+  // write must reach the same unload word counted from its setup edge.
+  task automatic live_map_run(input int target);
+    int chains [4];
+    logic [63:0] unload;
+    logic [63:0] chain_bits;
+    longint access_clock [4][2];
+    longint delay [4][2];
+    int first [4];
+    int last [4];
+    int records [4];
+    int match;
+    int shift;
+    logic [127:0] data;
+    string where;
+    chains = '{0, 16, 17, 63};
+
+    set_formatter(3, 3, 0);
+    light_checks = 1'b1;
+    brief_checks = 1'b1;
+    prepare_case("live_maps", 1'b0);
+
+    // load FILL0, expected one literal and a REPEAT, mask FILL0
+    unload = '0;
+    chain_bits = '0;
+    foreach (chains[index]) begin
+      unload[(chains[index] + LIVE_OFFSET) % 64] = 1'b1;
+      chain_bits[chains[index]] = 1'b1;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      stream_word[3 * lane][0] = {2'd1, 46'd0, 16'(LIVE_SHIFTS - 1)};
+      stream_word[3 * lane + 1][0] = {2'd3, 46'd0, 16'd0};
+      stream_word[3 * lane + 1][1] = unload;
+      stream_word[3 * lane + 1][2] = {2'd0, 46'd0, 16'(LIVE_SHIFTS - 2)};
+      stream_word[3 * lane + 2][0] = {2'd1, 46'd0, 16'(LIVE_SHIFTS - 1)};
+      for (int index = 0; index < LIVE_SHIFTS; index++) begin
+        load_word[lane][index] = '0;
+        unload_word[lane][index] = unload;
+        shift_fails[lane][index] = 1'b0;
+      end
+      captured_count[lane] = 0;
+    end
+    for (int advance = 0; advance < LIVE_SHIFTS; advance++) step_code[advance] = 6'b110000;
+    advance_total = LIVE_SHIFTS;
+    shift_total = LIVE_SHIFTS;
+    apb_write(broadcast_address(SLICE_STEP), 32'(LIVE_SHIFTS - 1));
+    apb_write(broadcast_address(SLICE_LOOP), 32'd0);
+    apb_write(broadcast_address(SLICE_PASSES), 32'd0);
+    for (int stream = 0; stream < 24; stream++) stream_count[stream] = stream % 3 == 1 ? 3 : 1;
+    for (int stream = 0; stream < 24; stream++) stream_slices[stream] = slices_of(stream, stream_count[stream]);
+
+    record_capture = 1'b1;
+    for (int lane = 0; lane < 8; lane++) unload_driven[lane] = 0;
+    start_run(1'b0);
+    while (shifts_seen < 40) begin
+      @(posedge core_clk);
+      if (clock - last_progress > PROGRESS_LIMIT) fail("live maps: stuck before the map writes");
+    end
+    foreach (chains[index]) begin
+      for (int value = 1; value >= 0; value--) begin
+        wait_core(40);
+        apb_write(slice_address(target, SLICE_UNLOAD_MAP + 12'(4 * chains[index])), value ? 32'(LIVE_OFFSET) : 32'd0);
+        access_clock[index][value] = apb_setup_clock;
+      end
+    end
+    if (shifts_seen > LIVE_SHIFTS - 100) fail($sformatf("live maps: the map writes ended at shift %0d of %0d", shifts_seen, LIVE_SHIFTS));
+    finish_case();
+    record_capture = 1'b0;
+    light_checks = 1'b0;
+    brief_checks = 1'b0;
+
+    // records against the map writes
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice != target && captured_count[slice] != 0) fail($sformatf("live maps: %0d records from slice %0d, whose maps were not written", captured_count[slice], slice));
+    end
+    foreach (chains[index]) records[index] = 0;
+    for (int index = 0; index < captured_count[target]; index++) begin
+      data = captured_record[target][index];
+      where = $sformatf("live maps slice %0d record %0d", target, index);
+      shift = int'(data[63:32]);
+      if (data[31:8] != 24'hFFFFFF || data[7:5] != 3'(target) || data[4:1] != 4'd0 || data[0] != (index == 0)) fail($sformatf("%s: fields %08x", where, data[31:0]));
+      match = -1;
+      foreach (chains[chain]) begin
+        if (data[127:64] == 64'd1 << chains[chain]) match = chain;
+      end
+      if (match < 0) fail($sformatf("%s: fail vector %016x, expected one of the chains %016x", where, data[127:64], chain_bits));
+      if (records[match] == 0) first[match] = shift;
+      else if (shift != last[match] + 1) fail($sformatf("%s: chain %0d failed at shifts %0d and %0d but not between", where, chains[match], last[match], shift));
+      last[match] = shift;
+      records[match]++;
+    end
+    foreach (chains[index]) begin
+      if (records[index] == 0) fail($sformatf("live maps: no record of chain %0d", chains[index]));
+      if (first[index] == 0 || last[index] + 1 >= LIVE_SHIFTS) fail($sformatf("live maps: chain %0d failed from shift %0d to %0d, outside the writes", chains[index], first[index], last[index]));
+      if (unload_clock[target][first[index] - 1] != unload_clock[target][first[index]] - 1 ||
+          unload_clock[target][last[index] + 1] != unload_clock[target][last[index]] + 1) fail($sformatf("live maps: unload words of chain %0d not in consecutive clocks at the map writes", chains[index]));
+      delay[index][1] = unload_clock[target][first[index]] - access_clock[index][1];
+      delay[index][0] = unload_clock[target][last[index] + 1] - access_clock[index][0];
+      $display("live maps: slice %0d chain %0d failed in shifts %0d to %0d, the first word under each write driven %0d and %0d clocks after its setup edge",
+               target, chains[index], first[index], last[index], delay[index][1], delay[index][0]);
+    end
+    foreach (chains[index]) begin
+      for (int value = 0; value < 2; value++) begin
+        if (delay[index][value] != delay[0][1]) fail($sformatf("live maps: the write of %0d to UNLOAD_MAP[%0d] took effect %0d clocks after its setup edge, the first write %0d",
+                                                              value ? LIVE_OFFSET : 0, chains[index], delay[index][value], delay[0][1]));
+      end
+    end
+    apb_expect(slice_address(target, SLICE_STICKY_LO), chain_bits[31:0], "live maps: STICKY_LO");
+    apb_expect(slice_address(target, SLICE_STICKY_HI), chain_bits[63:32], "live maps: STICKY_HI");
+  endtask
+
   task automatic test_maps();
     set_formatter(1, 8, 0);
 
@@ -1977,6 +2157,9 @@ module sce_top_tb;
     wait_link(1'b1, 400, "after the core reset");
     wait_full_credits("after the core reset");
     run_file_case("maps_reset", 1'b0);
+
+    // map writes during a run
+    live_map_run(2);
   endtask
 
   // MAIN
@@ -2015,6 +2198,7 @@ module sce_top_tb;
     brief_checks = 1'b0;
     relaxed = 1'b0;
     light_checks = 1'b0;
+    record_capture = 1'b0;
     apb_reset_clocks = 0;
     apb_abort = 1'b0;
     halt_worst = 0;
