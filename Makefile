@@ -47,25 +47,69 @@ floorplan-check: slice-place
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# Every level and script runs even after a failure, and the target fails at
-# the end if any of them did. The cell reports read the final netlists that
-# the sign-off runs write.
-signoff: slice-views top-final celllist
-	status=0; \
-	for level in $(LEVELS); do \
-		$(SIGNOFF_RUN) signoff/$$level.toml || status=1; \
+# The slice's sign-off and its own checks run while the top is built on the
+# slice's views. The top's sign-off follows both, because its levels check
+# reads the slice's report. Each part writes its result and time to a file
+# of its own, every part runs even when another fails (make -k), and the
+# target fails at the end if any part failed or never ran. The cell reports
+# read the final netlists that the sign-off runs write. Sign-off runs take
+# six threads while a flow runs beside them and eight after.
+SIGNOFF_STATUS := $(SCE_BUILD)/signoff/status
+SIGNOFF_PARTS := slice-signoff slice-offlist slice-vt floorplan slice-scan four-state \
+	top-signoff top-offlist top-vt flat-timing top-scan
+
+define signoff_part
+	@echo "signoff part $(@F) started"
+	@start=$$(date +%s); \
+	if $(1) > $@.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $$(( $$(date +%s) - start )) s" > $@; \
+	echo "signoff part $(@F): $$(cat $@)"
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	-$(MAKE) --no-print-directory -k -j 4 $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_PARTS))
+	@status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+		result=$$(cat $(SIGNOFF_STATUS)/$$part 2> /dev/null || echo "FAIL: did not run"); \
+		printf "signoff %-14s %s\n" $$part "$$result"; \
+		case "$$result" in PASS*) ;; *) status=1 ;; esac; \
 	done; \
-	tclsh scripts/offlist_report.tcl build/celllist/approved.txt build/signoff/sce_slice/layout/final.v \
-		-block fakeregfile_128x64 || status=1; \
-	tclsh scripts/offlist_report.tcl build/celllist/approved.txt build/signoff/sce_top/layout/final.v \
-		-block sce_slice || status=1; \
-	for level in $(LEVELS); do \
-		tclsh scripts/vt_mix.tcl build/signoff/$$level/layout/final.v || status=1; \
-	done; \
-	PLACED_ODB=build/sce_slice/5_place.odb LAYERS_TCL=flow/sce_slice/layers.tcl \
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
-	scripts/flat_timing.sh || status=1; \
-	scripts/scan_shift.sh sce_slice build/sce_slice/9_final.odb || status=1; \
-	scripts/scan_shift.sh sce_top build/sce_top/6_final.odb || status=1; \
-	scripts/four_state.sh || status=1; \
 	exit $$status
+
+$(SIGNOFF_STATUS)/slice-signoff: slice-views celllist
+	$(call signoff_part,signoff run -j 6 signoff/sce_slice.toml)
+
+$(SIGNOFF_STATUS)/slice-offlist: $(SIGNOFF_STATUS)/slice-signoff
+	$(call signoff_part,tclsh scripts/offlist_report.tcl build/celllist/approved.txt \
+		build/signoff/sce_slice/layout/final.v -block fakeregfile_128x64)
+
+$(SIGNOFF_STATUS)/slice-vt: $(SIGNOFF_STATUS)/slice-signoff
+	$(call signoff_part,tclsh scripts/vt_mix.tcl build/signoff/sce_slice/layout/final.v)
+
+$(SIGNOFF_STATUS)/floorplan: slice-place
+	$(call signoff_part,env PLACED_ODB=build/sce_slice/5_place.odb LAYERS_TCL=flow/sce_slice/layers.tcl \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+
+$(SIGNOFF_STATUS)/slice-scan: slice-final
+	$(call signoff_part,scripts/scan_shift.sh sce_slice build/sce_slice/9_final.odb)
+
+$(SIGNOFF_STATUS)/four-state:
+	$(call signoff_part,scripts/four_state.sh)
+
+$(SIGNOFF_STATUS)/top-signoff: $(SIGNOFF_STATUS)/slice-signoff top-final
+	$(call signoff_part,signoff run -j 8 signoff/sce_top.toml)
+
+$(SIGNOFF_STATUS)/top-offlist: $(SIGNOFF_STATUS)/top-signoff
+	$(call signoff_part,tclsh scripts/offlist_report.tcl build/celllist/approved.txt \
+		build/signoff/sce_top/layout/final.v -block sce_slice)
+
+$(SIGNOFF_STATUS)/top-vt: $(SIGNOFF_STATUS)/top-signoff
+	$(call signoff_part,tclsh scripts/vt_mix.tcl build/signoff/sce_top/layout/final.v)
+
+$(SIGNOFF_STATUS)/flat-timing: top-final slice-final
+	$(call signoff_part,scripts/flat_timing.sh)
+
+$(SIGNOFF_STATUS)/top-scan: $(SIGNOFF_STATUS)/slice-scan top-final
+	$(call signoff_part,scripts/scan_shift.sh sce_top build/sce_top/6_final.odb)

@@ -88,8 +88,11 @@ Other targets: `make cases` writes the bench's cases from the reference
 model; `make slice-views` and `make top-final` run each level's flow (the
 stages in between have targets of their own, such as `slice-place`);
 `make scan-shift`, `make four-state` and `make flat-timing` run the own
-checks listed in `doc/checks.rst`; `make signoff` runs the whole sign-off
-of every level with those checks. `build/` may be a link to a cache folder.
+checks listed in `doc/checks.rst`; `make signoff` builds both levels to GDS
+and runs the whole sign-off of every level with those checks. It runs the
+slice's sign-off and checks while the top is built, writes each part's
+result and time to `build/signoff/status/`, and prints a table of them at
+the end. `build/` may be a link to a cache folder.
 
 ## Layout
 
