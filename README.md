@@ -41,7 +41,7 @@ placement or global-route parasitics, so it is an estimate.
 | channels between slices | at most 12 um | 6.048 um | runs 015, 022 |
 | static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.84% (VDD) and 0.78% (VSS); top 0.70% (VDD) and 0.48% (VSS) | runs 025, 027 |
 | coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | CI |
-| mutants | 85% all, 70% control | slice 93.3% (28 of 30) and 95% (19 of 20); top 100% (30 of 30) and 90% (18 of 20) | runs 025, 027 |
+| mutants | 85% all, 70% control | slice 96.7% (29 of 30) and 100% (20 of 20); top 100% (30 of 30) and 90% (18 of 20); the three survivors change nothing that the specification states (`doc/checks.rst`) | `signoff run --only mutants` on the bench of commit 2272322 |
 
 Both levels are routed to GDS by make. The slice of run 025 gives SIGNOFF
 PASS in a whole run. Its clock tree stage gives each SRAM a leaf buffer and
