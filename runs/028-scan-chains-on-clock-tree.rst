@@ -110,6 +110,17 @@ order, on the clock tree database::
     ...
     SCAN SHIFT PASS sce_slice: 8 chains in 132 s
 
+Detailed routing of the new slice on fourteen threads took 1 h 37 min
+(run 025: 1 h 57 min) and ended at no violation in its eighth pass::
+
+    passes 0 to 7: 11,059, 1,270, 885, 36, 9, 8, 8 and 0 violations
+    ROUTE drc_violations 0
+    ROUTE cells 38220 area_um2 5913.3 slvt_pct 0.2
+    ROUTE setup_wns_ps 17.5 setup_tns_ps 0.0 hold_wns_ps 10.4
+
+Setup is +17.5 ps and hold +10.4 ps on extracted parasitics, the worst of
+SS and FF in functional mode. The ECO stage found nothing to repair.
+
 Top
 ---
 
@@ -188,5 +199,6 @@ slice needs 3,325 fewer cells, and its detailed routing follows in this
 run. The top's figures rest on stand-in views and are checked again on the
 routed slice's views.
 
-Not done here: hold after detailed routing and at sign-off with the new
-order, and the scan shift simulation on the routed databases.
+Not done here: the whole sign-off of either level with the new order, and
+the scan shift simulation on the routed databases. Those belong to the
+clean run of ``make signoff``.
