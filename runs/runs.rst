@@ -262,10 +262,19 @@ record beside this table.
      - 2,603.5 (cells, 20,483)
    * - :doc:`028-scan-chains-on-clock-tree`
      - slice and top
-     - global route (chains stitched on the clock tree; top on stand-in views)
-     - slice +6.0; top +23.2
+     - slice GDS (chains stitched on the clock tree); top global route on stand-in views
+     - slice +17.5 (routed); top +23.2 (global route)
      - 0
-     - slice +15.0 (FF); top +10.0 (FF)
+     - slice +10.4 (routed); top +10.0 (FF, global route)
      - 0
-     - not routed
+     - slice 0 (router), deck not run; top not routed
      - slice 5,913.3 (cells, 38,220); top 2,544.7 (cells, 19,700)
+   * - :doc:`029-slice-eco-reroute`
+     - slice
+     - ECO trial on the routed slice (one upsized buffer, 2 nets rerouted)
+     - +17.3
+     - 0
+     - +10.4
+     - 0
+     - 0 (router); deck not run
+     - 5,913.4 (cells, 38,220)
