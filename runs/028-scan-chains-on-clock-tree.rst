@@ -121,6 +121,48 @@ Detailed routing of the new slice on fourteen threads took 1 h 37 min
 Setup is +17.5 ps and hold +10.4 ps on extracted parasitics, the worst of
 SS and FF in functional mode. The ECO stage found nothing to repair.
 
+A whole ``signoff run`` of the new slice on six threads (32 min, beside
+the top's flow) passed 28 checks and failed only ``record``, which holds
+the figures to those recorded by run 025 and so fails on any changed
+design::
+
+    FAIL  record       14 of 17 items passed, 0 s
+            fail cell_area_um2: 5933.2, recorded as 6175.6 (within 124)
+            fail setup_slack_ns: 0.011902, recorded as 0.036168 (within 0.02)
+            fail wire_length_um: 2.593e+05, recorded as 2.5037e+05 (within 5.01e+03)
+    SIGNOFF FAIL sce_slice (not signed off): 28 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 025
+     - run 028
+   * - setup at SS, func
+     - +36.2 ps
+     - +11.9 ps (``fmt_unload_valid`` to the unload clock gate's enable)
+   * - hold at FF, func and shift
+     - +9.1 ps
+     - +10.4 ps and +10.4 ps
+   * - cell area
+     - 6,175.6 um²
+     - 5,933.2 um²
+   * - wire length
+     - 250,370 um
+     - 259,301 um
+   * - static IR drop, VDD and VSS
+     - 0.84% and 0.78%
+     - 0.82% and 0.78%
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+
+Setup margin fell from 36.2 to 11.9 ps on an input path, which the new
+chain order does not touch. The setup repair on global routes stopped at
++6.0 ps this time against +24.8 ps before, and that path was not
+repaired further. The record will be renewed by the clean run of
+``make signoff``, which records its figures.
+
 Top
 ---
 
@@ -199,6 +241,6 @@ slice needs 3,325 fewer cells, and its detailed routing follows in this
 run. The top's figures rest on stand-in views and are checked again on the
 routed slice's views.
 
-Not done here: the whole sign-off of either level with the new order, and
-the scan shift simulation on the routed databases. Those belong to the
+Not done here: the top's whole sign-off with the new order, and the scan
+shift simulation on the routed databases. Those belong to the
 clean run of ``make signoff``.
