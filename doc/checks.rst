@@ -70,9 +70,14 @@ Weaknesses that stand:
 
 - The route stage's gate (no overflow, setup above -20 ps, hold above -5 ps
   before detailed routing) has not been seen to fail.
-- The scan shift simulation passes on the reworked slice (eight chains of
-  941 and 942 flops, 64 s) and on the top's scanned database (all 72
-  chains, 225 s), both before the clock tree.
+- The scan shift simulation passes on the chains stitched again on the
+  clock tree, on the slice's clock tree database (eight chains, 132 s) and
+  on the top's clock tree database built on stand-in slice views (all 72
+  chains, 361 s), run 028. It has not yet run on the routed databases with
+  that order.
+- The re-stitching stage's own checks (every chain keeps its two end flops,
+  every flop lands on one chain, a synchronizer's stages share a clock)
+  have not been seen to fail on a bad input.
 - The four-state run covers the RTL, not a netlist.
 
 Bench runs
