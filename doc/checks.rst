@@ -75,9 +75,11 @@ Weaknesses that stand:
   on the top's clock tree database built on stand-in slice views (all 72
   chains, 361 s), run 028. It has not yet run on the routed databases with
   that order.
-- The re-stitching stage's own checks (every chain keeps its two end flops,
-  every flop lands on one chain, a synchronizer's stages share a clock)
-  have not been seen to fail on a bad input.
+- Of the re-stitching stage's own checks, the one that a synchronizer's
+  two stages share a clock has been seen to refuse a pair of a ``core_clk``
+  and an ``apb_clk`` flop. The checks that every chain keeps its two end
+  flops and that every flop lands on one chain have not been seen to fail
+  on a bad input.
 - The four-state run covers the RTL, not a netlist.
 
 Bench runs
