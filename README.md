@@ -10,10 +10,16 @@ yield-approved cell list.
 
 ![routed top](runs/027-top-final.png)
 
-Both levels give SIGNOFF PASS in a whole `signoff run`: the slice in run 025
-and the top, built on that slice's views, in run 027. The project's own
-checks pass on the same builds. Each level was built by make stage by stage,
-and `make signoff` has not yet run as one command from a clean checkout.
+The design is not signed off in its present form. Both levels gave SIGNOFF
+PASS in a whole `signoff run` before the latest flow change: the slice in
+run 025 and the top, built on that slice's views, in run 027, and the
+project's own checks passed on the same builds. Since then the scan chains
+are stitched again on the clock tree and shift hold is repaired to its own
+requirement (run 028), and the ECO stages can reroute a routed database
+(run 029). The slice built that way passes every check of a whole sign-off
+run except the comparison with run 025's recorded figures (run 028). The
+top has not had a whole sign-off run on it, and `make signoff` has not yet
+run as one command from a clean checkout.
 
 ## Targets
 
