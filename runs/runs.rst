@@ -278,3 +278,12 @@ record beside this table.
      - 0
      - 0 (router); deck not run
      - 5,913.4 (cells, 38,220)
+   * - :doc:`030-top-final-028-views`
+     - top
+     - GDS on run 028's views; setup miss at the slices' ``fmt_unload_valid``
+     - -22.6 (final database)
+     - -52.7
+     - +10.3
+     - 0
+     - 0 (router); deck not run
+     - 2,598.0 (cells, 20,408)

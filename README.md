@@ -8,7 +8,7 @@ records. It is a 4:1 strip of eight hardened slices of 64 channels
 (`sce_slice`) under a spine of top logic (`sce_top`), built only from the
 yield-approved cell list.
 
-![routed top](runs/027-top-final.png)
+![routed top](runs/030-top-final.png)
 
 The design is not signed off in its present form. Both levels gave SIGNOFF
 PASS in a whole `signoff run` before the latest flow change: the slice in
