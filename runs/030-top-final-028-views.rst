@@ -44,8 +44,8 @@ Two causes add up here.
   earliest.
 
 Neither has been fixed yet. The repair of that slice path on global routes
-stopped at +6.0 ps (run 028). The spread of the routed H-tree was not
-measured in runs 026 and 027.
+stopped at +6.0 ps (run 028). The records of runs 026 and 027 give no
+routed arrival at the slice pins to compare with.
 
 The top was not signed off. Its picture (``030-top-final.png``) is the
 first from the framed picture script.
