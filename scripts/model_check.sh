@@ -135,7 +135,10 @@ if [ "$(wc -l < "$output/pairs.txt")" -eq 0 ]; then
     fail "no slice port rows to compare"
 fi
 
-awk '
+# The SS view serves setup and the FF view hold, so these two checks must
+# not read more slack than flat timing by more than the tolerance.
+tolerance=${MODEL_CHECK_TOLERANCE:-5}
+awk -v tolerance="$tolerance" '
     function errs(difference) {
         if (difference > 0.05) return "optimistic"
         if (difference < -0.05) return "pessimistic"
@@ -155,6 +158,9 @@ awk '
         difference = $7 - $8
         if (!(key in largest) || difference > largest[key]) { largest[key] = difference; slice[key] = $6 }
         if ($8 < 0 && $7 >= 0) hidden[key] = hidden[key] " " $6
+        if ((($2 == "SS" && $5 == "setup") || ($2 == "FF" && $5 == "hold")) && difference > tolerance + 0) {
+            if (!(key in optimistic) || difference > optimistic[key]) optimistic[key] = difference
+        }
     }
     END {
         printf "%-5s %-6s %-16s %-6s %-5s %9s %9s %9s %-11s %9s %s\n", "mode", "corner", "group", "dir", "check", "model_ps", "flat_ps", "diff_ps", "errs", "worst_ps", "slice"
@@ -172,6 +178,7 @@ awk '
         }
         for (key in mismatch) print "PATHS IN ONE SESSION ONLY " key ": " mismatch[key] > "/dev/stderr"
         for (key in hidden) print "HIDDEN " key ":" hidden[key] > "/dev/stderr"
+        for (key in optimistic) printf "OPTIMISTIC %s: %.1f ps over flat\n", key, optimistic[key] > "/dev/stderr"
     }
 ' "$output/pairs.txt" > "$table" 2> "$output/findings.txt"
 
@@ -207,6 +214,10 @@ cat "$summary"
 # A flat violation that the model passes is a hidden violation.
 if grep -q "^HIDDEN " "$output/findings.txt"; then
     echo "MODEL CHECK FAIL: the slice model passes paths that fail flat"
+    exit 3
+fi
+if grep -q "^OPTIMISTIC " "$output/findings.txt"; then
+    echo "MODEL CHECK FAIL: the slice model reads more than $tolerance ps of slack over flat timing at SS setup or FF hold"
     exit 3
 fi
 echo "MODEL CHECK DONE"

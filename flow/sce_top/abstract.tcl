@@ -23,14 +23,17 @@ write_timing_model -library_name sce_slice_SS -cell_name sce_slice $liberty
 # is propagated through the clock gates, which still drive their registers
 # unbuffered (about 1 ns). A top on ideal clocks subtracts that from every
 # output arc, so the insertion delay is set to zero until the slice has its
-# clock tree.
+# clock tree. The mean register insertion that the top's tree balances to
+# is zero for the same reason.
 set channel [open $liberty]
 set lines [split [read $channel] \n]
 close $channel
 set tree_values 0
 set edited {}
 foreach line $lines {
-    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+    if {[regexp {^\s*comment\s*: "";} $line]} {
+        set line {  comment : "mean register clock insertion 0.00 ps";}
+    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
         set tree_values 2
     } elseif {$tree_values > 0 && [regexp {values\("([^"]*)"\)} $line -> value]} {
         puts "ABSTRACT clock tree path $value ps set to 0"

@@ -202,18 +202,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE TO THE SLICES
-# A slice's registers are clocked at the arrival on its clock pin plus the
-# insertion delay that its SS timing view gives. Each tap gets delay
-# buffers ahead of its tree while the mean arrival at its registers is
-# short of that by more than half a buffer, taken from the last one added.
+# A slice's registers are clocked, on average, at the arrival on its clock
+# pin plus the mean insertion delay that its SS timing view gives. Each tap
+# gets delay buffers ahead of its tree until the mean arrival at its
+# registers reaches that. The slowest approved buffer is about 30 ps, so
+# the last two buffers then take, one after the other, the faster size and
+# flavor that ends nearest the target. A swap keeps the cell's place, so the
+# wires are estimated again only once a size is chosen.
 set channel [open $::env(SLICE_LIBERTY)]
 set liberty [read $channel]
 close $channel
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} \
-        $liberty -> slice_insertion]} {
-    error "the slice's timing view has no insertion delay on its clock pin"
+if {![regexp {comment : "mean register clock insertion ([-0-9.eE+]+) ps";} $liberty -> slice_insertion]} {
+    error "the slice's timing view gives no mean register clock insertion"
 }
-puts [format "CTS slice insertion delay from its SS view %.1f ps" $slice_insertion]
+puts [format "CTS slice mean register insertion from its SS view %.1f ps" $slice_insertion]
 
 proc mean_arrival {insts} {
     set total 0.0
@@ -229,20 +231,18 @@ proc pin_arrival {iterm} {
 }
 
 set delay_cell BUFx4_ASAP7_75t_R
+set trim_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+    BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 dict for {k registers} $tap_registers {
     set target [expr {[pin_arrival [dict get $slice_pins $k]] + $slice_insertion}]
     set tap [lindex $tap_roots $k]
-    set added 0
-    set step 30.0
+    set delays {}
     set arrival [mean_arrival $registers]
-    while {1} {
-        set short [expr {$target - $arrival}]
-        if {$short < $step / 2} {
-            break
+    while {$arrival < $target} {
+        if {[llength $delays] >= 20} {
+            error "tap $k is still [expr {$target - $arrival}] ps early after 20 delay buffers"
         }
-        if {$added >= 20} {
-            error "tap $k is still $short ps early after $added delay buffers"
-        }
+        set added [llength $delays]
         set input_net [[$tap findITerm A] getNet]
         lassign [$tap getLocation] x y
         set delay [place_buffer $delay_cell clock_delay_${k}_$added \
@@ -253,14 +253,28 @@ dict for {k registers} $tap_registers {
         [$tap findITerm A] disconnect
         [$tap findITerm A] connect $delayed
         set tap $delay
-        incr added
+        lappend delays $delay
         estimate_parasitics -placement
-        set previous $arrival
         set arrival [mean_arrival $registers]
-        set step [expr {$arrival - $previous}]
     }
-    puts [format "CTS tap %d: slice pin %.1f ps, target %.1f ps, register mean %.1f ps, %d delay buffers" \
-        $k [pin_arrival [dict get $slice_pins $k]] $target $arrival $added]
+    foreach delay [lrange $delays end-1 end] {
+        set best_cell [[$delay getMaster] getName]
+        set best_error [expr {abs($arrival - $target)}]
+        foreach cell $trim_cells {
+            $delay swapMaster [$db findMaster $cell]
+            set error [expr {abs([mean_arrival $registers] - $target)}]
+            if {$error < $best_error} {
+                set best_cell $cell
+                set best_error $error
+            }
+        }
+        $delay swapMaster [$db findMaster $best_cell]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $registers]
+    }
+    puts [format "CTS tap %d: slice pin %.1f ps, target %.1f ps, register mean %.1f ps, %d delay buffers (%s)" \
+        $k [pin_arrival [dict get $slice_pins $k]] $target $arrival [llength $delays] \
+        [join [lmap delay $delays {[$delay getMaster] getName}] " "]]
 }
 detailed_placement
 
