@@ -55,6 +55,13 @@ fail once. Each check fails on a missing file, a crash or a time-out.
        slice; a SPEF with 50 nets removed; a time-out; combinational loops
        through two port-named nets of the slice netlist; negative slack in
        an estimate
+   * - ``scripts/model_check.sh``
+     - the slice's timing model, in the routed top, reads at most 5 ps more
+       slack than flat timing at SS setup and FF hold on every group of
+       slice ports, and passes no path that fails flat
+     - run 032's slice views, written before the constraints carried the
+       derates and the pin slew (``ctl_`` inputs 86.0 ps over flat at SS
+       setup, 33 rows over the tolerance)
    * - ``model/test_model.py``
      - hand-worked examples of the specification against the model
      - an expected record with the wrong halt bit

@@ -519,6 +519,29 @@ so that the fast view does not carry the slow clock-to-output. The slice's
 model is written without a driving cell on its inputs and keeps its scan
 arcs. A user of the slice's view must therefore give its inputs a driver.
 
+The slice's Liberty is written by ``write_timing_model`` and then corrected
+in the same session, because that command times the arcs without the
+derates and with ideal edges at the pins.
+
+- Every setup and hold constraint is measured again with the slice's own
+  derates (5% on cells and wires, 10% on the SRAM), since the top does not
+  derate a timing check. Each is a table over the data pin's slew at 10,
+  60, 160 and 320 ps.
+- Every timed input carries ``max_transition`` 320 ps, which the top's
+  repair holds. In the trial of run 034 it buffered ``test_se`` to each
+  slice, which had reached 6.7 ns at slice 7.
+- The clock pin is timed at 28 ps (SS), 21 ps (TT) and 16 ps (FF), about
+  what the H-tree's leaves give.
+- Clock-to-output arcs stay nominal, because the top derates delay arcs
+  itself. They are moved to the latest path in the SS and TT views, which
+  serve setup, and to the earliest path in the FF view, which serves hold.
+  One table per arc cannot serve both, so SS hold and FF setup through the
+  slice outputs read more slack than flat timing (section Slice timing
+  model against flat timing).
+- The library comment gives the mean clock arrival at the slice's
+  registers (296.3 ps at SS, 226.0 ps at TT, 185.1 ps at FF for the slice
+  of runs 028 and 032). The top balances its own registers to it.
+
 ``make handoff`` collects the views of both levels, netlists with supply
 pins written from the final databases, the SDC of each mode, the cell list
 and the cell reports into ``build/handoff`` with a manifest of file, level,

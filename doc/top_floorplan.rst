@@ -311,16 +311,24 @@ above the nearest slice, and the tree builder grows a tree below each tap
 and a small ``apb_clk`` tree at the west end.
 
 The top's registers are balanced to the slices' own. A slice's registers
-are clocked at the arrival on its clock pin plus the insertion delay that its
-SS timing view gives (``max_clock_tree_path``). Delay buffers go in front of
-each tap, one at a time, while the mean arrival at its registers is short of
-that by more than half the step of the last buffer. The constraints are then read again on the built tree, and
-setup and hold are repaired at SS and FF with hold buffers from the approved
-list.
+are clocked, on average, at the arrival on its clock pin plus the mean
+register insertion that its SS timing view gives in its library comment.
+This mean, not the latest register, is the target, so that the port budgets
+count from the same mean arrival whether the slices are timed by their
+model or flat. Delay buffers (``BUFx4_ASAP7_75t_SL``, about 20 ps at SS)
+go in front of each tap while the mean arrival at its registers is short of
+the target by more than half a buffer. The last two then take, one after
+the other, the size and flavor of the approved list that ends nearest to
+it. The delay buffers are SLVT because their delay at FF is 64% of that at
+SS, close to the slice's own tree (62%). With RVT ones (54%), taps balanced
+at SS ended about 18 ps before the slices' registers at FF, and the
+budgets' reference moved by as much there (first trial of run 034). The
+constraints are read again on the built tree, and setup and hold are
+repaired at SS and FF with hold buffers from the approved list.
 
-The figures below are from the views of the slice after its clock tree
-(insertion delay 307.7 ps at SS), which stand in for the routed slice's
-views. The arrivals are at SS on placement parasitics.
+The figures below are from the trial of run 034 on the routed slice's
+views (mean register insertion 296.2 ps at SS). The arrivals are at SS on
+placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -328,27 +336,28 @@ views. The arrivals are at SS on placement parasitics.
    * - point
      - arrival (ps)
    * - input of the level 1 buffers
-     - 99.8 to 100.4
+     - 99.7 to 100.3
    * - input of the level 2 buffers
      - 169.3 to 170.4
    * - input of the leaf buffers
-     - 212.9 to 214.4
+     - 212.9 to 214.3
    * - slice clock pins (insertion of the H-tree)
-     - 249.3 to 250.8
-   * - target for the top's registers (pin plus 307.7)
-     - 556.7 to 558.2
-   * - mean at the registers of each tap, after 5 or 6 delay buffers
-     - 544.7 to 569.5
+     - 247.3 to 248.8
+   * - target for the top's registers (pin plus 296.2)
+     - 543.1 to 544.6
+   * - mean at the registers of each tap, after 7 or 8 delay buffers
+     - 543.1 to 545.6
 
-The slice pins are thus within 1.5 ps of each other. Each tap stops within
-half a delay buffer (about 30 ps at SS) of its target. Six of the eight
-came out about 10 ps late, which costs the top's paths into the slices and
-helps those out of them.
+The slice pins are thus within 1.5 ps of each other, and every tap ends
+within 2 ps of its target. Before the trim, whole buffers left the taps up
+to 16 ps after a target that was then the latest slice register (runs 031
+and 032).
 
-After the tree, repair at SS and FF took setup from -4.4 to +12.6 ps and
-hold from -67.4 to +15.0 ps, with 2,852 hold buffers on 616 endpoints. The
-stage ends with 19,554 cells and 0.1% SLVT. ``report_clock_skew`` counts a
-slice clock pin as a sink without the slice's insertion delay, so its skew
+After the tree, repair at SS and FF took setup from +10.5 to +10.9 ps and
+hold from -60.2 to +15.1 ps, with 3,223 hold buffers on 1,033 endpoints
+(run 034). The stage ends with 20,226 cells and 0.4% SLVT.
+``report_clock_skew`` counts a slice clock pin as a sink without the
+slice's insertion delay, so its skew
 between the top's registers and the slices (up to 218 ps) does not show the
 balance. The table above does.
 

@@ -203,12 +203,13 @@ estimate_parasitics -placement
 
 # BALANCE TO THE SLICES
 # A slice's registers are clocked, on average, at the arrival on its clock
-# pin plus the mean insertion delay that its SS timing view gives. Each tap
-# gets delay buffers ahead of its tree until the mean arrival at its
-# registers reaches that. The slowest approved buffer is about 30 ps, so
-# the last two buffers then take, one after the other, the faster size and
-# flavor that ends nearest the target. A swap keeps the cell's place, so the
-# wires are estimated again only once a size is chosen.
+# pin plus the mean register insertion that its SS timing view gives. Each
+# tap gets delay buffers ahead of its tree while the mean arrival at its
+# registers is short of that by more than half a buffer. The last two then
+# take, one after the other, the size and flavor that ends nearest the
+# target. The delay buffers are SLVT because their delay at FF is 64% of
+# that at SS, close to the slice's own tree (62%), where RVT gives 54%. A
+# balance made at SS then still holds at FF.
 set channel [open $::env(SLICE_LIBERTY)]
 set liberty [read $channel]
 close $channel
@@ -230,17 +231,18 @@ proc pin_arrival {iterm} {
     return [get_property [get_pins $name] arrival_max_rise]
 }
 
-set delay_cell BUFx4_ASAP7_75t_R
-set trim_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R
-    BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set delay_cell BUFx4_ASAP7_75t_SL
+set trim_cells {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 dict for {k registers} $tap_registers {
     set target [expr {[pin_arrival [dict get $slice_pins $k]] + $slice_insertion}]
     set tap [lindex $tap_roots $k]
     set delays {}
+    set step 20.0
     set arrival [mean_arrival $registers]
-    while {$arrival < $target} {
-        if {[llength $delays] >= 20} {
-            error "tap $k is still [expr {$target - $arrival}] ps early after 20 delay buffers"
+    while {$target - $arrival >= $step / 2} {
+        if {[llength $delays] >= 30} {
+            error "tap $k is still [expr {$target - $arrival}] ps early after 30 delay buffers"
         }
         set added [llength $delays]
         set input_net [[$tap findITerm A] getNet]
@@ -255,7 +257,9 @@ dict for {k registers} $tap_registers {
         set tap $delay
         lappend delays $delay
         estimate_parasitics -placement
+        set previous $arrival
         set arrival [mean_arrival $registers]
+        set step [expr {$arrival - $previous}]
     }
     foreach delay [lrange $delays end-1 end] {
         set best_cell [[$delay getMaster] getName]
