@@ -290,9 +290,9 @@ arrivals with the 5% derate, on extracted parasitics.
      - FF (ps)
      - run
    * - slice clock pins, from the ``core_clk`` pin
-     - 222.7 (slice 6) to 231.8 (slice 5)
-     - 150.3 to 158.3
-     - 032
+     - 222.7 (slice 7) to 257.6 (slice 3)
+     -
+     - 033
    * - slice insertion, ``max_clock_tree_path`` of its view
      - 306.0
      - 197.4
@@ -301,21 +301,28 @@ arrivals with the 5% derate, on extracted parasitics.
      - 244.2
      - 152.1
      - 028
-   * - register that the port budgets take as the mean
-     - 539.1
-     - 324.3
-     - 032
+   * - slice insertion, mean over its registers (new views)
+     - 296.3
+     - 185.1
+     - 034
+   * - mean arrival that the port budgets count from (sign-off's port skew check)
+     - 520
+     - 318
+     - 033
 
-The slice's view gives 234.3 ps at TT. Its views of run 025 gave 301.1 ps
-at SS, and those of runs 028 and 032 306.0 ps. The slice pin arrivals are
-read from run 032's final database and SPEF with the slice's views. Run 030
-had them over 236.7 to 280.1 ps at SS, before the H-tree was held to M6 and
+The slice's view gives 234.3 ps at TT for the latest register and 226.0 ps
+for the mean. Runs 032 and 033 balanced the top's registers to the latest
+slice register (306.0 ps at SS). The flow now balances them to the mean
+(296.3 ps), with the delay buffers in SLVT so that the balance holds at FF
+(:doc:`top_floorplan`, section Clock tree), which has run only in the
+trial of run 034. Run 032 had the slice pins over 222.7 to 231.8 ps at SS,
+and run 030 over 236.7 to 280.1 ps, before the H-tree was held to M6 and
 M7 (run 031).
 
 Every port budget counts from the mean arrival at the top's registers.
 The chip should therefore clock its registers that talk to the engine at
-about the same time, 539 ps after the ``core_clk`` pin at SS and 324 ps at
-FF (late arrivals, run 032).
+about the same time, about 520 ps after the ``core_clk`` pin at SS and
+318 ps at FF (run 033).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -670,34 +677,119 @@ and keeps the functional arcs. No port that passes on the model fails flat,
 and flat timing passes in both modes and corners (run 032, setup +16.2 ps
 at SS and hold +10.4 ps at FF).
 
-The model errs on the optimistic side for three reasons.
+The model of run 032 (and of run 033, which has the same slice and views)
+errs on the optimistic side for three reasons.
 
 - ``write_timing_model`` leaves the derates out, so the slice's own 5% (10%
-  on the SRAM) is missing from every arc. A view session at SS that timed
-  each pin with the derates and without them found 20 to 31 ps on the
-  clock-to-output arcs and 17 to 132 ps on the input setup constraints
-  (the most on ``test_se``, whose buffer tree reaches every flop). That
-  session is not part of the flow.
+  on the SRAM) is missing from every setup and hold constraint, and the
+  top does not derate a check.
 - The model is written with ideal edges at the pins, while the top drives
   some slice inputs slowly. 321 of the 1,528 slice input pins see more than
-  100 ps at SS, ``ctl_rst_n`` up to 458 ps and ``test_se`` up to 6.7 ns,
-  which is held constant in both timed modes. The ``ctl_`` and ``cfg_``
-  setup differences come mostly from this.
+  100 ps at SS, ``ctl_rst_n`` up to 458 ps. The ``ctl_`` and ``cfg_`` setup
+  differences come mostly from this.
 - The port budgets count from the mean arrival at the registers, and the
-  model hides the slices' registers from that mean. On the formatter and
-  scan ports this shifts the comparison by about 20 ps at SS.
+  model hides the slices' registers from that mean. The top's registers
+  were balanced to the slices' latest register, not their mean, and ended
+  about 19 ps after the slices' mean at SS. On the formatter and scan ports
+  this shifts the comparison by as much.
 
-Until the view stage is fixed, flat timing is what signs off the slice
-boundary, and the top's figures at the slice ports are estimates. The fix
-(derate pads on every arc, pins timed at a slew limit that the model gives
-the top as ``max_transition``, and the hold constraints taken at a fast
-edge) is open.
+The view stage and the top's tree now deal with each of these (commits
+de99e00 and bcce1e4, section Views above and :doc:`top_floorplan`, section
+Clock tree). The new views of the same routed slice, timed in run 032's
+routed top, give the figures below (run 034). That top's registers still
+sit after the slices' mean, so the formatter and scan ports keep the
+reference shift, and its slice inputs keep their slow edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ports
+     - check
+     - model (ps)
+     - flat (ps)
+     - difference (ps)
+   * - SS
+     - ``ctl_`` inputs
+     - setup
+     - 43.4
+     - 44.4
+     - -1.0
+   * - SS
+     - ``cfg_`` inputs
+     - setup
+     - 176.1
+     - 177.1
+     - -1.0
+   * - SS
+     - ``rec_ready``
+     - setup
+     - 106.4
+     - 107.2
+     - -0.8
+   * - SS
+     - ``lane_`` inputs
+     - setup
+     - 482.3
+     - 481.7
+     - +0.6
+   * - FF
+     - ``cfg_`` inputs
+     - hold
+     - 55.5
+     - 54.6
+     - +0.9
+   * - FF
+     - ``lane_`` inputs
+     - hold
+     - 46.6
+     - 44.8
+     - +1.8
+   * - SS
+     - ``fmt_load`` outputs
+     - setup
+     - 330.6
+     - 317.3
+     - +13.3
+   * - FF
+     - ``fmt_load`` outputs
+     - hold
+     - 64.0
+     - 55.6
+     - +8.4
+   * - SS
+     - ``rec_`` outputs
+     - hold
+     - 104.8
+     - 88.4
+     - +16.4
+   * - FF
+     - ``cfg_`` outputs
+     - setup
+     - 579.7
+     - 548.4
+     - +31.3
+
+The ports that meet the top's registers now agree within 2 ps at SS setup
+and FF hold, the checks that each view serves. The formatter and scan
+outputs keep the reference shift of that top. The last two rows are the
+checks that one table per arc cannot serve: the SS view carries the latest
+clock-to-output path and the FF view the earliest, so SS hold and FF setup
+through the slice's outputs read more slack than flat timing. Flat timing
+passes both by a wide margin (+84.5 ps SS hold at the ``rec_`` outputs,
++558.6 ps FF setup at the ``cfg_`` outputs, run 033).
+
+``scripts/model_check.sh`` fails when the model reads more than 5 ps over
+flat timing at SS setup or FF hold on any group, and it fails on run 032's
+views. Until a clean run builds the top on the new views, flat timing is
+what signs off the slice boundary, and the top's figures at the slice ports
+are estimates.
 
 Open items
 ----------
 
-The table gives the figures of run 032, the clean ``make signoff`` of
-commit 7dc3170.
+The table gives the figures of run 033, the clean ``make signoff`` of
+commit 0b48ecf.
 
 .. list-table::
    :header-rows: 1
@@ -707,37 +799,44 @@ commit 7dc3170.
      - top
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, on DRC only
+     - SIGNOFF FAIL, on a pending row that covered nothing
    * - setup at SS, ``func``
      - +11.9 ps
-     - +14.5 ps (on the slice's model)
+     - +0.6 ps (on the slice's model)
    * - hold at FF
      - +10.4 ps
-     - +8.0 ps (on the slice's model)
+     - +8.9 ps (on the slice's model)
    * - flat timing
-     - setup +16.2 ps at SS, hold +10.4 ps at FF
+     - setup +5.7 ps at SS, hold +6.7 ps (``func``) and +5.1 ps (``shift``) at FF
      -
 
-- The top's DRC finds two markers of M6.W.3 in its sampled windows. The
-  H-tree's wires are drawn at twice the minimum width, an even multiple
-  that the deck forbids on M6 and M7. The flow now draws them at three
-  times the minimum width. That change needs another clean run.
-- The slice's timing model is optimistic at the slice's inputs and at its
-  outputs' hold (section Slice timing model against flat timing). The
-  view stage must pad every arc for the slice's own derates and time the
-  pins at a slew limit that the model hands to the top. A trial of such
-  views read ``fmt_unload_valid`` setup 43 ps below flat timing, so the
-  top will need more margin on that path once the views are padded.
-- 321 slice input pins see more than 100 ps of slew at SS, ``test_se`` up
-  to 6.7 ns at slice 7. No mode times a change of ``test_se``, and scan
-  capture needs it to settle within a shift clock.
-- Hold at FF is about 10 ps at both levels (+10.4 ps slice, +8.0 ps top,
-  +10.4 ps flat, run 032).
-- The register taps of the top's tree end up to 16 ps after the slices'
-  registers at the clock tree stage, since the balance adds whole delay
-  buffers (run 031).
+- The top is not signed off. Its sign-off of run 033 passed every check,
+  the DRC deck included, and failed only because the pending row for the
+  DRC markers of run 032 covered nothing. The row is removed, and the next
+  clean run decides the top.
+- The top's setup is +0.6 ps at ``fmt_unload_valid[6]`` in run 033, and
+  flat setup +5.7 ps, against +14.5 ps and +16.2 ps in run 032. The west
+  slices' clock pins arrive up to 35 ps after the east ones (222.7 to
+  257.6 ps at SS), and part of the trunk left M6 for M4 and M5 under the
+  three-times-width rule (41.9 um of M4 against 13.7 um in run 032). How
+  the two relate has not been traced.
+- The views and the top's balance of commits de99e00 and bcce1e4 (run 034)
+  have not yet run in a clean ``make signoff``. Until then the views of
+  run 033 stand, which are optimistic at the slice's inputs (up to 86 ps of
+  setup at SS) and at its outputs' hold (section Slice timing model against
+  flat timing).
+- One table per arc and corner leaves the new views optimistic at SS hold
+  and FF setup through the slice's outputs (section Slice timing model
+  against flat timing).
+- ``test_se`` reached 6.7 ns of slew at slice 7 in run 032's top, since its
+  views gave the pin no ``max_transition``, and run 033 has the same views. No mode times a change of
+  ``test_se``, and scan capture needs it to settle within a shift clock.
+  The new views give every timed input 320 ps, and the run 034 trial
+  buffered ``test_se`` to each slice.
+- Hold at FF is under 10 ps at the top and across the boundary (+8.9 ps
+  top, +6.7 ps and +5.1 ps flat, run 033).
 - The slice's setup repair on global routes stops at +6.0 ps, short of its
-  10 ps margin (runs 028 and 032).
+  10 ps margin (runs 028, 032 and 033).
 - The ECO stage's fallback after DRT-1231 (every signal net routed again
   from its guides) has never run. Every ECO reroute so far converged
   without it.

@@ -305,3 +305,12 @@ record beside this table.
      - 0
      - slice 0 (36 of 144 windows); top 2 of M6.W.3 (256 of 1,278)
      - slice 5,933.2 (cells, 38,674); top 2,540.0 (cells, 19,613)
+   * - :doc:`033-clean-make-signoff`
+     - both
+     - make signoff from a clean checkout; slice SIGNOFF PASS, top passes every check but fails on a pending row that covered nothing
+     - slice +11.9, top +0.6 (sign-off)
+     - 0
+     - slice +10.4, top +8.9 (FF, sign-off)
+     - 0
+     - slice 0 (36 of 144 windows); top 0 (256 of 1,278)
+     - slice 5,933.2 (cells, 38,674); top 2,576.5 (cells, 20,113)
