@@ -109,6 +109,28 @@ Own checks
 Both levels' figures were written to ``runs/signoff.csv`` by this run
 (``--record``).
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=run033`` then ran on the same clone and build
+(after the recorded ``runs/signoff.csv`` was put back to the commit's, so
+that the tree was clean). It built the top's views (the only ones missing)
+and wrote ``build/handoff`` in 3 min 5 s::
+
+    HANDOFF sce_slice_pg.v: 199387 instances, 199387 VDD and 199387 VSS connections
+    HANDOFF sce_top_pg.v: 684556 instances, 684556 VDD and 684556 VSS connections
+    HANDOFF both         2 files         11545 bytes
+    HANDOFF sce_slice   12 files     173918749 bytes
+    HANDOFF sce_top     11 files     284210472 bytes
+    HANDOFF total       25 files     458140766 bytes
+    HANDOFF run033 at 0b48ecf37464fc326776c62bd01e8d257a5f2b0f written to /var/cache/sce_clean33/build/handoff in 61 s
+
+The top's GDS holds the slice's 1,077,668 elements, and the SRAM is
+referenced without layout, as in every run. The cell reports in the folder
+give 0 off-list instances and 0.1% SLVT (27 of 20,113 cells) for the top.
+These are the views of a build whose top is not signed off, and whose
+slice views are the old ones.
+
 Not checked
 -----------
 
