@@ -779,9 +779,19 @@ through the slice's outputs read more slack than flat timing. Flat timing
 passes both by a wide margin (+84.5 ps SS hold at the ``rec_`` outputs,
 +558.6 ps FF setup at the ``cfg_`` outputs, run 033).
 
+A trial top built on the new views, with its registers balanced to the
+slices' mean, was timed the same way (run 034). In ``func`` every group
+agrees within 4.1 ps at SS setup and 1.7 ps at FF hold. After routing, the
+top's registers still lie 7.4 ps after the flat mean at SS in ``func``, and
+18.2 ps (SS) and 7.1 ps (FF) in ``shift``, where flat timing takes other
+registers as the mean. The ``fmt_load`` outputs' setup in ``shift`` reads
+12.3 ps over flat for that, and flat timing finds a hold miss of 0.2 ps at
+FF in ``shift`` that the model session does not. The balance is made on
+placement parasitics, and a trim on the routed top is the next step.
+
 ``scripts/model_check.sh`` fails when the model reads more than 5 ps over
-flat timing at SS setup or FF hold on any group, and it fails on run 032's
-views. Until a clean run builds the top on the new views, flat timing is
+flat timing at SS setup or FF hold on any group. It fails on run 032's
+views, and on the trial top of run 034 for the ``shift`` row above. Until a clean run builds the top on the new views, flat timing is
 what signs off the slice boundary, and the top's figures at the slice ports
 are estimates.
 

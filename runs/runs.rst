@@ -314,3 +314,12 @@ record beside this table.
      - 0
      - slice 0 (36 of 144 windows); top 0 (256 of 1,278)
      - slice 5,933.2 (cells, 38,674); top 2,576.5 (cells, 20,113)
+   * - :doc:`034-slice-views-derates-and-slews`
+     - top (trial)
+     - final, by hand on the new slice views and the SLVT tap balance
+     - -1.9 (flow); flat +13.5
+     - -3.2
+     - +10.4 (flow); flat +5.8 (func), -0.2 (shift)
+     - 0
+     - 0 (router); deck not run
+     - 2,592.0 (cells, 20,314)

@@ -57,9 +57,11 @@ no violation is hidden on that build. The view stage now measures every
 constraint with the slice's derates over the pin's slew, and the top
 balances its registers to the slices' mean. Against run 032's routed top,
 the new views read within 2 ps of flat timing at SS setup and FF hold on
-the ports that meet top registers (run 034, and the integration notes,
-section Slice timing model against flat timing). That change waits for the
-next clean run. The SRAM has a typical-only
+the ports that meet top registers. A trial top built on them agrees within
+4.1 ps in `func`, but its routed registers still lie up to 18 ps off the
+flat mean in `shift` (run 034, and the integration notes, section Slice
+timing model against flat timing). That change waits for a trim on the
+routed top and the next clean run. The SRAM has a typical-only
 model, and DRC checks a drawn sample of windows at each level.
 
 ## RTL freeze
