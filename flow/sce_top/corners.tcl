@@ -75,6 +75,36 @@ proc report_stage {stage} {
         [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_shift]]
 }
 
+# PORT BUDGETS ON THE STAGE'S PARASITICS
+# at_mean_arrival picks its reference register, the one nearest the mean
+# clock arrival, when the constraints are read. Read before any parasitics,
+# as every stage did up to run 034, it picked a register far from the mean
+# of the wired design: on run 035's final top the flow's session counted the
+# port budgets from a register 547.5 ps late at SS and read setup -1.9 ps
+# and hold +10.4 ps; read after the extracted parasitics, as the flat timing
+# check reads them, the reference is a register near the 502.7 ps mean and
+# the same database has setup +9.8 ps and hold +2.5 ps. So a stage reads the
+# constraints again once its parasitics are in place, and then the
+# parasitics once more, since a load set after them is timed wrongly until
+# they are read again. The argument is placement, global_routing or a SPEF.
+proc read_budgets {parasitics} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    switch -- $parasitics {
+        placement {
+            estimate_parasitics -placement
+        }
+        global_routing {
+            estimate_parasitics -global_routing
+        }
+        default {
+            foreach corner {SS FF} {
+                read_spef -corner $corner $parasitics
+            }
+        }
+    }
+}
+
 # HOLD REPAIR
 # Flat timing read hold at the slices' fmt_unload and test_si pins 4 to 6 ps
 # worse than the slice's timing view did (run 015), so hold repair sees the

@@ -4,7 +4,7 @@ set_propagated_clock [all_clocks]
 
 set stage_root [file rootname $::env(STAGE_OUTPUT)]
 
-estimate_parasitics -placement
+read_budgets placement
 report_clock_skew -setup -include_internal_latency
 report_clock_skew -hold -include_internal_latency
 report_stage CTS_TREE
@@ -18,7 +18,7 @@ repair_hold 15
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+read_budgets placement
 
 # CLOCK AT THE SLICE PINS
 # The tree cells and taps are found by the names that the tree stage gave

@@ -34,7 +34,7 @@ set overflow [overflow_markers $congestion_report]
 puts "ROUTE congestion_markers $overflow"
 
 # REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
+read_budgets global_routing
 report_stage ROUTE_GLOBAL
 # Detailed routing adds to the global routes' capacitance, so the repair
 # keeps a margin below the slew and capacitance limits.
@@ -49,7 +49,7 @@ puts "ROUTE after repair congestion_markers $repair_overflow"
 # The detailed router follows the guides of the route after repair, so
 # that route alone decides; the first one's count stays in the log.
 set overflow $repair_overflow
-estimate_parasitics -global_routing
+read_budgets global_routing
 report_stage ROUTE_REPAIRED
 report_hold_buffers ROUTE_REPAIRED
 write_db ${stage_root}_global.odb
@@ -96,4 +96,5 @@ write_spef ${stage_root}.spef
 foreach corner {SS FF} {
     read_spef -corner $corner ${stage_root}.spef
 }
+read_budgets ${stage_root}.spef
 report_stage ROUTE

@@ -197,9 +197,9 @@ clock_tree_synthesis -clk_nets $root_nets -buf_list $tree_buffers -root_buf BUFx
 # Port delays count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_budgets placement
 
 # BALANCE TO THE SLICES
 # A slice's registers are clocked, on average, at the arrival on its clock

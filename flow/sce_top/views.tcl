@@ -20,6 +20,9 @@ read_liberty $::env(VIEW_SLICE_LIBERTY)
 # ROUTED TOP
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
+# The constraints pick their reference register on the extracted
+# parasitics, as in the flow's stages, so the SPEF is read before and after.
+read_spef ${final_root}.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef ${final_root}.spef
