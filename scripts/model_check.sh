@@ -118,11 +118,12 @@ for mode in $modes; do
     for corner in $corners; do
         awk -v mode="$mode" -v corner="$corner" -v model_file="$output/model_${mode}_$corner/ports.txt" '
             FNR == 1 { next }
-            FILENAME == model_file { model[$1 " " $2 " " $3 " " $4] = $5; next }
+            FILENAME == model_file { model[$1 " " $2 " " $3 " " $4] = $5; budget[$1 " " $2 " " $3 " " $4] = $9; next }
             {
                 key = $1 " " $2 " " $3 " " $4
                 if (!(key in model)) { print "MISSING " key; next }
-                print mode, corner, $2, $3, $4, $1, model[key], $5, $6, $7, $8
+                if ($9 == "" || budget[key] == "") { print "MISSING budget column " key; next }
+                print mode, corner, $2, $3, $4, $1, model[key], $5, $6, $7, $8, budget[key], $9
             }
         ' "$output/model_${mode}_$corner/ports.txt" "$output/flat_${mode}_$corner/ports.txt"
     done
@@ -136,7 +137,11 @@ if [ "$(wc -l < "$output/pairs.txt")" -eq 0 ]; then
 fi
 
 # The SS view serves setup and the FF view hold, so these two checks must
-# not read more slack than flat timing by more than the tolerance.
+# not read more slack than flat timing by more than the tolerance. The
+# comparison uses the slacks with the port budgets counted from the clock
+# source (fields 12 and 13, see model_check.tcl), and a hidden violation is
+# looked for on the raw slacks (fields 7 and 8), as the top's sign-off reads
+# them.
 tolerance=${MODEL_CHECK_TOLERANCE:-5}
 awk -v tolerance="$tolerance" '
     function errs(difference) {
@@ -153,28 +158,30 @@ awk -v tolerance="$tolerance" '
             if ($8 != "none" && (!(key in flat_only) || $8 < flat_only[key])) flat_only[key] = $8
             next
         }
-        if (!(key in model) || $7 < model[key]) model[key] = $7
-        if (!(key in flat) || $8 < flat[key]) flat[key] = $8
-        difference = $7 - $8
-        if (!(key in largest) || difference > largest[key]) { largest[key] = difference; slice[key] = $6 }
         if ($8 < 0 && $7 >= 0) hidden[key] = hidden[key] " " $6
+        if (!(key in raw_model) || $7 < raw_model[key]) raw_model[key] = $7
+        if (!(key in raw_flat) || $8 < raw_flat[key]) raw_flat[key] = $8
+        if (!(key in model) || $12 < model[key]) model[key] = $12
+        if (!(key in flat) || $13 < flat[key]) flat[key] = $13
+        difference = $12 - $13
+        if (!(key in largest) || difference > largest[key]) { largest[key] = difference; slice[key] = $6 }
         if ((($2 == "SS" && $5 == "setup") || ($2 == "FF" && $5 == "hold")) && difference > tolerance + 0) {
             if (!(key in optimistic) || difference > optimistic[key]) optimistic[key] = difference
         }
     }
     END {
-        printf "%-5s %-6s %-16s %-6s %-5s %9s %9s %9s %-11s %9s %s\n", "mode", "corner", "group", "dir", "check", "model_ps", "flat_ps", "diff_ps", "errs", "worst_ps", "slice"
+        printf "%-5s %-6s %-16s %-6s %-5s %9s %9s %9s %-11s %9s %-10s %9s %9s\n", "mode", "corner", "group", "dir", "check", "model_ps", "flat_ps", "diff_ps", "errs", "worst_ps", "slice", "raw_model", "raw_flat"
         for (i = 1; i <= count; i++) {
             key = keys[i]
             split(key, field, " ")
             if (!(key in model)) {
-                printf "%-5s %-6s %-16s %-6s %-5s %9s %9s %9s %-11s %9s %s\n", field[1], field[2], field[3], field[4], field[5], \
-                    (key in model_only ? model_only[key] : "none"), (key in flat_only ? flat_only[key] : "none"), "-", \
-                    (key in mismatch ? mismatch[key] : "-"), "-", "-"
+                printf "%-5s %-6s %-16s %-6s %-5s %9s %9s %9s %-11s %9s %-10s %9s %9s\n", field[1], field[2], field[3], field[4], field[5], \
+                    "-", "-", "-", (key in mismatch ? mismatch[key] : "-"), "-", "-", \
+                    (key in model_only ? model_only[key] : "none"), (key in flat_only ? flat_only[key] : "none")
                 continue
             }
             difference = model[key] - flat[key]
-            printf "%-5s %-6s %-16s %-6s %-5s %9.1f %9.1f %9.1f %-11s %9.1f %s\n", field[1], field[2], field[3], field[4], field[5], model[key], flat[key], difference, errs(difference), largest[key], slice[key]
+            printf "%-5s %-6s %-16s %-6s %-5s %9.1f %9.1f %9.1f %-11s %9.1f %-10s %9.1f %9.1f\n", field[1], field[2], field[3], field[4], field[5], model[key], flat[key], difference, errs(difference), largest[key], slice[key], raw_model[key], raw_flat[key]
         }
         for (key in mismatch) print "PATHS IN ONE SESSION ONLY " key ": " mismatch[key] > "/dev/stderr"
         for (key in hidden) print "HIDDEN " key ":" hidden[key] > "/dev/stderr"

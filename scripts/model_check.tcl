@@ -293,9 +293,68 @@ proc path_name {pin} {
 # SLACK AT THE SLICE PORTS
 # The worst setup and hold path through each port group of each slice, on
 # paths that end at its inputs or start at its outputs.
+#
+# A path that starts at a top input or ends at a top output counts its port
+# budget from the SDC's reference register, the one nearest the mean clock
+# arrival of the session's registers. The model session has only the top's
+# registers and the flat one every register of the slices too, so the two
+# references differ, and in shift mode more than in func, since the slices'
+# clock gates hold their non-scan registers there. So that the comparison
+# measures the slice's model and not the choice of reference, each row also
+# gives the slack with the launch or capture at the reference taken out
+# (budget_ps): plus the launch clock's latency at an input port's start,
+# minus the capture clock's delay at an output port's end (the other way
+# round for hold). Both sessions then count those budgets from the clock
+# source. The raw slacks stay in the rows, and a flat violation that the
+# model passes is found on them. OpenSTA reports the capture delay of an
+# output budget (target_clk_delay) but not the launch latency of an input
+# budget (source_clk_latency reads 0 there), so an input's launch is taken
+# as the reference register's late arrival for setup and early arrival for
+# hold, the side on which OpenSTA times a reference pin.
+# The arrivals are read before any path is searched: a pin's arrival read
+# while path ends are held makes OpenSTA drop them (a segmentation fault).
+set reference_arrival {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set found [lmap key [array names ::clock_arrival::chosen $name,*] {set ::clock_arrival::chosen($key)}]
+    if {[llength $found] > 1} {
+        fail "[llength $found] reference registers for $name"
+    }
+    if {[llength $found] == 1} {
+        set pin [lindex $found 0]
+        dict set reference_arrival $name [dict create \
+            max [get_property $pin arrival_max_rise] min [get_property $pin arrival_min_rise]]
+    }
+}
+
+proc budget_slack {end side} {
+    set offset 0.0
+    set start [get_property $end startpoint]
+    if {[$start is_top_level_port]} {
+        if {![dict exists $::clock_arrival::referenced $start]} {
+            fail "[get_full_name $start] starts a path through a slice port without a reference register"
+        }
+        set clocks [dict keys [dict get $::clock_arrival::referenced $start]]
+        if {[llength $clocks] != 1} {
+            fail "[get_full_name $start] has input delays on [llength $clocks] clocks"
+        }
+        set clock [sta::get_name [lindex [split [lindex $clocks 0] ,] 0]]
+        if {![dict exists $::reference_arrival $clock]} {
+            fail "no reference register for $clock"
+        }
+        set latency [dict get $::reference_arrival $clock $side]
+        set offset [expr {$side eq "max" ? $offset + $latency : $offset - $latency}]
+    }
+    if {[$end is_output_delay]} {
+        set delay [sta::time_sta_ui [$end target_clk_delay]]
+        set offset [expr {$side eq "max" ? $offset - $delay : $offset + $delay}]
+    }
+    return [format %.1f [expr {[sta::time_sta_ui [$end slack]] + $offset}]]
+}
+
 set rows_file [file join $report_dir ports.txt]
 set rows [open $rows_file w]
-puts $rows [format "%-10s %-16s %-6s %-5s %9s %-40s %-40s %s" slice group dir check slack_ps crossing startpoint endpoint]
+puts $rows [format "%-10s %-16s %-6s %-5s %9s %-40s %-40s %s %s" slice group dir check slack_ps crossing startpoint endpoint budget_ps]
 step "port paths" {
     foreach name $slice_names {
         dict for {group ports} $grouped {
@@ -311,13 +370,14 @@ step "port paths" {
                 foreach {side check} {max setup min hold} {
                     set ends [sta::find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
                     if {![llength $ends]} {
-                        puts $rows [format "%-10s %-16s %-6s %-5s %9s %-40s %-40s %s" $name $group $direction $check none - - -]
+                        puts $rows [format "%-10s %-16s %-6s %-5s %9s %-40s %-40s %s %s" $name $group $direction $check none - - - none]
                         continue
                     }
                     set end [lindex $ends 0]
-                    puts $rows [format "%-10s %-16s %-6s %-5s %9s %-40s %-40s %s" $name $group $direction $check \
+                    puts $rows [format "%-10s %-16s %-6s %-5s %9s %-40s %-40s %s %s" $name $group $direction $check \
                         [picoseconds [$end slack]] [crossing $end $name $direction] \
-                        [path_name [get_property $end startpoint]] [path_name [get_property $end endpoint]]]
+                        [path_name [get_property $end startpoint]] [path_name [get_property $end endpoint]] \
+                        [budget_slack $end $side]]
                 }
             }
         }
