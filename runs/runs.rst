@@ -323,3 +323,12 @@ record beside this table.
      - 0
      - 0 (router); deck not run
      - 2,592.0 (cells, 20,314)
+   * - :doc:`035-budget-reference-after-parasitics`
+     - top (trial)
+     - final, by hand with the port budgets read after the parasitics
+     - +3.7 (flow)
+     - 0
+     - +9.7 (FF, flow)
+     - 0
+     - 0 (router); deck not run
+     - 2,597.4 (cells, 20,391)
