@@ -58,10 +58,13 @@ fail once. Each check fails on a missing file, a crash or a time-out.
    * - ``scripts/model_check.sh``
      - the slice's timing model, in the routed top, reads at most 5 ps more
        slack than flat timing at SS setup and FF hold on every group of
-       slice ports, and passes no path that fails flat
+       slice ports, with the port budgets counted from the clock source so
+       that the two sessions' reference registers drop out, and passes no
+       path that fails flat on the raw slacks
      - run 032's slice views, written before the constraints carried the
-       derates and the pin slew (``ctl_`` inputs 86.0 ps over flat at SS
-       setup, 33 rows over the tolerance)
+       derates and the pin slew: on run 032's top, ``ctl_`` inputs 86.0 ps
+       over flat at SS setup, 33 rows over the tolerance (before the budget
+       column); on run 036's top, ``rec_`` inputs 72.2 ps over, 34 rows
    * - ``model/test_model.py``
      - hand-worked examples of the specification against the model
      - an expected record with the wrong halt bit

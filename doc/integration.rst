@@ -290,9 +290,9 @@ arrivals with the 5% derate, on extracted parasitics.
      - FF (ps)
      - run
    * - slice clock pins, from the ``core_clk`` pin
-     - 222.7 (slice 7) to 257.6 (slice 3)
+     - 228.6 (slice 0) to 250.9 (slice 4)
      -
-     - 033
+     - 036
    * - slice insertion, ``max_clock_tree_path`` of its view
      - 306.0
      - 197.4
@@ -305,24 +305,27 @@ arrivals with the 5% derate, on extracted parasitics.
      - 296.3
      - 185.1
      - 034
-   * - mean arrival that the port budgets count from (sign-off's port skew check)
-     - 520
-     - 318
-     - 033
+   * - reference register that the port budgets count from (midway between early and late)
+     - 502.0
+     - 323.8
+     - 036
 
 The slice's view gives 234.3 ps at TT for the latest register and 226.0 ps
 for the mean. Runs 032 and 033 balanced the top's registers to the latest
 slice register (306.0 ps at SS). The flow now balances them to the mean
 (296.3 ps), with the delay buffers in SLVT so that the balance holds at FF
-(:doc:`top_floorplan`, section Clock tree), which has run only in the
-trial of run 034. Run 032 had the slice pins over 222.7 to 231.8 ps at SS,
+(:doc:`top_floorplan`, section Clock tree), first in a clean run in run
+036. Run 032 had the slice pins over 222.7 to 231.8 ps at SS,
 and run 030 over 236.7 to 280.1 ps, before the H-tree was held to M6 and
 M7 (run 031).
 
-Every port budget counts from the mean arrival at the top's registers.
+Every port budget counts from the register nearest the mean arrival at the
+top's registers, which the constraints pick once the parasitics are read.
 The chip should therefore clock its registers that talk to the engine at
-about the same time, about 520 ps after the ``core_clk`` pin at SS and
-318 ps at FF (run 033).
+about the same time, about 502 ps after the ``core_clk`` pin at SS and
+324 ps at FF (run 036, midway between early and late arrival). Flat timing
+counts from the mean over the slices' registers too, which lies 7 ps
+earlier at SS in ``func`` and 17 ps earlier in ``shift`` (run 035).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -555,7 +558,8 @@ and the cell reports into ``build/handoff`` with a manifest of file, level,
 run, commit, size and hash. The kit has one set of extraction rules, so
 each level has one SPEF, read at every corner. The Liberty models list the
 supply pins as plain inputs, and the SRAM's Liberty has none. The hand-off
-has not been made from a signed-off build yet.
+of run 036, the signed-off build, has 25 files (458 MB); its manifest's
+summary is in the run 036 record.
 
 Estimates
 ---------
@@ -779,27 +783,111 @@ through the slice's outputs read more slack than flat timing. Flat timing
 passes both by a wide margin (+84.5 ps SS hold at the ``rec_`` outputs,
 +558.6 ps FF setup at the ``cfg_`` outputs, run 033).
 
-A trial top built on the new views, with its registers balanced to the
-slices' mean, was timed the same way (run 034). In ``func`` every group
-agrees within 4.1 ps at SS setup and 1.7 ps at FF hold. After routing, the
-top's registers still lie 7.4 ps after the flat mean at SS in ``func``, and
-18.2 ps (SS) and 7.1 ps (FF) in ``shift``, where flat timing takes other
-registers as the mean. The ``fmt_load`` outputs' setup in ``shift`` reads
-12.3 ps over flat for that, and flat timing finds a hold miss of 0.2 ps at
-FF in ``shift`` that the model session does not. The balance is made on
-placement parasitics, and a trim on the routed top is the next step.
+Run 036, the clean ``make signoff`` of commit 0a12e08, is the first to
+build the top on the new views. Its model check compares each row on the
+slack with the port budget counted from the clock source: the model session
+has only the top's registers, so ``at_mean_arrival`` picks a reference
+register there that lies 7 ps (``func``) and 17 ps (``shift``) after flat
+timing's at SS, where the slices' non-scan registers are not clocked in
+``shift`` (run 035). Taking the reference's arrival out of both sessions
+leaves the model's own error. The largest differences of run 036, worst
+slice of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ports
+     - check
+     - model (ps)
+     - flat (ps)
+     - difference (ps)
+     - raw slacks, model / flat (ps)
+   * - ``func``, SS
+     - ``fmt_unload_valid``
+     - setup
+     - 539.6
+     - 535.3
+     - +4.3
+     - 4.4 / 4.1
+   * - ``func``, SS
+     - ``fmt_unload``
+     - setup
+     - 720.2
+     - 715.9
+     - +4.3
+     - 185.0 / 184.7
+   * - ``func``, SS
+     - ``test_si``
+     - setup
+     - 767.1
+     - 762.9
+     - +4.2
+     - 231.9 / 231.7
+   * - ``func``, SS
+     - ``ctl_`` outputs
+     - setup
+     - 52.2
+     - 49.8
+     - +2.4
+     - 52.2 / 49.8
+   * - ``func``, FF
+     - ``fmt_load`` outputs
+     - hold
+     - 354.9
+     - 353.3
+     - +1.6
+     - 51.9 / 50.0
+   * - ``func``, SS
+     - ``fmt_load`` outputs
+     - hold
+     - 594.0
+     - 572.3
+     - +21.7
+     - 125.3 / 113.5
+   * - ``func``, SS
+     - ``rec_`` outputs
+     - hold
+     - 115.2
+     - 98.7
+     - +16.5
+     - 115.2 / 98.7
+   * - ``func``, FF
+     - ``ctl_`` outputs
+     - setup
+     - 471.9
+     - 458.8
+     - +13.1
+     - 471.9 / 458.8
+
+At SS setup and FF hold, the checks that each view serves, every group of
+every slice agrees within 4.4 ps, and ``scripts/model_check.sh`` passes
+(tolerance 5 ps). The model errs on the optimistic side there by up to
+4.3 ps on the inputs, which is the slice's input wire and port buffer
+timed with and without its own parasitics. The last three rows are the
+checks that one table per arc cannot serve (SS hold and FF setup through
+the slice's outputs), optimistic by up to 21.7 ps; flat timing passes them
+by +98.7 ps and +458.8 ps. The model is pessimistic on ``fmt_unload_valid``
+hold in ``shift`` (by 134.8 ps at FF), since the view keeps the functional
+arcs, and the flat session finds no path through ``fmt_unload`` in
+``shift`` at all, where the model has one. No row that fails flat passes on
+the model. On the raw slacks, as the top's sign-off reads them, the
+formatter and scan ports keep the reference difference: ``fmt_load``
+output setup in ``shift`` reads 12 ps over flat on run 035's trial top.
+Flat timing, which counts every budget from the mean of all registers, is
+part of ``make signoff`` and covers it (run 036: setup +4.1 ps at SS, hold
++10.4 ps and +7.9 ps at FF in ``func`` and ``shift``).
 
 ``scripts/model_check.sh`` fails when the model reads more than 5 ps over
-flat timing at SS setup or FF hold on any group. It fails on run 032's
-views, and on the trial top of run 034 for the ``shift`` row above. Until a clean run builds the top on the new views, flat timing is
-what signs off the slice boundary, and the top's figures at the slice ports
-are estimates.
+flat timing at SS setup or FF hold on any group, or when a row fails flat
+and passes on the model. Run on run 036's top with run 032's views, it
+fails (section figures in the run 036 record).
 
 Open items
 ----------
 
-The table gives the figures of run 033, the clean ``make signoff`` of
-commit 0b48ecf.
+The table gives the figures of run 036, the clean ``make signoff`` of
+commit 0a12e08.
 
 .. list-table::
    :header-rows: 1
@@ -809,44 +897,39 @@ commit 0b48ecf.
      - top
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, on a pending row that covered nothing
+     - SIGNOFF PASS
    * - setup at SS, ``func``
      - +11.9 ps
-     - +0.6 ps (on the slice's model)
+     - +3.8 ps (on the slice's model)
    * - hold at FF
      - +10.4 ps
-     - +8.9 ps (on the slice's model)
+     - +10.5 ps (on the slice's model)
    * - flat timing
-     - setup +5.7 ps at SS, hold +6.7 ps (``func``) and +5.1 ps (``shift``) at FF
+     - setup +4.1 ps at SS, hold +10.4 ps (``func``) and +7.9 ps (``shift``) at FF
      -
 
-- The top is not signed off. Its sign-off of run 033 passed every check,
-  the DRC deck included, and failed only because the pending row for the
-  DRC markers of run 032 covered nothing. The row is removed, and the next
-  clean run decides the top.
-- The top's setup is +0.6 ps at ``fmt_unload_valid[6]`` in run 033, and
-  flat setup +5.7 ps, against +14.5 ps and +16.2 ps in run 032. The west
-  slices' clock pins arrive up to 35 ps after the east ones (222.7 to
-  257.6 ps at SS), and part of the trunk left M6 for M4 and M5 under the
-  three-times-width rule (41.9 um of M4 against 13.7 um in run 032). How
-  the two relate has not been traced.
-- The views and the top's balance of commits de99e00 and bcce1e4 (run 034)
-  have not yet run in a clean ``make signoff``. Until then the views of
-  run 033 stand, which are optimistic at the slice's inputs (up to 86 ps of
-  setup at SS) and at its outputs' hold (section Slice timing model against
-  flat timing).
-- One table per arc and corner leaves the new views optimistic at SS hold
-  and FF setup through the slice's outputs (section Slice timing model
-  against flat timing).
-- ``test_se`` reached 6.7 ns of slew at slice 7 in run 032's top, since its
-  views gave the pin no ``max_transition``, and run 033 has the same views. No mode times a change of
-  ``test_se``, and scan capture needs it to settle within a shift clock.
-  The new views give every timed input 320 ps, and the run 034 trial
-  buffered ``test_se`` to each slice.
-- Hold at FF is under 10 ps at the top and across the boundary (+8.9 ps
-  top, +6.7 ps and +5.1 ps flat, run 033).
+- The top's setup margin is small: +3.8 ps at ``fmt_unload_valid[0]``,
+  and flat setup +4.1 ps on the same inputs (run 036). The routed H-tree
+  puts slices 0 and 1's clock pins about 20 ps before the others (228.6 to
+  250.9 ps at SS against 247.3 to 248.8 ps on the placement estimate), and
+  these inputs are captured there. The tap balance is made on placement
+  parasitics and has no trim on the routed top.
+- The top's port budgets in its sign-off count from a reference among the
+  top's registers only, which lies 7 ps (``func``) and 17 ps (``shift``)
+  after flat timing's at SS (run 035). On the formatter and scan ports the
+  sign-off's slack differs from flat timing by as much; flat timing in
+  ``make signoff`` covers those ports.
+- One table per arc and corner leaves the views optimistic at SS hold and
+  FF setup through the slice's outputs, by up to 21.7 ps (section Slice
+  timing model against flat timing).
+- The slice's stages read their constraints before their parasitics, so
+  its repair counted the port budgets from a register picked without wires
+  (the top's stages were changed in run 035). The slice passes its sign-off
+  with +11.9 ps of setup and +10.4 ps of hold, and was not rebuilt.
+- Hold at FF is near 10 ps at both levels and across the boundary (+10.4 ps
+  slice, +10.5 ps top, flat +7.9 ps in ``shift``, run 036).
 - The slice's setup repair on global routes stops at +6.0 ps, short of its
-  10 ps margin (runs 028, 032 and 033).
+  10 ps margin (runs 028 to 036).
 - The ECO stage's fallback after DRT-1231 (every signal net routed again
   from its guides) has never run. Every ECO reroute so far converged
   without it.

@@ -332,3 +332,12 @@ record beside this table.
      - 0
      - 0 (router); deck not run
      - 2,597.4 (cells, 20,391)
+   * - :doc:`036-clean-make-signoff`
+     - both
+     - make signoff from a clean checkout; SIGNOFF PASS at both levels
+     - slice +11.9, top +3.8 (sign-off)
+     - 0
+     - slice +10.4, top +10.5 (FF, sign-off)
+     - 0
+     - slice 0 (36 of 144 windows); top 0 (256 of 1,278)
+     - slice 5,933.2 (cells, 38,674); top 2,597.4 (cells, 20,391)

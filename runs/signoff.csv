@@ -17,16 +17,16 @@ sce_slice,wire_length_um,259301
 sce_top,bench_halt_clocks,6
 sce_top,bench_literal_permille,332
 sce_top,bench_shift_permille,1000
-sce_top,cell_area_um2,2576.46
+sce_top,cell_area_um2,2597.41
 sce_top,core_area_um2,123277
 sce_top,die_area_um2,123960
 sce_top,excepted_endpoints,360
 sce_top,exceptions,14
-sce_top,hold_slack_ns,0.008863
+sce_top,hold_slack_ns,0.010453
 sce_top,max_delays_ns,1
 sce_top,period_ns,1
-sce_top,power_mw,425.434
-sce_top,setup_slack_ns,0.000623
+sce_top,power_mw,425.566
+sce_top,setup_slack_ns,0.003804
 sce_top,synth_cells,14413
 sce_top,timed_endpoints,16296
-sce_top,wire_length_um,272782
+sce_top,wire_length_um,271682

@@ -8,61 +8,55 @@ records. It is a 4:1 strip of eight hardened slices of 64 channels
 (`sce_slice`) under a spine of top logic (`sce_top`), built only from the
 yield-approved cell list.
 
-![routed top](runs/033-top-final.png)
+![routed top](runs/036-top-final.png)
 
-The design is not signed off yet. One `make signoff` from a clean checkout
-of commit 0b48ecf (run 033, 5 h 5 min) gives SIGNOFF PASS for the slice,
-and every own check passes on that build: scan shift through all chains of
-both levels, flat timing of both netlists, four-state reset, floorplan,
-off-list and Vt reports. The top's sign-off passes every check, the DRC
-deck included, but fails on its pending row for the DRC markers of run 032,
-which covered nothing once the H-tree was drawn at three times the minimum
-width. The row is removed, and the next clean run decides the top. The open
-items are in the integration notes (`doc/integration.rst`, section Open
-items).
+Both levels are signed off. One `make signoff` from a clean checkout of
+commit 0a12e08 (run 036, 4 h 24 min) gives SIGNOFF PASS for the slice and
+for the top, and every own check passes on that build: scan shift through
+all chains of both levels, flat timing of both netlists, four-state reset,
+floorplan, off-list and Vt reports. The slice's timing model agrees with
+flat timing within 4.4 ps at SS setup and FF hold (model check of run
+036). The hand-off views of that build were made by `make handoff`. The
+open items are in the integration notes (`doc/integration.rst`, section
+Open items).
 
 ## Targets
 
 Figures name the run that made them (bench runs by their plusargs, flow
-runs by their record in `runs/`). Run 033 is the clean `make signoff` of
-commit 0b48ecf.
+runs by their record in `runs/`). Run 036 is the clean `make signoff` of
+commit 0a12e08.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| shift rate, workload | 1000 per 1000 clocks | 1000 | bench `test=workload`, run 033 |
-| literal-only rate | about 333 | 332 | bench `test=literal`, run 033 |
-| halt on fail | at most 10 clocks | 6 | bench `test=halt`, run 033 |
-| setup at SS, slice | WNS >= 0, both modes | +11.9 ps (func), +5,443 ps (shift), sign-off | run 033 |
-| hold at SS and FF, slice | >= 0, both modes | +10.4 ps at FF, +42.9 ps at SS, sign-off | run 033 |
-| setup at SS, top | WNS >= 0, both modes | +0.6 ps (func), +545.9 ps (shift), sign-off on the slice's model | run 033 |
-| hold at SS and FF, top | >= 0, both modes | +8.9 ps at FF, +40.4 ps at SS, sign-off on the slice's model | run 033 |
-| flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +5.7 ps at SS, hold +6.7 ps at FF (func) and +5.1 ps at FF across the slice boundary (shift) | run 033 |
-| detailed routing | no violation | slice 0; top 0 | run 033 |
-| DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 (36 of 144 windows); top 0 (256 of 1,278 windows) | run 033 |
-| cells off the list | 0 | 0 in the final netlists of both levels | run 033 |
-| SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | run 033 |
-| clock slew | at most 60 ps | slice 27.0 ps; top 20.7 ps | run 033 |
-| slice cells | 35,250 planned (specification, Slice size), 54,000 ceiling | 35,245 at synthesis, 38,674 placed | run 033 |
-| top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,113 placed | run 033 |
+| shift rate, workload | 1000 per 1000 clocks | 1000 | bench `test=workload`, run 036 |
+| literal-only rate | about 333 | 332 | bench `test=literal`, run 036 |
+| halt on fail | at most 10 clocks | 6 | bench `test=halt`, run 036 |
+| setup at SS, slice | WNS >= 0, both modes | +11.9 ps (func), +5,443 ps (shift), sign-off | run 036 |
+| hold at SS and FF, slice | >= 0, both modes | +10.4 ps at FF, +42.9 ps at SS, sign-off | run 036 |
+| setup at SS, top | WNS >= 0, both modes | +3.8 ps (func), +596.8 ps (shift), sign-off on the slice's model | run 036 |
+| hold at SS and FF, top | >= 0, both modes | +10.5 ps at FF, +30.4 ps at SS, sign-off on the slice's model | run 036 |
+| flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +4.1 ps at SS across the slice boundary, hold +10.4 ps (func) and +7.9 ps (shift) at FF | run 036 |
+| detailed routing | no violation | slice 0; top 0 | run 036 |
+| DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 (36 of 144 windows); top 0 (256 of 1,278 windows) | run 036 |
+| cells off the list | 0 | 0 in the final netlists of both levels | run 036 |
+| SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | run 036 |
+| clock slew | at most 60 ps | slice 27.0 ps; top 26.1 ps | run 036 |
+| slice cells | 35,250 planned (specification, Slice size), 54,000 ceiling | 35,245 at synthesis, 38,674 placed | run 036 |
+| top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,391 placed | run 036 |
 | channels between slices | at most 12 um | 6.048 um | runs 015, 022 |
-| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.82%, top 0.70% (worst rail) | run 033 |
-| coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | run 033 |
-| mutants | 85% all, 70% control | slice 96.7% (29 of 30) and 100% (20 of 20); top 100% (30 of 30) and 90% (18 of 20); the three survivors change nothing that the specification states (`doc/checks.rst`) | run 033 |
+| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.82%, top 0.70% (worst rail) | run 036 |
+| coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | run 036 |
+| mutants | 85% all, 70% control | slice 96.7% (29 of 30) and 100% (20 of 20); top 100% (30 of 30) and 90% (18 of 20); the three survivors change nothing that the specification states (`doc/checks.rst`) | run 036 |
 
-Slack at the top rests on the slice's Liberty model. The model of run 033
-reads up to 86 ps more setup slack at SS than flat timing at the slice's
-`ctl_` inputs, and up to 16 ps more hold slack at FF (model check of run
-032, whose slice and views run 033 has unchanged). Flat timing passes, so
-no violation is hidden on that build. The view stage now measures every
-constraint with the slice's derates over the pin's slew, and the top
-balances its registers to the slices' mean. Against run 032's routed top,
-the new views read within 2 ps of flat timing at SS setup and FF hold on
-the ports that meet top registers. A trial top built on them agrees within
-4.1 ps in `func`, but its routed registers still lie up to 18 ps off the
-flat mean in `shift` (run 034, and the integration notes, section Slice
-timing model against flat timing). That change waits for a trim on the
-routed top and the next clean run. The SRAM has a typical-only
-model, and DRC checks a drawn sample of windows at each level.
+Slack at the top rests on the slice's Liberty model. The model check of
+run 036 times the routed top with the model and flat with both netlists and
+SPEF, and the two agree within 4.4 ps at SS setup and FF hold on every group
+of slice ports, with the port budgets counted from the clock source. SS hold
+and FF setup through the slice's outputs read up to 21.7 ps more slack on
+the model (one table per arc serves one of the two), where flat timing has
++98.7 ps and +458.8 ps. Flat timing is part of `make signoff` and passes.
+The SRAM has a typical-only model, and DRC checks a drawn sample of windows
+at each level.
 
 ## RTL freeze
 
@@ -100,8 +94,9 @@ and runs the whole sign-off of every level with those checks. It runs the
 slice's sign-off and checks while the top is built, writes each part's
 result and time to `build/signoff/status/`, and prints a table of them at
 the end. From a clean checkout it took 4 h 47 min on the machine's 15 cores
-(run 032) and 5 h 5 min with a by-hand trial on four threads beside it
-(run 033); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
+(run 032), 5 h 5 min with a by-hand trial on four threads beside it
+(run 033), and 4 h 24 min with other work on up to six threads beside it
+(run 036); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
 `make handoff HANDOFF_RUN=NAME` writes the hand-off views of both levels
 (GDS, LEF, Liberty, netlists with and without supply pins, SPEF, SDC, the
 cell list and the cell reports) to `build/handoff/` with a manifest, and
