@@ -143,5 +143,8 @@ linked to this run's build:
 - ``sce_slice``: SIGNOFF PASS (29 passed, ``lock`` and ``record``
   included; not applicable: frozen, antenna, rebuilt, levels, faults),
   1,604 s.
+- ``sce_top``: started after the make run with ``runs/signoff.csv``
+  renewed; it had passed every check up to LVS and mutants, with its DRC
+  deck still running, when the session ended it. It has no verdict.
 
 The picture of the top is ``runs/036-top-final.png``.
