@@ -887,7 +887,9 @@ Open items
 ----------
 
 The table gives the figures of run 036, the clean ``make signoff`` of
-commit 0a12e08.
+commit 0a12e08, from which release 1.0 is made (:doc:`release`).
+``signoff run --release`` on run 036's build gives SIGNOFF PASS at both
+levels: the slice with 29 checks passed, the top with 30.
 
 .. list-table::
    :header-rows: 1

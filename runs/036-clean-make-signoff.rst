@@ -143,8 +143,23 @@ linked to this run's build:
 - ``sce_slice``: SIGNOFF PASS (29 passed, ``lock`` and ``record``
   included; not applicable: frozen, antenna, rebuilt, levels, faults),
   1,604 s.
-- ``sce_top``: started after the make run with ``runs/signoff.csv``
-  renewed; it had passed every check up to LVS and mutants, with its DRC
-  deck still running, when the session ended it. It has no verdict.
+- ``sce_top``: SIGNOFF PASS (30 passed, ``lock``, ``levels``, ``goals``
+  and ``record`` included; not applicable: frozen, antenna, rebuilt,
+  faults), 2,973 s (15:31 to 16:21 in a later session, on twelve
+  threads with nothing beside it). A first attempt, started after the make
+  run, had passed every check up to LVS and mutants when its session ended
+  it in the DRC deck, and gave no verdict. The last lines of the run::
+
+      PASS  drc          3 of 3 items passed, 2957 s
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  goals        3 of 3 items passed, 0 s
+      N/A   faults       no [[fault]] is listed for this run
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS sce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  ``levels`` reads the slice's release report (PASS), and ``record``
+  compares the 16 recorded figures with run 036's, all equal.
+
+The release notes (Release 1.0) are made from this run.
 
 The picture of the top is ``runs/036-top-final.png``.

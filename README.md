@@ -20,6 +20,13 @@ flat timing within 4.4 ps at SS setup and FF hold (model check of run
 open items are in the integration notes (`doc/integration.rst`, section
 Open items).
 
+**Release 1.0** (tag `v1.0`) is made from run 036. `signoff run --release`
+on run 036's build gives SIGNOFF PASS for `sce_slice` (29 passed, 1,604 s)
+and for `sce_top` (30 passed, 2,973 s), with the locked limits compared
+and the figures equal to run 036's. The release notes (`doc/release.rst`)
+list the hand-off's 25 files, the signing-off run, the known limitations
+and the open items.
+
 ## Targets
 
 Figures name the run that made them (bench runs by their plusargs, flow
@@ -115,5 +122,5 @@ timing. `build/` may be a link to a cache folder.
 | `flow/` | cell-list script, synthesis settings and the own Tcl stages |
 | `scripts/` | own checks: off-list and Vt-mix reports, floorplan check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, floorplan, constraints, review, integration |
+| `doc/` | specification, interface, floorplan, constraints, review, integration, release notes |
 | `runs/` | run table and records |
