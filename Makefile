@@ -2,25 +2,28 @@ include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 LEVELS := sce_slice sce_top
 SIGNOFF_THREADS ?= 2
 SIGNOFF_RUN := signoff run -j $(SIGNOFF_THREADS)
 .DEFAULT_GOAL := test
 
-.PHONY: test cases model-test early floorplan-check signoff handoff
+.PHONY: test cases model-test early floorplan-check signoff signoff-1.0 handoff
 
 # TESTS
 # A test run writes to its own folder, so that it never empties the report
 # of a whole run, which the top's levels check reads. The slice is tested
 # where it stands in the top's bench, so its mutants are drawn at the top,
-# over every module. Every run goes ahead even when an earlier one fails.
-# CI starts each run alone (TEST_RUNS=sce_top:mutants), so that they run
-# side by side.
-TEST_RUNS := sce_slice:lock,design,bench sce_slice:coverage \
-	sce_top:lock,design,bench sce_top:coverage sce_top:mutants
+# over every module. Release 1.0 keeps its bench runs, and release 1.1
+# (the patched copy) gets the bench, coverage and mutants. Every run goes
+# ahead even when an earlier one fails. CI starts each run alone
+# (TEST_RUNS=sce_top_eco:mutants), so that they run side by side.
+TEST_RUNS := sce_slice:lock,design,bench sce_top:lock,design,bench \
+	sce_slice_eco:lock,design,bench sce_slice_eco:coverage \
+	sce_top_eco:lock,design,bench sce_top_eco:coverage sce_top_eco:mutants
 
-test:
+test: eco-source
 	status=0; \
 	for run in $(TEST_RUNS); do \
 		level=$${run%%:*}; \
@@ -32,8 +35,9 @@ test:
 cases:
 	python3 model/make_cases.py tests/cases
 
-model-test:
+model-test: eco-source
 	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 -m unittest discover -s $(ECO_SOURCE)/model -p 'test_*.py'
 
 # CONSTRAINTS BEFORE ROUTING
 # The top's netlist is read with the slice instances' parameters removed,
@@ -48,6 +52,11 @@ floorplan-check: slice-place
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
+# make signoff signs off release 1.1 (eco/eco.mk), which is built on the 1.0
+# databases. make signoff-1.0 signs off release 1.0 as it was released.
+signoff: signoff-1.1
+
+# SIGN-OFF OF 1.0
 # The slice's sign-off and its own checks run while the top is built on the
 # slice's views. The top's sign-off follows both, because its levels check
 # reads the slice's report. Each part writes its result and time to a file
@@ -69,7 +78,7 @@ define signoff_part
 	echo "signoff part $(@F): $$(cat $@)"
 endef
 
-signoff:
+signoff-1.0:
 	@rm -rf $(SIGNOFF_STATUS)
 	@mkdir -p $(SIGNOFF_STATUS)
 	-$(MAKE) --no-print-directory -k -j 4 $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_PARTS))

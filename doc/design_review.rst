@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan went through two reviews before design work, each working only
-from the requirements and the plan. Each finding below has its failing case, its
-severity, the fix that the specification now carries, and the bench run or
-flow run that covers it. Bench runs are named by their plusargs.
+The plan went through two reviews before design work, and the plan of
+change 1.1 (compare disable, made as an ECO on the 1.0 layout) through a
+third, each working only from the requirements and the plan. Each finding
+below has its failing case, its severity, the fix that the specification now
+carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 First review
 ------------
@@ -170,3 +171,67 @@ Second review
        The alignment FIFO has 16 entries: 11 for the longest round trip
        with the unload stages, and 4 in reserve.
      - ``test=backpressure`` (round trip 8, every word failing)
+
+Change 1.1 review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The 1.0 slice has filler or decap cells on every free site, so a new
+       scan flop finds no legal site. Removing all fill first deletes
+       hundreds of 1.0 instances, and the frozen check fails on "no start
+       cell moved or removed".
+     - medium
+     - Fill is removed only where the new cells go and put back after
+       placement. If the frozen comparison counts physical-only cells, they
+       are named as the one class that may go, with that reason.
+     - the slice ECO run, and the frozen check and DRC of the 1.1 sign-off
+       of the slice
+   * - R12
+     - With ``fail = (u XOR e) AND (m OR d)``, a real fail (u=1, e=0, m=0,
+       d=0) gives 0 and a masked X (m=1) gives 1. Replacing the 1.0
+       inverter on the mask by a NOR2 removes 64 start cells.
+     - medium
+     - A new gate on each load of the mask head register: ``NOT m AND NOT
+       d`` on a load of the inverted mask, ``m OR d`` on a load of the
+       true mask, the loads of the MISR fold included. Every 1.0 cell
+       stays.
+     - ``test=halt`` (a true fail on an enabled chain beside a masked X on
+       a disabled chain in one word), equivalence against the patched RTL
+       in the 1.1 sign-off of the slice
+   * - R13
+     - The 64 new flops hang on one 1.0 clock leaf, and new loads on 1.0
+       reset and enable buffers slow 1.0 registers.
+     - medium
+     - New leaf buffers of the 1.0 leaf cell, driven from the parent of
+       the configuration target's leaf, and new buffers for the reset and
+       enable fan-out. Repair uses new cells only. No 1.0 register's clock
+       arrival moves by more than 2 ps.
+     - the slice ECO run (1.0 clock arrivals before and after), timing in
+       the 1.1 sign-off of the slice
+   * - R14
+     - A broadcast write during a run reaches the slice pairs in different
+       clocks, so no single unload word is the first one affected.
+     - low
+     - The specification gives the first affected word of each slice from
+       the clock in which the write reaches that slice, and states what is
+       free at the ports.
+     - ``test=maps`` (a broadcast write during a run, the first affected
+       word of each slice against the model)
+   * - R15
+     - Stitching all 64 new flops into the nearest chain makes that chain
+       about 7% longer (1,005 or 1,006 flops against 941 or 942).
+     - low
+     - Eight new flops go into each of the eight chains, at its nearest
+       point. The longest chain is at most 8 flops longer than in 1.0, as
+       an ECO target.
+     - scan shift through every chain of both levels, the slice ECO run
+       (chain report)

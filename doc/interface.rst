@@ -360,6 +360,16 @@ offset in every slice.
      - RO
      - [31:0] sticky fail bits of chains 63 to 32
      - 0
+   * - 0x028
+     - ``DISABLE_LO``
+     - RW
+     - [31:0] compare disable of logical chains 31 to 0
+     - 0
+   * - 0x02C
+     - ``DISABLE_HI``
+     - RW
+     - [31:0] compare disable of logical chains 63 to 32
+     - 0
    * - 0x040 + 4i
      - ``STEP[i]``, i = 0 to 15
      - RW
@@ -384,12 +394,63 @@ The map offsets are signed. With ``XBAR_REACH`` below 64, only the low
 channel within the window centred on the channel and every value is legal.
 Unused bits read zero.
 
+A set bit of ``DISABLE_LO`` or ``DISABLE_HI`` acts as a mask bit of its
+logical chain on every unload word, in both modes, as given in the
+specification, section Compare and signature. Release 1.0 has no
+``DISABLE`` registers, and offsets 0x028 and 0x02C read zero there and
+ignore writes. ``ID`` reads the same in both releases, so software that
+needs to tell them apart writes a ``DISABLE`` register and reads it back.
+
 Where a command and the hardware meet on one register in one clock, a fail
 wins over ``clear_sticky`` and an error wins over ``clear_errors``, so no event
 is lost; ``load_seed`` wins over an unload word. A slice is idle when its
 sequencer is stopped, it is not flushing, its link is up, it has no halt
 request and its unload pipeline is empty. It is busy while its sequencer runs
 or a compare is in flight.
+
+Compare disable during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``DISABLE_LO`` or ``DISABLE_HI`` during a run meets the unload
+words of its slice, and the split is exact at the slice ports. If
+``cfg_req`` of the write is high in clock ``n``, every unload word whose
+``fmt_unload_valid`` is high in clock ``n`` or later is compared (or
+compressed) with the new value, and every word in clock ``n - 1`` or
+earlier with the old one. The slice samples the write at edge ``n + 1``,
+the register takes the new value at edge ``n + 2``, and a word of clock
+``m`` reaches the compare register at edge ``m + 3``. The unload clock
+runs for all of these edges, because a valid word keeps its gate open.
+
+At the top's ports the split is free within one clock. Let ``A`` be the
+``apb_clk`` edge at which the APB slave takes the write, which is the edge
+that ends the setup phase unless the acknowledge of the previous access is
+still clearing, and let ``E`` be the first ``core_clk`` edge after ``A``.
+Depending on the phase of the two clocks, the request synchronizer takes
+the request at ``E`` or at ``E + 1``, and either can happen. The
+configuration bus then adds one register stage per slice pair.
+``fmt_unload`` goes straight from the top's ports to the slice port
+registers, so the clocks below hold at the top's ports as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slices
+     - ``cfg_req`` of the write, and the first unload word with the new
+       value, in clock
+   * - 0 and 1
+     - ``E + 2`` or ``E + 3``
+   * - 2 and 3
+     - ``E + 3`` or ``E + 4``
+   * - 4 and 5
+     - ``E + 4`` or ``E + 5``
+   * - 6 and 7
+     - ``E + 5`` or ``E + 6``
+
+Both choices give the same spacing, so a broadcast write reaches slices
+``2p`` and ``2p + 1`` exactly ``p`` clocks after slices 0 and 1. Because
+the slices shift in lockstep, the first affected word of slice pair ``p``
+is ``p`` shifts later than that of slices 0 and 1 when the strip shifts in
+every clock and the formatter round trips are equal.
 
 Slice ports
 -----------

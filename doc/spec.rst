@@ -18,7 +18,10 @@ Unload data is compared on the fly under a mask, with a 32-bit signature
 register as the alternative (section 3.2).
 
 Ports and registers are listed in :doc:`interface`. This document gives the
-behaviour behind them, the floorplan and the clocking.
+behaviour behind them, the floorplan and the clocking. It describes release
+1.1, which adds a compare disable for each logical chain to release 1.0, made
+as an ECO on the 1.0 layout. The top's logic, registers, address map and
+ports are the same in both releases.
 
 Data flow
 ---------
@@ -243,23 +246,36 @@ error.
 Compare and signature
 ---------------------
 
+Each slice has a compare disable bit for every logical chain, in
+``DISABLE_LO`` and ``DISABLE_HI``, so that test engineering can leave out a
+chain whose tester pin is broken on one load board without rewriting the
+mask stream. A set bit acts as a mask bit of its chain on every unload word,
+in both modes::
+
+    ignore = mask OR disable
+
+Release 1.0 has no compare disable, and its compare and MISR use the mask
+alone.
+
 In compare mode every unload word gives a fail vector in logical chain
 order::
 
-    fail = (unload XOR expected) AND NOT mask
+    fail = (unload XOR expected) AND NOT ignore
 
 Each set bit sets the sticky fail bit of its chain. A non-zero fail vector
 makes one fail record. If ``halt_enable`` is set, it also raises the slice's
 halt request, which stays set until the next flush. A halted strip leaves
 every sequencer where it stopped, so each slice reads busy and not idle until
-the flush.
+the flush. A disabled chain sets no sticky bit, adds nothing to a record's
+fail vector and raises no halt request, and a word that differs only on
+disabled chains makes no record.
 
 The alignment entry is read when its unload word moves from the port
 register to the crossbar stage. An unload word in the port register while
 the alignment FIFO is empty and no flush is on is an orphan.
 
 In signature mode a 32-bit MISR compresses the masked unload data. With
-``m = unload AND NOT mask`` and ``f = m[31:0] XOR m[63:32]``::
+``m = unload AND NOT ignore`` and ``f = m[31:0] XOR m[63:32]``::
 
     misr = {misr[30:0], 1'b0} XOR (misr[31] ? MISR_POLY : 0) XOR f
 
@@ -273,6 +289,13 @@ Sticky bits are cleared at run start and by the ``clear_sticky`` command.
 When a command meets an unload word in the same clock, the word wins for a
 sticky bit (a fail sets it), and the seed wins for the MISR (the word is not
 compressed).
+
+Disabling a chain keeps its sticky bit if it is already set. A write of a
+``DISABLE`` register takes effect also during a run, from an exact unload
+word in each slice (Interface, section Compare disable during a run). A
+core reset clears both registers with the rest of the configuration, and an
+APB reset alone leaves them unchanged. The disable adds no register stage,
+so the halt latency (section Halt on fail) is the same as in release 1.0.
 
 Fail records
 ------------
@@ -500,8 +523,9 @@ halt and advance registers run on the free clock.
 Storage that is written seldom has a clock gate per register instead of an
 enable multiplexer per flop, because the cell list has no enable flop: each
 of the 16 alignment FIFO entries and its head register, and each step, load
-map and unload map register of the configuration target (144 gates). A gate
-opens for its register's write, and the configuration gates also for reset.
+map, unload map and ``DISABLE`` register of the configuration target (146
+gates, 144 in release 1.0). A gate opens for its register's write, and the
+configuration gates also for reset.
 The alignment FIFO entries have no reset, since the pointers mark them empty.
 
 Crossbars
