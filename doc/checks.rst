@@ -76,6 +76,34 @@ fail once. Each check fails on a missing file, a crash or a time-out.
      - every top flop on exactly one chain
      - chain 71 left unstitched
 
+Release 1.1 adds two checks of its own, and runs the checks above on the
+changed slice and on the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - what it holds
+     - seen to fail on
+   * - ``eco/chain_growth.sh``
+     - the changed slice has the 1.0 slice's chains, and its longest chain
+       is at most 8 flops longer than the 1.0 slice's longest (the change's
+       target)
+     - a chain table with chain 1 at 962 flops (12 over the limit); a table
+       line without its inversion parity (unparsed)
+   * - ``eco/picture.py``
+     - every cell that the change stage lists as new is marked in the
+       picture
+     - a list that also named 71 nets (not in the DEF's components)
+   * - the bench's disable checks
+     - the disable against the model in both modes, during a run and
+       across each reset (section Bench runs)
+     - RTL copies with the disable left out of the fail vector (``halt``,
+       ``reset_core``, ``reset_apb`` and ``maps`` fail), with its polarity
+       inverted in the fail vector (10 of the 12 runs fail) and left out of
+       the MISR's word (``signature`` fails)
+
 Weaknesses that stand:
 
 - The route stage's gate (no overflow, setup above -20 ps, hold above -5 ps
@@ -91,6 +119,12 @@ Weaknesses that stand:
   flops and that every flop lands on one chain have not been seen to fail
   on a bad input.
 - The four-state run covers the RTL, not a netlist.
+- An RTL copy whose disable takes effect one clock late in every slice
+  passes the bench. At the top's ports it looks the same as the APB
+  crossing landing one clock later, which the specification leaves free,
+  and the bench may not probe a slice's ports. The slice's own pipeline
+  (the write taking effect for the unload word sampled in the clock in
+  which the write reaches the slice) rests on the RTL as written.
 
 Bench runs
 ----------
@@ -150,6 +184,38 @@ ports. The sign-off command allows twelve runs, and all twelve are in use.
      - the second half of the map walk, read-back of the maps, a run on the
        maps that a core reset left, and unload map writes during a run (see
        below)
+
+The bench of release 1.1 (the patched copy) keeps the twelve runs and adds
+the compare disable to six of them:
+
+- ``test=registers``: ``DISABLE_LO`` and ``DISABLE_HI`` read 0 after reset
+  in every slice and through the broadcast window, broadcast writes read
+  back in all eight slices, each slice's own write reaches only that slice,
+  and all 15 partial strobes change nothing.
+- ``test=halt``: case ``halt_11``, a slice whose two disabled chains differ
+  in every word gives no record, sticky bit or halt request, and in one
+  word of another slice a true fail on an enabled chain beside differing
+  chains that are masked, disabled or both is the only bit recorded and
+  halts at its shift; case ``disable_quiet``, every chain of slice 3
+  disabled and slice 2 failing only on a disabled chain with halt on, while
+  slice 6 records normally.
+- ``test=signature``: a different disable in each slice but slice 0, the
+  MISR against the model.
+- ``test=reset_core``: a run with disables cut by a core reset, the values
+  read before it and 0 after it, and a second case that fails on the
+  chains that the first one had disabled.
+- ``test=reset_apb``: a run with disables across the APB resets, a read of
+  ``DISABLE_HI`` in the first clock after an APB reset (the value is kept),
+  a write of ``DISABLE_LO`` in the first clock after one at idle, and a
+  read and a write right after each of ten core reset pulses.
+- ``test=maps``: a broadcast ``DISABLE_LO`` write in the middle of a
+  600-shift run (cases ``disable_live`` and ``disable_live_after``), in
+  which one chain of each slice goes from enabled to disabled and another
+  the other way. The model writes the records for both values, and the
+  bench requires the old records up to each slice's first affected word
+  and the new ones from it on, with that word counted from the clock in
+  which the write reaches the slice. One landing of the APB crossing must
+  explain all eight slices.
 
 The unload map writes run 1,000 shifts at one shift per clock with a fixed
 round trip of 3 clocks. Four unload maps of slice 2 (chains 0, 16, 17 and 63)

@@ -193,7 +193,7 @@ Change 1.1 review
      - Fill is removed only where the new cells go and put back after
        placement. If the frozen comparison counts physical-only cells, they
        are named as the one class that may go, with that reason.
-     - the slice ECO run, and the frozen check and DRC of the 1.1 sign-off
+     - run 037 (the slice change), and the frozen check and DRC of the 1.1 sign-off
        of the slice
    * - R12
      - With ``fail = (u XOR e) AND (m OR d)``, a real fail (u=1, e=0, m=0,
@@ -215,7 +215,7 @@ Change 1.1 review
        the configuration target's leaf, and new buffers for the reset and
        enable fan-out. Repair uses new cells only. No 1.0 register's clock
        arrival moves by more than 2 ps.
-     - the slice ECO run (1.0 clock arrivals before and after), timing in
+     - run 037 (1.0 clock arrivals before and after), timing in
        the 1.1 sign-off of the slice
    * - R14
      - A broadcast write during a run reaches the slice pairs in different
@@ -233,5 +233,5 @@ Change 1.1 review
      - Eight new flops go into each of the eight chains, at its nearest
        point. The longest chain is at most 8 flops longer than in 1.0, as
        an ECO target.
-     - scan shift through every chain of both levels, the slice ECO run
+     - scan shift through every chain of both levels, run 037
        (chain report)

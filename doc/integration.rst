@@ -883,6 +883,26 @@ flat timing at SS setup or FF hold on any group, or when a row fails flat
 and passes on the model. Run on run 036's top with run 032's views, it
 fails (section figures in the run 036 record).
 
+Change 1.1
+----------
+
+Release 1.1 adds the compare disable registers ``DISABLE_LO`` and
+``DISABLE_HI`` to the slice (:doc:`interface`). The top's logic, ports,
+address map and layout are those of 1.0, and only the slice's layout
+changes. For integration:
+
+- The slice's outline, pins, pin order and every 1.0 cell's place are
+  those of 1.0, and its LEF abstract is unchanged.
+- The slice has 8 more flops in each of its 8 scan chains (949 or 950 instead
+  of 941 or 942), so each top chain that passes a slice grows by 8 flops per
+  slice on it.
+- The top's GDS is streamed again with the changed slice. Its database,
+  netlist and SPEF are those of 1.0.
+- The slice's timing views are written again from the changed slice, and
+  the top is timed with them in ``signoff/sce_top_eco.toml``.
+
+The change was made and checked as follows (run 037):
+
 Open items
 ----------
 
@@ -932,9 +952,10 @@ levels: the slice with 29 checks passed, the top with 30.
   slice, +10.5 ps top, flat +7.9 ps in ``shift``, run 036).
 - The slice's setup repair on global routes stops at +6.0 ps, short of its
   10 ps margin (runs 028 to 036).
-- The ECO stage's fallback after DRT-1231 (every signal net routed again
-  from its guides) has never run. Every ECO reroute so far converged
-  without it.
+- The 1.0 ECO stage's fallback after DRT-1231 (every signal net routed
+  again from its guides) has never run. The change 1.1 stage has the same
+  fallback, and it ran once, in the first trial of run 037, where it was
+  stopped before it finished (section Change 1.1).
 - The four-state simulation covers the RTL, not a netlist.
 - The routing stage's gate and two of the re-stitching stage's checks have
   not been seen to fail (:doc:`checks`).

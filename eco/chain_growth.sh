@@ -45,8 +45,8 @@ awk -v limit="$limit" '
             printf "CHAIN GROWTH FAIL: %d chains before, %d after\n", count_before, count_after
             exit 1
         }
-        for (chain in before) {
-            if (!(chain in after)) {
+        for (chain = 0; chain < count_before; chain++) {
+            if (!(chain in before) || !(chain in after)) {
                 printf "CHAIN GROWTH FAIL: chain %s is missing\n", chain
                 exit 1
             }

@@ -572,7 +572,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set left [lrange $left 1 end]
     }
 
+    # The new registers' gated clocks arrive up to 48 ps after the 1.0 flop
+    # before them (second trial), more than the estimate that repair sees,
+    # so each chain enters its new flops through two hold buffers.
     set scan_in [output_net $first]
+    for {set stage 0} {$stage < 2} {incr stage} {
+        set delayed [new_net u_cfg/change_scan_hold_${chain}_$stage]
+        set buffer [new_cell BUFx2_ASAP7_75t_R u_cfg/change_scan_hold_${chain}_$stage [list A $scan_in Y $delayed]]
+        dict set targets [$buffer getName] [mean_point [list [center $first] [target_of [lindex $order 0]]]]
+        set scan_in $delayed
+    }
     foreach flop $order {
         [$flop findITerm SI] connect $scan_in
         set scan_in [output_net $flop]
@@ -805,7 +814,42 @@ if {$moved} {
 
 # ROUTING
 # Every net on a new cell is routed again, with the 1.0 nets that the
-# change reconnected.
+# change reconnected. The new cells sit on sites that 1.0 wires pass over,
+# and the router can rip up only nets whose pins it has access points for,
+# which it finds only for the nets that it routes: a first trial of this
+# stage stopped with DRT-1231 on a scan pin beside the new cells in its
+# third pass. So the signal nets of every 1.0 cell within 3 um of a new
+# cell are routed again too. Every net of the clock network keeps its
+# wires, but for the parent that the new leaf buffer joins: in a second
+# trial, rerouting the clock port's net and the nets of the gate tree near
+# the new cells moved 1.0 clock arrivals by up to 27 ps.
+set clock_nets {}
+set pending {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend pending [[$block findBTerm [get_full_name $source]] getNet]
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} {
+        continue
+    }
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set master_name [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master_name]
+                || ([string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK")} {
+            lappend pending [output_net $load]
+        }
+    }
+}
+puts "ECO [dict size $clock_nets] clock network nets keep their wires"
 set touched {}
 dict for {name inst} $new_insts {
     foreach iterm [$inst getITerms] {
@@ -815,6 +859,43 @@ dict for {name inst} $new_insts {
         }
     }
 }
+set reach [expr {3 * $dbu}]
+set boxes {}
+dict for {name inst} $new_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $new_insts [$inst getName]] || [$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $touched [$net getName]]} {
+            continue
+        }
+        if {[$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $clock_nets [$net getName]]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "ECO $neighbours 1.0 cells within 3 um of a new cell"
 puts "ECO rerouting [dict size $touched] nets"
 dict for {name net} $touched {
     $net setDoNotTouch 0
@@ -845,7 +926,7 @@ puts "ECO [expr {[llength $kept_rules] / 2}] routed nets keep their wires withou
 # A pass that rips up an untouched net whose pins have no access points
 # stops with DRT-1231. Every signal net then loses its wires and is routed
 # again from its guides.
-if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6} message]} {
+if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 9} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }

@@ -27,6 +27,15 @@ and the figures equal to run 036's. The release notes (`doc/release.rst`)
 list the hand-off's 25 files, the signing-off run, the known limitations
 and the open items.
 
+**Change 1.1** adds a compare disable for each logical chain
+(`DISABLE_LO` and `DISABLE_HI`, see `doc/interface.rst`). It is made as a
+functional ECO on the 1.0 layout: the 1.0 sources and scripts are unchanged,
+the RTL, model and testbench change is a patch in `eco/` that make applies
+to a copy, and the slice's layout change is a stage on the 1.0 final slice
+(`eco/slice_change.tcl`). The top's 1.0 layout is kept whole and timed with
+the changed slice's views. Release 1.1 is not yet signed off; its state is in
+`signoff/pending` and in the run records.
+
 ## Targets
 
 Figures name the run that made them (bench runs by their plusargs, flow
@@ -84,23 +93,37 @@ OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and the ASAP7 kit.
 
 The test command is `make test`. It runs `signoff run --only lock,design,bench`
-and coverage on the slice and on the top, with mutants at the top, one run
-after another. CI (`.ci/run`) starts those five runs side by side, together
-with the model's self-test, the slice flow through placement followed by
+on the slice and on the top of release 1.0, and the same with coverage on
+both levels and mutants at the top for release 1.1 (the patched copy in
+`build/eco/src`), one run after another. CI (`.ci/run`) makes the patched
+copy and starts those seven runs side by side, together with the model's
+self-tests (1.0 and 1.1), the slice flow through placement followed by
 its early check and the floorplan check, and the top's synthesis followed by
 its early check. Each step keeps its log in `build/ci/` and prints its time.
-A trial of `.ci/run` on a clean clone took 895 s (longest step: the top's
-mutants, 891 s), with other jobs using part of the machine's 15 cores.
+A trial of `.ci/run` on a clean clone of release 1.0 took 895 s (longest
+step: the top's mutants, 891 s), with other jobs using part of the
+machine's 15 cores.
+
+Release 1.0 and release 1.1 are built from the same checkout.
+`make slice-final top-final` builds the 1.0 databases, and `make
+signoff-1.0` signs them off as released. `make signoff` signs off release
+1.1: it builds the 1.0 databases, makes the patched copy (`make
+eco-source`), synthesizes it as the reference for equivalence (`make
+eco-synth`), runs the change on the 1.0 final slice (`make eco-slice`,
+`make eco-slice-views`), streams the top's GDS again with the changed slice
+(`make eco-top-final`), and runs `signoff/sce_slice_eco.toml`,
+`signoff/sce_top_eco.toml` and the own checks on the result. Its parts and
+their results go to `build/signoff/status-1.1/`.
 
 Other targets: `make cases` writes the bench's cases from the reference
 model; `make slice-views` and `make top-final` run each level's flow (the
 stages in between have targets of their own, such as `slice-place`);
 `make scan-shift`, `make four-state` and `make flat-timing` run the own
-checks listed in `doc/checks.rst`; `make signoff` builds both levels to GDS
-and runs the whole sign-off of every level with those checks. It runs the
-slice's sign-off and checks while the top is built, writes each part's
-result and time to `build/signoff/status/`, and prints a table of them at
-the end. From a clean checkout it took 4 h 47 min on the machine's 15 cores
+checks listed in `doc/checks.rst`; `make signoff-1.0` builds both levels to
+GDS and runs the whole 1.0 sign-off of every level with those checks. It
+runs the slice's sign-off and checks while the top is built, writes each
+part's result and time to `build/signoff/status/`, and prints a table of
+them at the end. From a clean checkout it (then named `make signoff`) took 4 h 47 min on the machine's 15 cores
 (run 032), 5 h 5 min with a by-hand trial on four threads beside it
 (run 033), and 4 h 24 min with other work on up to six threads beside it
 (run 036); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
@@ -123,4 +146,5 @@ timing. `build/` may be a link to a cache folder.
 | `scripts/` | own checks: off-list and Vt-mix reports, floorplan check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints, review, integration, release notes |
+| `eco/` | change 1.1: the RTL, model and testbench patch, the slice change stage, its make rules and checks |
 | `runs/` | run table and records |
