@@ -901,7 +901,15 @@ changes. For integration:
 - The slice's timing views are written again from the changed slice, and
   the top is timed with them in ``signoff/sce_top_eco.toml``.
 
-The change was made and checked as follows (run 037):
+The change is not yet signed off. Run 037 made it on the 1.0 final slice
+with 263 new cells, no 1.0 cell moved, resized or removed (1,586 fillers
+taken out and 165 put back), 7,389 nets rerouted and no router violation,
+and its chains grew from 942 to 950 flops at most. Its sign-off fails on a
+name clash between new nets and cells in the written netlist, on 189 new
+nets without full parasitics, and on hold (-5.6 ps at FF into the new
+registers), and the 1.0 registers' clock arrivals moved by up to 25.1 ps
+against a target of 2 ps. The top has not been timed with the changed
+slice's views. These items are in ``signoff/pending``.
 
 Open items
 ----------

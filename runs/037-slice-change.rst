@@ -86,10 +86,115 @@ Two faults showed:
   chains. The new gated clocks arrive 48 ps after the 1.0 flop before them,
   where repair on placement estimates had seen less.
 
-Trial 3
--------
+Trials 3 and 4
+--------------
 
-Fixes: every net of the clock network (traced from the clock port through
-buffers, inverters and the clock gates' clock pins) keeps its wires, but for
-the parent that the new leaf buffer joins; each chain enters its new flops
-through two ``BUFx2`` hold buffers.
+Trial 3 repaired hold with a 25 ps margin instead of 10 ps. The resizer
+then tried to buffer 1.0 endpoints through the reconnected mask nets and
+stopped::
+
+    [INFO RSZ-0046] Found 2285 endpoints with hold violations.
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_align/head_inverted\[110\]$_DFF_P_/QN'.
+
+Trial 4 keeps the 10 ps margin and enters each chain's new flops through
+two ``BUFx2`` hold buffers. Every net of the clock network (1,464 nets,
+traced from the clock port through buffers, inverters and the clock gates'
+clock pins) keeps its wires, but for the parent that the new leaf buffer
+joins. A first start of it stopped on a clock buffer whose output has no net, before
+routing, and the trace now skips such a net. The router converged in its
+fifth pass (6,710, 412, 295, 13, 0 violations) on 7,389 rerouted nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage sessions, SS setup, FF hold)
+     - 1.0 final slice
+     - trial 2
+     - trial 4
+   * - cells added (new logic, clock and repair)
+     -
+     - 251
+     - 263
+   * - 1.0 cells moved or resized, removed
+     -
+     - 0, 0
+     - 0, 0
+   * - fillers removed, added
+     -
+     - 1,550, 154
+     - 1,586, 165
+   * - nets rerouted
+     -
+     - 7,022
+     - 7,389
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - setup WNS, ``func``
+     - +17.5 ps
+     - +5.2 ps
+     - +9.4 ps
+   * - hold WNS, ``func``
+     - +10.4 ps
+     - -3.1 ps
+     - -2.7 ps
+   * - setup and hold WNS, ``shift``
+     -
+     - +5.2, +10.4 ps
+     - +14.1, +10.4 ps
+   * - largest 1.0 clock arrival change (late, early)
+     -
+     - 27.1, 13.1 ps
+     - 25.1, 12.8 ps
+   * - chains (longest)
+     - 941 or 942 (942)
+     - 949 or 950 (950)
+     - 949 or 950 (950)
+
+The largest clock change stays at the step registers of ``g_step[9]``
+(25.1 ps late at SS). The clock port's net now keeps its wires, so the
+change comes from the parent net of the new leaf, ``delaynet_2_core_clk``,
+which feeds the gate tree of the configuration block and was routed again
+with its new load. This misses the change's 2 ps target, and the next trial
+needs a parent whose subtree holds no 1.0 register, or a branch added to
+the parent without rerouting it. IR drop was not measured by the stage.
+
+Sign-off of trial 4
+-------------------
+
+``signoff run -j 7 signoff/sce_slice_eco.toml`` (1,011 s) gives SIGNOFF
+FAIL. It passes lock, size, design, placement, electrical, corners, grid,
+LVS, exceptions, clocks, constrained, SDC, macros, routing, coverage, bench,
+DRC and mutants::
+
+    ERROR equiv        0 of 1 items passed, 61 s
+            error run: yosys exited with 1: .../layout/final.v:80115: ERROR: Cannot add cell `\u_cfg/change_data_0' because a signal with the same name was already created
+    FAIL  parasitics   0 of 3 items passed, 146 s
+            fail SS: 189 of 38653 loaded nets have no or partial parasitics (unrouted or open?): u_cfg/change_high_zero, ...
+    FAIL  slack        34 of 36 items passed, 149 s
+            fail hold/func/FF: -0.005572 ns (at least 0), u_cfg/access_data[14]$_DFF_P_/QN to u_cfg/g_disable[0].disable_inverted[14]$_DFF_P_/D
+
+- The stage names each new net after the cell that drives it, and a Verilog
+  netlist cannot hold a wire and a cell of one name. Every check that reads
+  the final netlist (equiv, rtl, structure, crossings, gatesim, frozen,
+  power, IR) stopped there, and the goals found no frozen figures. The
+  nets need names of their own.
+- 189 new nets have no or partial parasitics. Whether this is the same
+  name clash in the SPEF or nets that the router left unrouted is not yet
+  known. The stage must fail on a new net without wires.
+- Hold misses at 7 endpoints by up to 5.6 ps, from ``access_data`` to the
+  new flops, whose clocks arrive about 50 ps after the access register's
+  leaf. The repair before routing saw less; a repair on the extracted
+  parasitics after routing is needed.
+- ``record`` has no row for ``sce_slice_eco`` until a run with
+  ``--record``.
+
+The own scan shift check on the changed slice stopped on the same clash
+(Verilator: "Instance has the same name as variable:
+'u_cfg/change_read_next_16'"), so the chain growth check has not run on
+it. The changed slice's views were written. Not run in this record: the
+top's 1.1 sign-off, flat timing, four-state on the patched RTL and the
+model check on the changed slice. The
+stage reads the constraints after its parasitics but does not read the
+parasitics again after them, as the top's stages do.

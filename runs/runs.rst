@@ -341,3 +341,12 @@ record beside this table.
      - 0
      - slice 0 (36 of 144 windows); top 0 (256 of 1,278)
      - slice 5,933.2 (cells, 38,674); top 2,597.4 (cells, 20,391)
+   * - :doc:`037-slice-change`
+     - slice, change 1.1
+     - change stage on the 1.0 final slice, four trials; sign-off of trial 4: SIGNOFF FAIL (net and cell names clash, hold)
+     - +9.4 (stage); +9.3 (sign-off)
+     - 0
+     - -2.7 (stage); -5.6 (FF, sign-off)
+     - 0
+     - 0 (router); deck passes
+     - 5,976.3 (sign-off, cells); 263 cells added

@@ -33,8 +33,9 @@ functional ECO on the 1.0 layout: the 1.0 sources and scripts are unchanged,
 the RTL, model and testbench change is a patch in `eco/` that make applies
 to a copy, and the slice's layout change is a stage on the 1.0 final slice
 (`eco/slice_change.tcl`). The top's 1.0 layout is kept whole and timed with
-the changed slice's views. Release 1.1 is not yet signed off; its state is in
-`signoff/pending` and in the run records.
+the changed slice's views. Release 1.1 is not yet signed off. The change's first layout (run 037)
+adds 263 cells and moves no 1.0 cell, and its sign-off fails on items
+listed in `signoff/pending`.
 
 ## Targets
 
