@@ -116,6 +116,39 @@ $(ECO_TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_LYT) $(ECO_SLICE_FINAL).gds
 
 eco-top-final: $(ECO_TOP)/6_final.gds
 
+# TOP VIEWS OF 1.1
+# The top's database, netlist and parasitics are those of 1.0, copied with
+# their dates beside the new GDS. Its timing model is written again on the
+# changed slice's views, one corner a session.
+ECO_TOP_VIEWS := $(ECO_TOP)/views
+
+$(ECO_TOP)/6_final.odb: $(TOP)/6_final.odb
+	@mkdir -p $(@D)
+	cp -p $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(@D)/
+	cp -p $< $@
+
+$(ECO_TOP_VIEWS)/sce_top_%.lib: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.odb $(ECO_SLICE_VIEWS)/sce_slice_%.lib \
+		$(SCE_ROOT)/flow/sce_top/views.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(TOP_SDC) VIEW_CORNER=$* VIEWS_DIR=$(@D) \
+	VIEW_SLICE_LIBERTY=$(ECO_SLICE_VIEWS)/sce_slice_$*.lib STAGE_INPUT=$(ECO_TOP)/6_final.odb \
+	$(OPENROAD) $(SCE_ROOT)/flow/sce_top/views.tcl > $(@D)/views_$*.log 2>&1 \
+	|| (tail -20 $(@D)/views_$*.log; rm -f $@; exit 1)
+	@grep -E "^VIEWS " $(@D)/views_$*.log
+
+$(ECO_TOP_VIEWS)/sce_top_FF.lib: $(ECO_TOP_VIEWS)/sce_top_SS.lib
+
+.PHONY: eco-top-views handoff-1.1
+eco-top-views: $(ECO_TOP_VIEWS)/sce_top_SS.lib $(ECO_TOP_VIEWS)/sce_top_FF.lib
+	cp $(ECO_TOP)/6_final.gds $(ECO_TOP_VIEWS)/sce_top.gds
+	cp $(TOP_SDC) $(SCE_ROOT)/constraints/sce_top_shift.sdc $(ECO_TOP_VIEWS)/
+
+# HAND-OFF OF 1.1
+handoff-1.1: eco-slice-views eco-top-views celllist
+	SLICE_VIEWS_DIR=$(ECO_SLICE_VIEWS) SLICE_FINAL=$(ECO_SLICE_FINAL) \
+	TOP_VIEWS_DIR=$(ECO_TOP_VIEWS) TOP_FINAL=$(ECO_TOP)/6_final \
+	HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_THREADS=$(FLOW_THREADS) $(SCE_ROOT)/scripts/handoff.sh $(HANDOFF_DIR)
+
 # SIGN-OFF OF 1.1
 # The same parts as the 1.0 sign-off, on the changed slice and on the top
 # with the changed slice's views, with the chain growth and the model check

@@ -115,8 +115,11 @@ set new_insts {}
 set new_nets {}
 set targets {}
 
+# A net takes the name of its driver with a suffix, because the written
+# netlist has one name space for nets and instances (run 037).
 proc new_net {name} {
     global new_nets
+    set name ${name}_net
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {
         error "net $name exists"
@@ -275,8 +278,7 @@ new_cell AND3x1_ASAP7_75t_R u_cfg/change_word [list \
     A $decode(high_zero) B $decode(high_window) C $decode(high_ones) Y $decode(word)]
 new_cell NOR2x1_ASAP7_75t_R u_cfg/change_write_base [list \
     A $valid_complement B $write_complement Y $decode(write_base)]
-new_cell NOR2x1_ASAP7_75t_R u_cfg/change_read_valid [list \
-    A $valid_complement B $reset_net Y $decode(read_valid)]
+new_cell INVx1_ASAP7_75t_R u_cfg/change_read_valid [list A $valid_complement Y $decode(read_valid)]
 new_cell AND3x1_ASAP7_75t_R u_cfg/change_read_base [list \
     A $decode(word) B $decode(read_valid) C $write_complement Y $decode(read_base)]
 new_cell INVx1_ASAP7_75t_R u_cfg/change_low_one [list A [address_complement 0] Y $decode(low_one)]
@@ -333,7 +335,10 @@ set new_flops {}
 for {set half 0} {$half < 2} {incr half} {
     set gated [new_net "u_cfg/g_disable\\\[$half\\\].disable_clk"]
     set rooted [new_net "u_cfg/g_disable\\\[$half\\\].disable_clk_root"]
-    new_cell ICGx1_ASAP7_75t_R "u_cfg/g_disable\\\[$half\\\].u_gate/u_gate" [list \
+    # The slashes of a gate's name are escaped, so that the timer finds the
+    # gate by its full name in the top module, which holds none of the 1.0
+    # gates' wrapper instances (its parasitics went unread in run 037).
+    new_cell ICGx1_ASAP7_75t_R "u_cfg\\/g_disable\\\[$half\\\].u_gate\\/u_gate" [list \
         CLK $gate_clock ENA $decode(enable_$half) SE $scan_enable_net GCLK $gated]
     new_cell $root_master "clkbuf_0_u_cfg\\/g_disable\\\[$half\\\].disable_clk" [list A $gated Y $rooted]
     for {set bit 0} {$bit < 32} {incr bit} {
@@ -395,7 +400,11 @@ puts "ECO mask gates $mask_gates on 64 mask head flops, [dict size $disable_comp
 # READ-BACK
 # Each read data flop samples its next value on D, so the disable word is
 # ORed into it. Control words 10 and 11 read zero in 1.0, so the OR adds
-# nothing to any other read.
+# nothing to any other read. Reset comes in at the last gate: the 1.0 reset
+# net that the change taps settles about 800 ps after the clock edge at SS,
+# and through the read decode it missed setup by 80 ps (run 038).
+set reset_complement [new_net u_cfg/change_reset_complement]
+new_cell INVx3_ASAP7_75t_R u_cfg/change_reset_complement [list A $reset_net Y $reset_complement]
 for {set bit 0} {$bit < 32} {incr bit} {
     set flop [dict get $read_registers $bit]
     set d_pin [$flop findITerm D]
@@ -405,7 +414,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
     new_cell AO22x1_ASAP7_75t_R u_cfg/change_read_word_$bit [list \
         A1 $decode(read_0) A2 [dict get $disable_net $bit] \
         B1 $decode(read_1) B2 [dict get $disable_net [expr {32 + $bit}]] Y $word]
-    new_cell OR2x2_ASAP7_75t_R u_cfg/change_read_next_$bit [list A $old_next B $word Y $next]
+    new_cell AO21x1_ASAP7_75t_R u_cfg/change_read_next_$bit [list \
+        A1 $word A2 $reset_complement B $old_next Y $next]
     move_load $d_pin $next
 }
 
@@ -478,9 +488,12 @@ for {set half 0} {$half < 2} {incr half} {
     set root [dict get $new_insts "clkbuf_0_u_cfg\\/g_disable\\\[$half\\\].disable_clk"]
     set center [loads_center [output_net $root]]
     dict set targets [$root getName] $center
-    dict set targets "u_cfg/g_disable\\\[$half\\\].u_gate/u_gate" $center
+    dict set targets "u_cfg\\/g_disable\\\[$half\\\].u_gate\\/u_gate" $center
 }
-dict set targets clkbuf_change_u_cfg [loads_center $gate_clock]
+# The new leaf stands beside the 1.0 leaf, so that the parent net, which
+# is routed again, grows by one short branch. Placed among its loads 40 um
+# away, it moved the arrivals under the 1.0 leaf by up to 25 ps (run 037).
+dict set targets clkbuf_change_u_cfg [center $gate_leaf]
 dict set targets u_cfg/change_reset_inv [loads_center $reset_net]
 dict set targets u_cfg/change_test_se_buf [loads_center $scan_enable_net]
 
@@ -636,7 +649,26 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_design
 repair_timing -setup -setup_margin 5
+
+# The new gated clocks' routed wires made them later than the estimate by
+# about 16 ps at FF (run 037), so repair sees 25 ps more hold uncertainty
+# at the new registers alone.
+set new_clock_pins {}
+set new_flop_names {}
+foreach flop $new_flops {
+    dict set new_flop_names [plain_name $flop] 1
+}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[dict exists $new_flop_names [file dirname [get_full_name $pin]]]} {
+        lappend new_clock_pins $pin
+    }
+}
+if {[llength $new_clock_pins] != 64} {
+    error "[llength $new_clock_pins] clock pins of new registers found"
+}
+set_clock_uncertainty -hold [expr {8 + 25}] $new_clock_pins
 repair_hold_by_mode 10
+unset_clock_uncertainty -hold $new_clock_pins
 
 set repair_cells 0
 foreach inst [$block getInsts] {
@@ -812,6 +844,15 @@ if {$moved} {
     error "$moved 1.0 cells moved"
 }
 
+# A run with SCE_CHANGE_STOP=placement ends here, with the netlist, so
+# that the change's logic can be judged before routing.
+if {[info exists ::env(SCE_CHANGE_STOP)] && $::env(SCE_CHANGE_STOP) eq "placement"} {
+    write_db $::env(STAGE_OUTPUT)
+    write_verilog ${stage_root}.v
+    puts "ECO stopped after placement"
+    exit
+}
+
 # ROUTING
 # Every net on a new cell is routed again, with the 1.0 nets that the
 # change reconnected. The new cells sit on sites that 1.0 wires pass over,
@@ -923,6 +964,59 @@ foreach net [$block getNets] {
 }
 puts "ECO [expr {[llength $kept_rules] / 2}] routed nets keep their wires without their spacing rule"
 
+# Without the rule, the router packs the rerouted nets on the tracks next to
+# the clock trunks. In run 038 that raised the core_clk port net's
+# capacitance by 32% and moved every 1.0 clock arrival by 10 to 25 ps. So
+# while the router runs, the track on either side of each trunk wire on M3
+# to M5 is blocked, which keeps the double spacing of the rule. The ends of
+# each wire, where the rule tapers to its pins and vias, stay open.
+set spacing_blocks {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set end_margin [expr {int(0.3 * $dbu)}]
+foreach {net rule} $kept_rules {
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set layer [$path_shape cget -layer]
+            if {[$shape isVia] || [$layer getName] ni {M3 M4 M5}} {
+                continue
+            }
+            set box [$shape getBox]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            set width [$layer getWidth]
+            set space [expr {[$layer getPitch] - $width}]
+            if {[$layer getDirection] eq "VERTICAL"} {
+                if {$y1 - $y0 < 2 * $end_margin + $dbu} {
+                    continue
+                }
+                foreach edge [list [expr {$x1 + $space + 1}] [expr {$x0 - $space - $width + 1}]] {
+                    lappend spacing_blocks [odb::dbObstruction_create $block $layer \
+                        $edge [expr {$y0 + $end_margin}] [expr {$edge + $width - 2}] [expr {$y1 - $end_margin}]]
+                }
+            } else {
+                if {$x1 - $x0 < 2 * $end_margin + $dbu} {
+                    continue
+                }
+                foreach edge [list [expr {$y1 + $space + 1}] [expr {$y0 - $space - $width + 1}]] {
+                    lappend spacing_blocks [odb::dbObstruction_create $block $layer \
+                        [expr {$x0 + $end_margin}] $edge [expr {$x1 - $end_margin}] [expr {$edge + $width - 2}]]
+                }
+            }
+        }
+    }
+}
+puts "ECO [llength $spacing_blocks] blockages beside clock trunk wires"
+proc remove_spacing_blocks {} {
+    global spacing_blocks
+    foreach obstruction $spacing_blocks {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set spacing_blocks {}
+}
+
 # A pass that rips up an untouched net whose pins have no access points
 # stops with DRT-1231. Every signal net then loses its wires and is routed
 # again from its guides.
@@ -931,6 +1025,7 @@ if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_
         error $message
     }
     puts "ECO routing every signal net again after $message"
+    remove_spacing_blocks
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
@@ -947,6 +1042,21 @@ if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_
     detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1
 }
 puts "ECO drc_violations [detailed_route_num_drvs]"
+remove_spacing_blocks
+
+# Every net of the change and every net routed again has its wires.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {([dict exists $touched [$net getName]] || ![dict exists $old_nets [$net getName]]) && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] changed nets have no wires: [lrange $unrouted 0 9]"
+}
 foreach {net rule} $kept_rules {
     $net setNonDefaultRule $rule
 }

@@ -11,8 +11,6 @@ gds = "build/eco/sce_slice/10_change.gds"
 [frozen]
 start = "build/sce_slice/9_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are physical only: the change takes out the fillers on the sites where its new cells go and fills the gaps that are left again"
 
 # TARGETS OF THE CHANGE
 [[goal]]
