@@ -288,8 +288,10 @@ new_cell AND3x1_ASAP7_75t_R u_cfg/change_write_1 [list \
     A $decode(word) B $decode(write_base) C $decode(low_one) Y $decode(write_1)]
 new_cell OR2x2_ASAP7_75t_R u_cfg/change_enable_0 [list A $reset_net B $decode(write_0) Y $decode(enable_0)]
 new_cell OR2x2_ASAP7_75t_R u_cfg/change_enable_1 [list A $reset_net B $decode(write_1) Y $decode(enable_1)]
-new_cell AND2x2_ASAP7_75t_R u_cfg/change_read_0 [list A $decode(read_base) B [address_complement 0] Y $decode(read_0)]
-new_cell AND2x2_ASAP7_75t_R u_cfg/change_read_1 [list A $decode(read_base) B $decode(low_one) Y $decode(read_1)]
+# Each read select fans out to 32 read-back gates across the read data
+# flops. From an AND2x2 the routed slew was 333 ps at SS (run 038).
+new_cell AND2x6_ASAP7_75t_R u_cfg/change_read_0 [list A $decode(read_base) B [address_complement 0] Y $decode(read_0)]
+new_cell AND2x6_ASAP7_75t_R u_cfg/change_read_1 [list A $decode(read_base) B $decode(low_one) Y $decode(read_1)]
 
 # REGISTER DATA
 # A flop stores the complement of the gated data word, as the RTL's
@@ -647,7 +649,7 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 
 # The new gated clocks' routed wires made them later than the estimate by
