@@ -76,7 +76,7 @@ fail once. Each check fails on a missing file, a crash or a time-out.
      - every top flop on exactly one chain
      - chain 71 left unstitched
 
-Release 1.1 adds two checks of its own, and runs the checks above on the
+Release 1.1 adds three checks of its own, and runs the checks above on the
 changed slice and on the patched RTL:
 
 .. list-table::
@@ -92,6 +92,11 @@ changed slice and on the patched RTL:
        target)
      - a chain table with chain 1 at 962 flops (12 over the limit); a table
        line without its inversion parity (unparsed)
+   * - the change stage's wire check
+     - every new net, and every 1.0 net that the stage routes again, has
+       wires after detailed routing, or the stage stops
+     - the changed slice with the wires of one new net destroyed
+       (``1 changed nets have no wires: u_cfg/change_data_3_net``, run 038)
    * - ``eco/picture.py``
      - every cell that the change stage lists as new is marked in the
        picture

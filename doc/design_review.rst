@@ -211,12 +211,15 @@ Change 1.1 review
      - The 64 new flops hang on one 1.0 clock leaf, and new loads on 1.0
        reset and enable buffers slow 1.0 registers.
      - medium
-     - New leaf buffers of the 1.0 leaf cell, driven from the parent of
-       the configuration target's leaf, and new buffers for the reset and
-       enable fan-out. Repair uses new cells only. No 1.0 register's clock
-       arrival moves by more than 2 ps.
-     - run 037 (1.0 clock arrivals before and after), timing in
-       the 1.1 sign-off of the slice
+     - A new leaf buffer of the 1.0 leaf cell, placed beside the leaf that
+       feeds the nearest configuration gate and driven from its parent, and
+       new buffers for the reset and enable fan-out. Repair uses new cells
+       only. While the router runs, the tracks beside the clock trunk wires
+       are blocked, because their spacing rule is off then. No 1.0
+       register's clock arrival moves by more than 2 ps.
+     - runs 037 and 038 (1.0 clock arrivals before and after; run 038
+       misses the 2 ps target with 4.0 ps), timing in the 1.1 sign-off of
+       both levels
    * - R14
      - A broadcast write during a run reaches the slice pairs in different
        clocks, so no single unload word is the first one affected.

@@ -14,7 +14,7 @@ gds = "build/eco/sce_top/6_final.gds"
 # Release 1.1 changes the slice only. The top's 1.0 layout is kept whole,
 # and its GDS is streamed again with the changed slice.
 [frozen]
-start = "build/sce_top/6_final.odb"
+start = "build/sce_top/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
