@@ -59,13 +59,23 @@ eco-synth: $(ECO_SYNTH)
 # The change stage runs on the 1.0 final slice and routes on a pinned
 # thread count of its own, so that it repeats exactly beside other runs.
 ECO_ROUTE_THREADS := 6
-ECO_SLICE_FINAL := $(ECO_SLICE)/10_change
+ECO_SLICE_CHANGE := $(ECO_SLICE)/10_change
+ECO_SLICE_FINAL := $(ECO_SLICE)/11_timing
 
 $(ECO_SLICE)/change.sha: $(SLICE_FINAL).odb $(SCE_ROOT)/eco/slice_change.tcl $(SLICE_STAGE_TCL) FORCE
 	$(call content_stamp)
 
-$(ECO_SLICE_FINAL).odb: $(ECO_SLICE)/change.sha
+$(ECO_SLICE_CHANGE).odb: $(ECO_SLICE)/change.sha
 	$(call run_stage,$(SCE_ROOT)/eco/slice_change.tcl,$(SLICE_FINAL).odb,$@,SCE_SCAN_FREE=1 ROUTE_THREADS=$(ECO_ROUTE_THREADS))
+
+# Setup misses on the routed change are mended by flavour swaps, which
+# change no wire, in a stage of their own.
+$(ECO_SLICE)/timing.sha: $(ECO_SLICE_CHANGE).odb $(SCE_ROOT)/eco/slice_timing.tcl $(SLICE_STAGE_TCL) FORCE
+	$(call content_stamp)
+
+$(ECO_SLICE_FINAL).odb: $(ECO_SLICE)/timing.sha
+	$(call run_stage,$(SCE_ROOT)/eco/slice_timing.tcl,$(ECO_SLICE_CHANGE).odb,$@,SCE_SCAN_FREE=1)
+	@grep -E "^TIMING " $(ECO_SLICE_FINAL).log | grep -v "^TIMING swap" || true
 
 $(ECO_SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
@@ -80,7 +90,7 @@ $(ECO_SLICE_FINAL).gds: $(ECO_SLICE_FINAL).odb $(ECO_SLICE)/klayout.lyt
 		|| (tail -20 $(ECO_SLICE)/10_gds.log; rm -f $@; exit 1)
 	@grep -E "ERROR|WARNING" $(ECO_SLICE)/10_gds.log || true
 	$(PYTHON_EXE) $(SCE_ROOT)/eco/picture.py $(ECO_SLICE_FINAL).def $(PLATFORM_DIR)/lef \
-		$(ECO_SLICE_FINAL)_new_cells.txt $(ECO_SLICE_FINAL).png 300
+		$(ECO_SLICE_CHANGE)_new_cells.txt $(ECO_SLICE_FINAL).png 300
 
 eco-slice: $(ECO_SLICE_FINAL).gds
 

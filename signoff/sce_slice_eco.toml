@@ -5,8 +5,8 @@ design = "designs/sce_slice_eco.json"
 # reference netlist is the patched RTL synthesized with the 1.0 settings.
 [files]
 synth = "build/eco/sce_slice/orfs/results/asap7/sce_slice/base/1_2_yosys.v"
-odb = "build/eco/sce_slice/10_change.odb"
-gds = "build/eco/sce_slice/10_change.gds"
+odb = "build/eco/sce_slice/11_timing.odb"
+gds = "build/eco/sce_slice/11_timing.gds"
 
 [frozen]
 start = "build/sce_slice/9_final.odb"
