@@ -191,10 +191,10 @@ Change 1.1 review
        cell moved or removed".
      - medium
      - Fill is removed only where the new cells go and put back after
-       placement. If the frozen comparison counts physical-only cells, they
-       are named as the one class that may go, with that reason.
-     - run 037 (the slice change), and the frozen check and DRC of the 1.1 sign-off
-       of the slice
+       placement. The frozen comparison does not count physical-only cells
+       (run 038), so no exception is needed.
+     - runs 037 and 038 (the slice change), and the frozen check and DRC of
+       the 1.1 sign-off of the slice
    * - R12
      - With ``fail = (u XOR e) AND (m OR d)``, a real fail (u=1, e=0, m=0,
        d=0) gives 0 and a masked X (m=1) gives 1. Replacing the 1.0
@@ -218,7 +218,7 @@ Change 1.1 review
        are blocked, because their spacing rule is off then. No 1.0
        register's clock arrival moves by more than 2 ps.
      - runs 037 and 038 (1.0 clock arrivals before and after; run 038
-       misses the 2 ps target with 4.0 ps), timing in the 1.1 sign-off of
+       misses the 2 ps target with 3.2 ps), timing in the 1.1 sign-off of
        both levels
    * - R14
      - A broadcast write during a run reaches the slice pairs in different

@@ -892,24 +892,24 @@ address map and layout are those of 1.0, and only the slice's layout
 changes. For integration:
 
 - The slice's outline, pins, pin order and every 1.0 cell's place are
-  those of 1.0, and its LEF abstract is unchanged.
+  those of 1.0, and its LEF abstract is unchanged. Six 1.0 cells on one
+  path have their SLVT twins (same footprint and pins).
 - The slice has 8 more flops in each of its 8 scan chains (949 or 950 instead
   of 941 or 942), so each top chain that passes a slice grows by 8 flops per
   slice on it.
 - The top's GDS is streamed again with the changed slice. Its database,
   netlist and SPEF are those of 1.0.
 - The slice's timing views are written again from the changed slice, and
-  the top is timed with them in ``signoff/sce_top_eco.toml``.
+  the top is timed with them in ``signoff/sce_top_eco.toml``. The top's
+  own Liberty model is written again on those views (``make handoff``).
+- The slice's clock arrivals move by up to 3.2 ps late and 1.7 ps early at
+  its 1.0 registers (run 038, clean build), from coupling of rerouted nets
+  onto the clock wires. The change's target was 2 ps.
 
-The change is not yet signed off. Run 037 made it on the 1.0 final slice
-with 263 new cells, no 1.0 cell moved, resized or removed (1,586 fillers
-taken out and 165 put back), 7,389 nets rerouted and no router violation,
-and its chains grew from 942 to 950 flops at most. Its sign-off fails on a
-name clash between new nets and cells in the written netlist, on 189 new
-nets without full parasitics, and on hold (-5.6 ps at FF into the new
-registers), and the 1.0 registers' clock arrivals moved by up to 25.1 ps
-against a target of 2 ps. The top has not been timed with the changed
-slice's views. These items are in ``signoff/pending``.
+The change is made by two stages on the 1.0 final slice: the change itself
+(``eco/slice_change.tcl``, 349 cells added, 7,385 nets rerouted) and the
+flavour swaps that mend setup after it (``eco/slice_timing.tcl``). Run 038
+records them and their sign-off.
 
 Open items
 ----------

@@ -140,3 +140,57 @@ port's net 2.4%), from wires that the blockages leave open (M2, short
 segments and the wire ends), and the leaf nets, which have no spacing rule,
 up to 18%. The arrival figures above come from sessions that read each
 database and its SPEF afresh.
+
+Sign-off of trial 2
+-------------------
+
+``make signoff`` on this build (1 h 22 min, with the clean build beside it)
+ran every 1.1 part. The own checks pass: scan shift through the changed
+slice's chains and the top's, chain growth (942 to 950 flops), four-state on
+the patched RTL, flat timing of the 1.0 top with the changed slice's netlist
+and SPEF, the floorplan check, the off-list and Vt reports, and the model
+check of the changed slice's views against flat timing. The slice's
+sign-off (2,225 s) fails only on its pending rows of run 037, which now
+cover nothing, and on slew::
+
+    fail slew/func/SS: 32 pins over; worst u_cfg/change_read_word_29/B1 0.3335 ns (at most 0.32)
+
+Each read select drove its 32 read-back gates from an ``AND2x2``. The stage
+now uses ``AND2x6`` and repairs the new nets with 10% slew and capacitance
+margin. The top's sign-off on the trial's views passed every check it
+finished (slack, electrical, parasitics, power, IR, LVS, routing, gate
+simulation among them) and stopped with an error in ``frozen``: its start
+was the 1.0 top's database, which is also its final layout, and the check
+does not compare a file with itself. It now starts from the 1.0 top's DEF,
+and passes 25 items with no cell added, moved or removed and no net
+rerouted. Its DRC check was stopped unfinished, to leave the cores to the
+clean build.
+
+Trial 3: the clean build
+------------------------
+
+The stage with the ``AND2x6`` read selects ran in the clean build (section
+below) and converged in its fifth pass (7,539, 454, 297, 8, 0)::
+
+    ECO setup_wns_ps -2.3 setup_tns_ps -2.3 hold_wns_ps 10.4
+    ECO clock_arrival_change_ps late 3.15 early 1.72 worst u_align/g_entry[5].entry[157]$_DFF_P_/CLK
+
+The miss is a 1.0 path, from ``u_ctl/flushing`` through the sequencer into
+the clock gate ``u_align/g_entry[2].u_gate``. It had +26.2 ps in 1.0 and
+lost 28.5 ps: every net on it gained 1 to 2 fF from rerouted neighbours.
+A small change of the new cells (the wider ``AND2x6`` and the repair
+margins) moved the fill that they took, and with it the set of rerouted
+nets, so the 1.0 path that suffers most differs from trial to trial.
+
+A timing stage (``eco/slice_timing.tcl``) now follows the change. It gives
+each cell on a functional path under 5 ps at SS its SLVT twin, which has the
+footprint and pins of the original, so that no cell moves and no wire
+changes. On trial 3 it swapped six cells of that path (the ``flushing``
+flop, two ``OR3``, an inverter and two buffers)::
+
+    TIMING_BEFORE setup_wns_ps -2.3 setup_tns_ps -2.3 hold_wns_ps 10.4
+    TIMING round 0: 1 paths under 5.0 ps, 6 cells swapped
+    TIMING setup_wns_ps 9.9 setup_tns_ps 0.0 hold_wns_ps 10.4
+
+The frozen check passes on it with 349 cells added, 6 resized, none moved
+or removed, and 7,385 nets rerouted.

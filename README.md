@@ -31,11 +31,11 @@ and the open items.
 (`DISABLE_LO` and `DISABLE_HI`, see `doc/interface.rst`). It is made as a
 functional ECO on the 1.0 layout: the 1.0 sources and scripts are unchanged,
 the RTL, model and testbench change is a patch in `eco/` that make applies
-to a copy, and the slice's layout change is a stage on the 1.0 final slice
-(`eco/slice_change.tcl`). The top's 1.0 layout is kept whole and timed with
-the changed slice's views. Release 1.1 is not yet signed off. The change's first layout (run 037)
-adds 263 cells and moves no 1.0 cell, and its sign-off fails on items
-listed in `signoff/pending`.
+to a copy, and the slice's layout change is made by two stages on the 1.0
+final slice (`eco/slice_change.tcl`, then the flavour swaps of
+`eco/slice_timing.tcl`). The top's 1.0 layout is kept whole and timed with
+the changed slice's views. Release 1.1 is not yet signed off: its clean
+`make signoff` (run 038) is described in `runs/038-slice-change-trunks.rst`.
 
 ## Targets
 
@@ -110,11 +110,13 @@ Release 1.0 and release 1.1 are built from the same checkout.
 signoff-1.0` signs them off as released. `make signoff` signs off release
 1.1: it builds the 1.0 databases, makes the patched copy (`make
 eco-source`), synthesizes it as the reference for equivalence (`make
-eco-synth`), runs the change on the 1.0 final slice (`make eco-slice`,
-`make eco-slice-views`), streams the top's GDS again with the changed slice
-(`make eco-top-final`), and runs `signoff/sce_slice_eco.toml`,
-`signoff/sce_top_eco.toml` and the own checks on the result. Its parts and
-their results go to `build/signoff/status-1.1/`.
+eco-synth`), runs the change and the timing stage on the 1.0 final slice
+(`make eco-slice`, `make eco-slice-views`), streams the top's GDS again with
+the changed slice (`make eco-top-final`), and runs
+`signoff/sce_slice_eco.toml`, `signoff/sce_top_eco.toml` and the own checks
+on the result. Its parts and their results go to
+`build/signoff/status-1.1/`. `make handoff` writes the hand-off of release
+1.1, and `make handoff-1.0` that of release 1.0.
 
 Other targets: `make cases` writes the bench's cases from the reference
 model; `make slice-views` and `make top-final` run each level's flow (the
@@ -129,6 +131,7 @@ them at the end. From a clean checkout it (then named `make signoff`) took 4 h 4
 (run 033), and 4 h 24 min with other work on up to six threads beside it
 (run 036); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
 `make handoff HANDOFF_RUN=NAME` writes the hand-off views of both levels
+of release 1.1
 (GDS, LEF, Liberty, netlists with and without supply pins, SPEF, SDC, the
 cell list and the cell reports) to `build/handoff/` with a manifest, and
 `scripts/model_check.sh` compares the slice's timing model with flat
