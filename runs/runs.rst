@@ -350,3 +350,21 @@ record beside this table.
      - 0
      - 0 (router); deck passes
      - 5,976.3 (sign-off, cells); 263 cells added
+   * - :doc:`038-slice-change-trunks`
+     - slice, change 1.1
+     - change stage, three trials, and the timing stage; sign-off of trial 2: own checks pass, the slice fails on slew (32 pins at 333.5 ps) and stale pending rows
+     - +9.1 (trial 2, stage); -2.3 (trial 3, stage), +9.9 (trial 3, timing stage)
+     - 0
+     - +10.4 (FF, stage, trials 2 and 3)
+     - 0
+     - 0 (router, trials 2 and 3)
+     - 349 cells added (trials 2 and 3)
+   * - :doc:`039-clean-make-signoff-1.1`
+     - both, change 1.1
+     - make signoff of release 1.1 from a clean checkout; SIGNOFF PASS at both levels (record run, 4 h 59 min)
+     - slice +10.1, top +3.8 (sign-off)
+     - 0
+     - slice +10.4, top +10.4 (FF, sign-off)
+     - 0
+     - slice 0 (36 of 144 windows); top passes
+     - slice 5,982.7 (cells); 349 cells added

@@ -14,6 +14,21 @@ sce_slice,setup_slack_ns,0.011902
 sce_slice,synth_cells,35245
 sce_slice,timed_endpoints,31736
 sce_slice,wire_length_um,259301
+sce_slice_eco,bench_halt_clocks,6
+sce_slice_eco,bench_literal_permille,332
+sce_slice_eco,bench_shift_permille,1000
+sce_slice_eco,cell_area_um2,5982.68
+sce_slice_eco,core_area_um2,12040
+sce_slice_eco,die_area_um2,12475.8
+sce_slice_eco,excepted_endpoints,0
+sce_slice_eco,exceptions,2
+sce_slice_eco,hold_slack_ns,0.010416
+sce_slice_eco,period_ns,1
+sce_slice_eco,power_mw,52.0642
+sce_slice_eco,setup_slack_ns,0.010067
+sce_slice_eco,synth_cells,35348
+sce_slice_eco,timed_endpoints,31996
+sce_slice_eco,wire_length_um,264555
 sce_top,bench_halt_clocks,6
 sce_top,bench_literal_permille,332
 sce_top,bench_shift_permille,1000
@@ -30,3 +45,19 @@ sce_top,setup_slack_ns,0.003804
 sce_top,synth_cells,14413
 sce_top,timed_endpoints,16296
 sce_top,wire_length_um,271682
+sce_top_eco,bench_halt_clocks,6
+sce_top_eco,bench_literal_permille,332
+sce_top_eco,bench_shift_permille,1000
+sce_top_eco,cell_area_um2,2597.41
+sce_top_eco,core_area_um2,123277
+sce_top_eco,die_area_um2,123960
+sce_top_eco,excepted_endpoints,360
+sce_top_eco,exceptions,14
+sce_top_eco,hold_slack_ns,0.010446
+sce_top_eco,max_delays_ns,1
+sce_top_eco,period_ns,1
+sce_top_eco,power_mw,425.693
+sce_top_eco,setup_slack_ns,0.00377
+sce_top_eco,synth_cells,14413
+sce_top_eco,timed_endpoints,16296
+sce_top_eco,wire_length_um,271682

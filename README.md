@@ -34,8 +34,14 @@ the RTL, model and testbench change is a patch in `eco/` that make applies
 to a copy, and the slice's layout change is made by two stages on the 1.0
 final slice (`eco/slice_change.tcl`, then the flavour swaps of
 `eco/slice_timing.tcl`). The top's 1.0 layout is kept whole and timed with
-the changed slice's views. Release 1.1 is not yet signed off: its clean
-`make signoff` (run 038) is described in `runs/038-slice-change-trunks.rst`.
+the changed slice's views. One `make signoff` from a clean checkout of
+fba0f55 (run 039, 4 h 59 min, `runs/039-clean-make-signoff-1.1.rst`) gives
+SIGNOFF PASS for `sce_slice_eco` and `sce_top_eco`, and every own check
+passes on that build; the change adds 349 cells, moves and removes no 1.0
+cell, resizes 6 (SLVT twins), and lengthens the longest chain from 942 to
+950 flops; the largest 1.0 clock-arrival change is 3.15 ps, over the 2 ps
+target. Release 1.1 is not yet made: its hand-off and its `--release` runs
+have not been run.
 
 ## Targets
 
