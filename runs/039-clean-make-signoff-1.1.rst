@@ -128,6 +128,10 @@ is within the limit but well above the 1.0 tree's 27.0 ps.
 Open
 ----
 
-- ``make handoff`` of this build and ``signoff run --release`` at both
-  levels have not been run.
+- ``make handoff HANDOFF_RUN=run039`` on this build, from a checkout of
+  9e717bf (the same flow inputs), wrote the 1.1 views in 92 s: 25 files,
+  459,635,999 bytes (slice 12 files, 175,178,021 bytes; top 11 files,
+  284,446,433 bytes; the cell list and its script). The top's SS and FF
+  models were written on the changed slice's views first.
+- ``signoff run --release`` has not been run at either level.
 - ``.ci/run`` has not been trial-run on the 1.1 tests.
