@@ -2,28 +2,26 @@ include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 LEVELS := sce_slice sce_top
 SIGNOFF_THREADS ?= 2
 SIGNOFF_RUN := signoff run -j $(SIGNOFF_THREADS)
 .DEFAULT_GOAL := test
 
-.PHONY: test cases model-test early floorplan-check signoff signoff-1.0 handoff
+.PHONY: test cases model-test early floorplan-check signoff handoff
 
 # TESTS
 # A test run writes to its own folder, so that it never empties the report
 # of a whole run, which the top's levels check reads. The slice is tested
 # where it stands in the top's bench, so its mutants are drawn at the top,
-# over every module. Release 1.0 keeps its bench runs, and release 1.1
-# (the patched copy) gets the bench, coverage and mutants. Every run goes
-# ahead even when an earlier one fails. CI starts each run alone
-# (TEST_RUNS=sce_top_eco:mutants), so that they run side by side.
-TEST_RUNS := sce_slice:lock,design,bench sce_top:lock,design,bench \
-	sce_slice_eco:lock,design,bench sce_slice_eco:coverage \
-	sce_top_eco:lock,design,bench sce_top_eco:coverage sce_top_eco:mutants
+# over every module. Each level gets the bench and coverage, and the top
+# the mutants. Every run goes ahead even when an earlier one fails. CI
+# starts each run alone (TEST_RUNS=sce_top:mutants), so that they run side
+# by side.
+TEST_RUNS := sce_slice:lock,design,bench sce_slice:coverage \
+	sce_top:lock,design,bench sce_top:coverage sce_top:mutants
 
-test: eco-source
+test:
 	status=0; \
 	for run in $(TEST_RUNS); do \
 		level=$${run%%:*}; \
@@ -35,9 +33,8 @@ test: eco-source
 cases:
 	python3 model/make_cases.py tests/cases
 
-model-test: eco-source
+model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
-	python3 -m unittest discover -s $(ECO_SOURCE)/model -p 'test_*.py'
 
 # CONSTRAINTS BEFORE ROUTING
 # The top's netlist is read with the slice instances' parameters removed,
@@ -52,11 +49,6 @@ floorplan-check: slice-place
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# make signoff signs off release 1.1 (eco/eco.mk), which is built on the 1.0
-# databases. make signoff-1.0 signs off release 1.0 as it was released.
-signoff: signoff-1.1
-
-# SIGN-OFF OF 1.0
 # The slice's sign-off and its own checks run while the top is built on the
 # slice's views. The top's sign-off follows both, because its levels check
 # reads the slice's report. Each part writes its result and time to a file
@@ -68,7 +60,7 @@ signoff: signoff-1.1
 SIGNOFF_RECORD ?=
 SIGNOFF_STATUS := $(SCE_BUILD)/signoff/status
 SIGNOFF_PARTS := slice-signoff slice-offlist slice-vt floorplan slice-scan four-state \
-	top-signoff top-offlist top-vt flat-timing top-scan
+	top-signoff top-offlist top-vt flat-timing top-scan model-check
 
 define signoff_part
 	@echo "signoff part $(@F) started"
@@ -78,7 +70,7 @@ define signoff_part
 	echo "signoff part $(@F): $$(cat $@)"
 endef
 
-signoff-1.0:
+signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@mkdir -p $(SIGNOFF_STATUS)
 	-$(MAKE) --no-print-directory -k -j 4 $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_PARTS))
@@ -125,3 +117,6 @@ $(SIGNOFF_STATUS)/flat-timing: top-final slice-final
 
 $(SIGNOFF_STATUS)/top-scan: $(SIGNOFF_STATUS)/slice-scan top-final
 	$(call signoff_part,scripts/scan_shift.sh sce_top build/sce_top/6_final.odb)
+
+$(SIGNOFF_STATUS)/model-check: slice-views top-final
+	$(call signoff_part,scripts/model_check.sh)

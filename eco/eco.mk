@@ -1,3 +1,7 @@
+# This file is outside the build and CI: the Makefile no longer includes it.
+# It runs at commit 68c3608, where rtl/ held release 1.0 and the change
+# below was applied to a copy. The sources now hold the change itself.
+#
 # CHANGE 1.1: CHAIN COMPARE DISABLE
 # The change is made on the 1.0 databases, which the rest of the flow still
 # builds from the unpatched sources. The RTL, model and testbench change is

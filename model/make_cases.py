@@ -25,10 +25,15 @@ Steps, loads and records past the halt are listed as if the run went on.
 The runs use their cases in this order, from the bench's reset:
 
 - workload, literal, starve, signature, reset_apb, backpressure: one case.
-- halt: halt_0 to halt_10, each after a FLUSH but the first. halt_0 fails in
-  every slice at once, halt_1 to halt_8 in slice 0 to 7 while shifting,
-  halt_9 in slice 3 while its lane is starved, halt_10 in slice 6 just
-  before a capture step.
+- halt: halt_0 to halt_11 and disable_quiet, each after a FLUSH but the
+  first. halt_0 fails in every slice at once, halt_1 to halt_8 in slice 0
+  to 7 while shifting, halt_9 in slice 3 while its lane is starved, halt_10
+  in slice 6 just before a capture step. halt_11 fails in slice 5 on one
+  enabled chain beside differing chains that are masked, disabled or both,
+  while slice 1 differs only on disabled chains. disable_quiet enables the
+  halt in slices 0 to 3 and makes no halt: slice 2 differs only on a
+  disabled chain, slice 3 has every chain disabled, and slice 6 fails
+  without halt.
 - reset_core: reset_core_a, core reset, reset_core_b.
 - restart: restart_a (halts), FLUSH, restart_b.
 - registers: the APB script alone, with pat_source_ready high and no words.
@@ -45,11 +50,17 @@ The runs use their cases in this order, from the bench's reset:
   maps every output of both crossbars takes every odd offset. Then the APB
   script of maps_read reads back every map entry of slice 0, the bench
   applies a core reset, and maps_reset runs on the maps that the reset left.
+  Then disable_live runs with a broadcast write to DISABLE_LO in its
+  middle. Its files hold the run with the value before the write, and those
+  of disable_live_after, which the bench does not run, hold the same run
+  with the value after it; regs.hex of disable_live_after holds that one
+  write. Every shift from 280 to 343 of both makes a record in every slice.
 
 Map offsets stay within -16 to 15, so the results hold for any XBAR_REACH
 from 32 to 64.
 """
 
+import copy
 import os
 import random
 import sys
@@ -77,16 +88,19 @@ def field(offset):
     return offset & 0x3F
 
 
-def configuration(ctrl, steps, loop_value, passes, load_maps, unload_maps, polys=None, seeds=None):
+def configuration(ctrl, steps, loop_value, passes, load_maps, unload_maps, polys=None, seeds=None, disables=None):
     table = steps + [0] * (16 - len(steps))
     result = []
     for number in range(model.SLICES):
+        disable = disables[number] if disables else 0
         values = {
-            model.CTRL: ctrl,
+            model.CTRL: ctrl[number] if isinstance(ctrl, list) else ctrl,
             model.LOOP: loop_value,
             model.PASSES: passes,
             model.MISR_POLY: polys[number] if polys else model.POLY_RESET,
             model.MISR_SEED: seeds[number] if seeds else model.SEED_RESET,
+            model.DISABLE_LO: disable & model.MASK32,
+            model.DISABLE_HI: disable >> 32,
         }
         for index in range(16):
             values[model.STEP + 4 * index] = table[index]
@@ -302,7 +316,10 @@ def fail_bits(rng, mask, style):
     return bits
 
 
-def make_unloads(rng, expected, masks, offsets, fails, noise):
+# Masks here are the effective ones (mask OR disable). A flip inverts
+# logical chains on top of the noise, and fails on the chains that it leaves
+# open.
+def make_unloads(rng, expected, masks, offsets, fails, noise, flips=None):
     open_shifts = [index for index in range(len(masks)) if masks[index] != MASK64]
     planned = {}
     for shift, style in fails:
@@ -319,6 +336,11 @@ def make_unloads(rng, expected, masks, offsets, fails, noise):
             bits = fail_bits(rng, masks[index], planned[index])
             logical ^= bits
             injected[index] = bits
+        flip = flips(index) if flips else 0
+        if flip:
+            logical ^= flip
+            if flip & ~masks[index] and expected is not None:
+                injected[index] = injected.get(index, 0) | (flip & ~masks[index] & MASK64)
         words.append(unload_inverse(logical, offsets))
     return words, injected
 
@@ -378,15 +400,16 @@ def conclude(engine, case):
     return case
 
 
-def finish(engine, case, builders, fails, rng, unload_maps, noise=0.3):
+def finish(engine, case, builders, fails, rng, unload_maps, noise=0.3, flips=None):
     collect_streams(case, builders)
     expected_fails = {}
     for number in range(model.SLICES):
         unit = engine.slices[number]
         expected = None if unit.signature() else builders[number][model.EXPECTED].slices
+        masks = [mask | unit.disable for mask in builders[number][model.MASK].slices]
         case.unloads[number], injected = make_unloads(
-            rng, expected, builders[number][model.MASK].slices, unload_maps[number],
-            fails.get(number, []), noise)
+            rng, expected, masks, unload_maps[number], fails.get(number, []), noise,
+            (flips or {}).get(number))
         expected_fails[number] = injected
     conclude(engine, case)
     for number in range(model.SLICES):
@@ -517,18 +540,22 @@ def run_halt():
     shifting = [step(2, 1), step(0, 100)]
     cases = []
 
-    def sub_run(index, steps, loop_value, fails, special=None):
+    def sub_run(index, steps, loop_value, fails, special=None, disables=None, flips=None, halt_shift=None):
         case = Case("halt_%d" % index, "flush" if index else None)
-        desired = configuration(model.CTRL_HALT_ENABLE, steps, loop_value, 0, load_maps, unload_maps)
+        desired = configuration(model.CTRL_HALT_ENABLE, steps, loop_value, 0, load_maps, unload_maps,
+                                disables=disables)
         shifts = prepare(engine, case, desired)
         builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=range(0, 8, 2)),
                                 plain(start_repeat_lanes=range(1, 8, 2)), mask_plain(ones_share=0.0))
         if special:
             special(case, builders, shifts)
-        finish(engine, case, builders, fails, rng, unload_maps, noise=0.2)
-        if case.result.halt_limit != min(shift for shifts_list in fails.values() for shift, _ in shifts_list) + 1:
+        finish(engine, case, builders, fails, rng, unload_maps, noise=0.2, flips=flips)
+        if halt_shift is None:
+            halt_shift = min(shift for shifts_list in fails.values() for shift, _ in shifts_list)
+        if case.result.halt_limit != halt_shift + 1:
             raise RuntimeError("%s halts at the wrong shift" % case.name)
         cases.append(case)
+        return case
 
     sub_run(0, shifting, loop(1, 1, 1), {number: [(37, "few")] for number in range(model.SLICES)})
     for number in range(model.SLICES):
@@ -550,7 +577,65 @@ def run_halt():
 
     sub_run(9, [step(2, 1), step(0, 260)], loop(1, 1, 1), {3: [(stall_shift, "bit")]}, starve_lane)
     sub_run(10, [step(0, 50), step(1, 12, 0x6), step(0, 50)], loop(0, 0, 2), {6: [(49, "word")]})
+
+    # Slice 1 has two broken chains, disabled before the run, that differ
+    # in every word. In shift 60 of slice 5 a true fail on chain 27 meets
+    # differing chains that are masked (50), disabled (45) or both (12), and
+    # only chain 27 may fail and halt.
+    broken = (1 << 9) | (1 << 40)
+    true_fail, masked_x, disabled_x, both_x = 1 << 27, 1 << 50, 1 << 45, 1 << 12
+    fail_shift = 60
+    disables = [0] * model.SLICES
+    disables[1] = broken
+    disables[5] = disabled_x | both_x
+    disables[3] = 0x0000FF00FF000000
+
+    def fail_word(case, builders, shifts):
+        mask = Stream(rng)
+        mask.mixed(fail_shift, sparse, ones_share=0.0)
+        mask.literal([(sparse(rng) & ~(true_fail | disabled_x)) | masked_x | both_x])
+        mask.mixed(shifts - fail_shift - 1, sparse, ones_share=0.0)
+        builders[5][model.MASK] = mask
+
+    def slice_five(index):
+        if index == fail_shift:
+            return true_fail | masked_x | disabled_x | both_x
+        return disabled_x | both_x
+
+    case = sub_run(11, shifting, loop(1, 1, 1), {}, fail_word, disables,
+                   {1: lambda index: broken, 5: slice_five}, fail_shift)
+    expected, _ = model.expand(case.streams[5][model.EXPECTED])
+    logical = model.unload_crossbar(case.unloads[5][fail_shift], unload_maps[5], 64)
+    if (logical ^ expected[fail_shift]) & (true_fail | masked_x | disabled_x | both_x) \
+            != true_fail | masked_x | disabled_x | both_x:
+        raise RuntimeError("halt_11: the noise cancelled a bit of the failing word")
+    if case.result.slices[1].records or case.result.slices[5].record_shifts != [fail_shift]:
+        raise RuntimeError("halt_11: records off the plan")
+
+    # No halt: slices 0 to 3 enable it, slice 2 fails only on a disabled
+    # chain and slice 3 has every chain disabled and random unload words,
+    # while slice 6, without halt, fails and records.
+    cases.append(disable_quiet(rng, engine, load_maps, unload_maps))
     return cases
+
+
+def disable_quiet(rng, engine, load_maps, unload_maps):
+    ctrl = [model.CTRL_HALT_ENABLE] * 4 + [0] * 4
+    disables = [0, 0, 1 << 33, MASK64, 0, 0xF0000000000000F0, 0, 0]
+    steps = [step(0, 80), step(1, 1, 0x3), step(0, 60)]
+    desired = configuration(ctrl, steps, loop(0, 2, 2), 0, load_maps, unload_maps, disables=disables)
+    case = Case("disable_quiet", "flush")
+    shifts = prepare(engine, case, desired)
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain(ones_share=0.0))
+    flips = {2: lambda index: 1 << 33, 3: lambda index: dense(rng)}
+    finish(engine, case, builders, {6: [(10, "few"), (70, "word"), (120, "bit")]}, rng, unload_maps,
+           noise=0.5, flips=flips)
+    for number in range(model.SLICES):
+        if bool(case.result.slices[number].records) != (number == 6):
+            raise RuntimeError("disable_quiet: slice %d records off the plan" % number)
+    if case.result.halt_limit:
+        raise RuntimeError("disable_quiet halts")
+    return case
 
 
 def run_starve():
@@ -597,7 +682,10 @@ def run_signature():
     steps = [step(0, 64), step(1, 1, 0x2), step(2, 1)]
     polys = [model.POLY_RESET, 0x1EDC6F41, 0x04C11DB7, 0x741B8CD7, 0x814141AB, 0x32583499, 0xA833982B, 0x000000AF]
     seeds = [model.SEED_RESET, 0, 0x12345678, 0xDEADBEEF, 0x80000000, 0x00000001, 0xCAFEF00D, 0x5A5A5A5A]
-    desired = configuration(model.CTRL_SIGNATURE, steps, loop(0, 2, 2), 4, load_maps, unload_maps, polys, seeds)
+    disables = [0, 1, 1 << 63, 0xFFFFFFFF00000000, 0x00000000FFFFFFFF, 0x0123456789ABCDEF,
+                MASK64 ^ (1 << 17), MASK64]
+    desired = configuration(model.CTRL_SIGNATURE, steps, loop(0, 2, 2), 4, load_maps, unload_maps, polys, seeds,
+                            disables)
     case = Case("signature", None)
     shifts = prepare(engine, case, desired)
     builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=(0,)), plain(),
@@ -611,7 +699,8 @@ def run_reset_core():
     engine = model.Engine()
     load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
     steps = [step(0, 100), step(1, 1, 0x3), step(2, 2)]
-    desired = configuration(0, steps, loop(0, 2, 2), 3, load_maps, unload_maps)
+    disables = [0x5555555555555555 << (number % 2) for number in range(model.SLICES)]
+    desired = configuration(0, steps, loop(0, 2, 2), 3, load_maps, unload_maps, disables=disables)
     first = Case("reset_core_a", None)
     shifts = prepare(engine, first, desired)
     builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
@@ -626,6 +715,13 @@ def run_reset_core():
     builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=range(8)),
                             plain(start_repeat_lanes=range(8)), mask_plain(start_repeat_lanes=range(8)))
     finish(engine, second, builders, spread_fails(rng, shifts, 3, early={4: 0}), rng, unload_maps)
+
+    # Every slice must fail in the second case on a chain that the first
+    # one disabled, so that a disable left by the core reset shows.
+    for number in range(model.SLICES):
+        sticky = second.result.slices[number].sticky
+        if not sticky & disables[number]:
+            raise RuntimeError("reset_core_b slice %d fails on no chain disabled before the reset" % number)
     return [first, second]
 
 
@@ -634,7 +730,8 @@ def run_reset_apb():
     engine = model.Engine()
     load_maps, unload_maps = slice_maps(rng, 3, 2, 1)
     steps = [step(1, 1, 0xF), step(2, 2), step(0, 90), step(1, 2, 0x3), step(0, 30), step(1, 1, 0x8)]
-    desired = configuration(0, steps, loop(2, 3, 5), 3, load_maps, unload_maps)
+    disables = [(0x8000000000000001 | (0xFF << (7 * number))) & MASK64 for number in range(model.SLICES)]
+    desired = configuration(0, steps, loop(2, 3, 5), 3, load_maps, unload_maps, disables=disables)
     case = Case("reset_apb", None)
     shifts = prepare(engine, case, desired)
     builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
@@ -873,7 +970,98 @@ def run_maps():
     # each has its own clock gate that reset must open.
     zero = [[0] * model.CHANNELS] * model.SLICES
     cases.append(map_case(rng, engine, "maps_reset", "reset", zero, zero))
+    cases += live_disable(rng, engine, zero)
     return cases
+
+
+# DISABLE WRITE DURING A RUN
+
+LIVE_SHIFTS = 600
+LIVE_WINDOW = range(280, 344)
+LIVE_WRITE = 0x0000FFFF
+
+
+def live_chains(number):
+    return 1 << ((5 * number + 3) % 16), 1 << (16 + (3 * number + 7) % 16)
+
+
+def splice(before, after, first):
+    # Records of the words ahead of `first` from the run with the old value,
+    # the rest from the run with the new one; only the first record of the
+    # run carries the first flag.
+    records = []
+    for record, shift in zip(before.records, before.record_shifts):
+        if shift < first:
+            records.append(record)
+    for record, shift in zip(after.records, after.record_shifts):
+        if shift >= first:
+            records.append(record)
+    return [(record & ~1) | int(index == 0) for index, record in enumerate(records)]
+
+
+def live_disable(rng, engine, zero):
+    # Chain B of each slice is enabled before the write and disabled after
+    # it, chain C the other way, and both differ in every word of the window
+    # that the bench writes in. Every shift there makes a record, and the
+    # records show the first word that met the new value. The window is kept
+    # short because eight slices that fail in every shift fill their record
+    # buffers and stall the strip. Random fails on chains 32 to 47 stay
+    # enabled throughout, and chains 48 to 63 stay disabled and differ at
+    # random.
+    disables = []
+    for number in range(model.SLICES):
+        low = 0xFFFF0000 & ~(1 << (16 + (3 * number + 15) % 16))
+        disables.append((0xFFFF0000 << 32) | low)
+    desired = configuration(0, [step(0, LIVE_SHIFTS)], loop(0, 0, 0), 0, zero, zero, disables=disables)
+    case = Case("disable_live", "flush")
+    shifts = prepare(engine, case, desired)
+    before = copy.deepcopy(engine)
+
+    def mask_style(number, stream, count):
+        keep = sum(live_chains(number))
+        stream.mixed(count, lambda generator: sparse(generator) & ~keep, ones_share=0.0)
+
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_style)
+    flips = {}
+    for number in range(model.SLICES):
+        random_fails = {}
+        for index in rng.sample(range(shifts), shifts // 10):
+            random_fails[index] = 1 << (32 + rng.randrange(16))
+
+        def flip(index, both=sum(live_chains(number)), random_fails=random_fails):
+            return (both if index in LIVE_WINDOW else 0) | random_fails.get(index, 0) | (dense(rng) & (0xFFFF << 48))
+        flips[number] = flip
+    finish(engine, case, builders, {}, rng, zero, noise=0.0, flips=flips)
+    check_rate(case)
+
+    address = (model.BROADCAST_WINDOW << 12) | model.DISABLE_LO
+    after = Case("disable_live_after", "flush")
+    after.writes = [(address, LIVE_WRITE)]
+    after.streams = case.streams
+    after.unloads = case.unloads
+    after.advances = case.advances
+    after.shifts = case.shifts
+    late = copy.deepcopy(before)
+    late.write(address, LIVE_WRITE)
+    conclude(late, after)
+
+    # the model's run with the write at one word in each slice against the
+    # splice of the two runs
+    first = [shifts // 2 + number // 2 for number in range(model.SLICES)]
+    middle = copy.deepcopy(before)
+    result = middle.run(case.streams, case.unloads, [(address, LIVE_WRITE, first)])
+    for number in range(model.SLICES):
+        old = case.result.slices[number]
+        new = after.result.slices[number]
+        chain_b, chain_c = live_chains(number)
+        for result_run, chain in ((old, chain_b), (new, chain_c)):
+            seen = [shift for shift, record in zip(result_run.record_shifts, result_run.records)
+                    if model.record_fields(record)["fail"] & (chain_b | chain_c) == chain]
+            if seen != list(LIVE_WINDOW):
+                raise RuntimeError("disable_live slice %d: chains B and C off the plan" % number)
+        if result.slices[number].records != splice(old, new, first[number]):
+            raise RuntimeError("disable_live slice %d: the write during the run differs from the splice" % number)
+    return [case, after]
 
 
 # REGISTER SCRIPT
@@ -908,7 +1096,8 @@ def run_registers():
     script = Script(engine)
     case = Case("registers", None)
     offsets = [model.CTRL, model.LOOP, model.PASSES, model.MISR_POLY, model.MISR_SEED, model.MISR,
-               model.COMMAND, model.STICKY_LO, model.STICKY_HI, model.STEP, model.STEP + 60,
+               model.COMMAND, model.STICKY_LO, model.STICKY_HI, model.DISABLE_LO, model.DISABLE_HI,
+               model.STEP, model.STEP + 60,
                model.LOAD_MAP, model.LOAD_MAP + 252, model.UNLOAD_MAP, model.UNLOAD_MAP + 252]
     map_mask = 0xFFFFFFDF
 
@@ -953,8 +1142,39 @@ def run_registers():
     script.write(broadcast(model.PASSES), 0)
     script.read(broadcast(model.PASSES))
 
+    # COMPARE DISABLE
+    disables = (model.DISABLE_LO, model.DISABLE_HI)
+    for number in range(model.SLICES):
+        for offset in disables:
+            script.read(slice_address(number, offset))
+    for value in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0):
+        for offset in disables:
+            script.write(broadcast(offset), value ^ (0xFFFFFFFF if offset == model.DISABLE_HI and value else 0))
+        for number in range(model.SLICES):
+            for offset in disables:
+                script.read(slice_address(number, offset))
+    for number in range(model.SLICES):
+        script.write(slice_address(number, model.DISABLE_LO), 0x11 << (3 * number))
+        script.write(slice_address(number, model.DISABLE_HI), 0x80000000 >> (5 * number))
+        for other in range(model.SLICES):
+            script.read(slice_address(other, model.DISABLE_LO))
+            script.read(slice_address(other, model.DISABLE_HI))
+    for offset in disables:
+        script.read(broadcast(offset))
+
+    # Partial strobes, to one slice and to all
+    for strobe in range(15):
+        script.write(slice_address(6, model.DISABLE_LO), 0xFFFFFFFF ^ (1 << strobe), strobe)
+        script.write(broadcast(model.DISABLE_HI), 0x0F0F0F0F << (strobe % 4), strobe)
+    for number in range(model.SLICES):
+        for offset in disables:
+            script.read(slice_address(number, offset))
+    for offset in disables:
+        script.write(broadcast(offset), 0)
+        script.read(broadcast(offset))
+
     # UNMAPPED ADDRESSES
-    for address in (0x0010, 0x0FFC, 0x9000, 0x9008, 0xE004, 0x1028, 0x103C, 0x1080, 0x10FC, 0x1300,
+    for address in (0x0010, 0x0FFC, 0x9000, 0x9008, 0xE004, 0x1030, 0x103C, 0x1080, 0x10FC, 0x1300,
                     0x1FFC, 0xF300):
         script.read(address)
     for address in (0x9008, 0xA00C, 0xE014, 0x1030, 0x1300):

@@ -41,6 +41,8 @@ MISR = 0x018
 COMMAND = 0x01C
 STICKY_LO = 0x020
 STICKY_HI = 0x024
+DISABLE_LO = 0x028
+DISABLE_HI = 0x02C
 STEP = 0x040
 LOAD_MAP = 0x100
 UNLOAD_MAP = 0x200
@@ -200,12 +202,12 @@ def unload_crossbar(data, offsets, reach):
 
 # COMPARE AND SIGNATURE
 
-def fail_vector(unload, expected, mask):
-    return (unload ^ expected) & ~mask & MASK64
+def fail_vector(unload, expected, mask, disable=0):
+    return (unload ^ expected) & ~(mask | disable) & MASK64
 
 
-def misr_step(misr, poly, unload, mask):
-    masked = unload & ~mask & MASK64
+def misr_step(misr, poly, unload, mask, disable=0):
+    masked = unload & ~(mask | disable) & MASK64
     fold = (masked & MASK32) ^ (masked >> 32)
     feedback = poly if (misr >> 31) & 1 else 0
     return ((misr << 1) & MASK32) ^ feedback ^ fold
@@ -243,6 +245,7 @@ class Slice:
         self.sticky = 0
         self.errors = 0
         self.halt_request = False
+        self.disable = 0
         self.steps = [0] * 16
         self.load_map = [0] * CHANNELS
         self.unload_map = [0] * CHANNELS
@@ -278,6 +281,10 @@ class Slice:
             self.poly = data & MASK32
         elif offset == MISR_SEED:
             self.seed = data & MASK32
+        elif offset == DISABLE_LO:
+            self.disable = (self.disable & ~MASK32) | (data & MASK32)
+        elif offset == DISABLE_HI:
+            self.disable = (self.disable & MASK32) | ((data & MASK32) << 32)
         elif offset == COMMAND:
             if data & 1:
                 self.sticky = 0
@@ -314,6 +321,10 @@ class Slice:
             return self.sticky & MASK32
         if offset == STICKY_HI:
             return self.sticky >> 32
+        if offset == DISABLE_LO:
+            return self.disable & MASK32
+        if offset == DISABLE_HI:
+            return self.disable >> 32
         if STEP <= offset < STEP + 64:
             return self.steps[(offset - STEP) >> 2]
         if LOAD_MAP <= offset < LOAD_MAP + 256:
@@ -321,6 +332,27 @@ class Slice:
         if UNLOAD_MAP <= offset < UNLOAD_MAP + 256:
             return self.unload_map[(offset - UNLOAD_MAP) >> 2]
         return 0
+
+
+# WRITES DURING A RUN
+
+# Request stage of the configuration bus that drives each slice pair: the
+# access reaches slices 0 and 1 one clock after the issue edge, and each
+# pair further east one clock later.
+def slice_arrival(issue_edge, number):
+    return issue_edge + 1 + number // 2
+
+
+# A disable write sampled at the slice at edge `arrival` applies to every
+# unload word sampled at the slice's port at that edge or later.
+def first_affected(arrival, sample_edges):
+    for index, edge in enumerate(sample_edges):
+        if edge >= arrival:
+            return index
+    return len(sample_edges)
+
+
+RUN_WRITES = (DISABLE_LO, DISABLE_HI)
 
 
 # RUN RESULTS
@@ -443,9 +475,14 @@ class Engine:
             self.plan = None
         return True
 
-    def run(self, streams, unloads):
+    # A change is (address, data, first), where first[k] is the index of the
+    # first unload word of slice k that the write applies to.
+    def run(self, streams, unloads, changes=()):
         if self.state != "running" or self.plan is None:
             raise ValueError("run without an accepted start")
+        for address, _, first in changes:
+            if address & 0xFFC not in RUN_WRITES or len(first) != SLICES:
+                raise ValueError("no timing known for a write to %04x during a run" % address)
         result = RunResult(self.plan)
         shifts = len(result.shift_cycles)
         halt_shift = None
@@ -460,14 +497,18 @@ class Engine:
                 raise ValueError("slice %d has %d unload words for %d shifts" % (unit.number, len(words), shifts))
             first = True
             for index in range(shifts):
+                for address, data, first_word in changes:
+                    window = (address >> 12) & 0xF
+                    if first_word[unit.number] == index and window in (unit.number + 1, BROADCAST_WINDOW):
+                        unit.write(address & 0xFFC, data)
                 slice_result.loads.append(load_crossbar(decoded[LOAD][index], unit.load_map, self.reach))
                 slice_result.unloads.append(words[index])
                 logical = unload_crossbar(words[index], unit.unload_map, self.reach)
                 mask = decoded[MASK][index]
                 if unit.signature():
-                    unit.misr = misr_step(unit.misr, unit.poly, logical, mask)
+                    unit.misr = misr_step(unit.misr, unit.poly, logical, mask, unit.disable)
                     continue
-                fail = fail_vector(logical, decoded[EXPECTED][index], mask)
+                fail = fail_vector(logical, decoded[EXPECTED][index], mask, unit.disable)
                 if not fail:
                     continue
                 unit.sticky |= fail

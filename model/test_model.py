@@ -98,6 +98,15 @@ class Datapath(unittest.TestCase):
     def test_fail_vector(self):
         self.assertEqual(model.fail_vector(0xFF, 0x0F, 0x30), 0xC0)
 
+    def test_disable(self):
+        # chain 7 fails, 6 is masked, 5 disabled, 4 both
+        self.assertEqual(model.fail_vector(0xF0, 0x00, 0x50, 0x30), 0x80)
+        self.assertEqual(model.fail_vector(ONES, 0, 0, ONES), 0)
+        self.assertEqual(model.misr_step(0x80000001, 0x04C11DB7, 0x0000000F000000F0, 0, 0x0000000F00000000),
+                         0x04C11D45)
+        self.assertEqual(model.misr_step(0x80000001, 0x04C11DB7, 0x0000000F000000F0, 0x0000000300000000,
+                                         0x0000000C00000000), 0x04C11D45)
+
     def test_misr(self):
         self.assertEqual(model.misr_step(0x80000001, 0x04C11DB7, 0x0000000F000000F0, 0), 0x04C11D4A)
         self.assertEqual(model.misr_step(0x80000001, 0x04C11DB7, 0x0000000F000000F0, 0x0000000F00000000),
@@ -117,6 +126,27 @@ class Engine(unittest.TestCase):
         self.assertEqual(engine.read(0x1010), 0x04C11DB7)
         self.assertEqual(engine.read(0xF018), 0xFFFFFFFF)
         self.assertEqual(engine.read(0x9000), 0)
+
+    def test_disable_registers(self):
+        engine = model.Engine()
+        self.assertEqual(engine.read(0x1028), 0)
+        self.assertEqual(engine.read(0x802C), 0)
+        engine.write(0xF028, 0x12345678)
+        engine.write(0x302C, 0x9ABCDEF0)
+        engine.write(0x402C, 0xFFFFFFFF, 0xE)
+        self.assertEqual(engine.read(0x8028), 0x12345678)
+        self.assertEqual(engine.read(0x402C), 0)
+        self.assertEqual(engine.read(0xF02C), 0x9ABCDEF0)
+        self.assertEqual(engine.slices[2].disable, 0x9ABCDEF012345678)
+        engine.reset_core()
+        self.assertEqual(engine.read(0xF028), 0)
+
+    def test_write_timing(self):
+        self.assertEqual([model.slice_arrival(100, number) for number in range(8)],
+                         [101, 101, 102, 102, 103, 103, 104, 104])
+        self.assertEqual(model.first_affected(103, [100, 101, 102, 103, 104]), 3)
+        self.assertEqual(model.first_affected(90, [100, 101]), 0)
+        self.assertEqual(model.first_affected(110, [100, 101]), 2)
 
     def test_strobes_and_broadcast(self):
         engine = model.Engine()
@@ -147,6 +177,40 @@ class Engine(unittest.TestCase):
         self.assertEqual(result.slices[1].records, [])
         self.assertEqual(result.halt_limit, 2)
         self.assertEqual(engine.read(0x0008) & 0x3, 0x2)
+
+    def test_disabled_chain(self):
+        engine = model.Engine()
+        engine.write(0xF040, 0x00000002)
+        engine.write(0x102C, 0x80000000)
+        engine.write(0x1000, model.CTRL_HALT_ENABLE)
+        self.assertTrue(engine.start())
+        streams = [[[0x0000000000000002], [0x8000000000000002], [0x4000000000000002]]
+                   for _ in range(model.SLICES)]
+        unloads = [[ONES, ONES, ONES] for _ in range(model.SLICES)]
+        unloads[0] = [ONES ^ (1 << 63), ONES ^ (1 << 63), ONES ^ (1 << 63) ^ 1]
+        result = engine.run(streams, unloads)
+        self.assertEqual(result.slices[0].record_shifts, [2])
+        self.assertEqual(result.slices[0].sticky, 1)
+        self.assertEqual(result.halt_limit, 3)
+
+    def test_write_during_run(self):
+        engine = model.Engine()
+        engine.write(0xF040, 0x00000003)
+        engine.write(0xF028, 0x00000001)
+        self.assertTrue(engine.start())
+        streams = [[[0x0000000000000003], [0x4000000000000003], [0x4000000000000003]]
+                   for _ in range(model.SLICES)]
+        unloads = [[0x3] * 4 for _ in range(model.SLICES)]
+        first = [1, 1, 2, 2, 3, 3, 4, 4]
+        result = engine.run(streams, unloads, [(0xF028, 0x00000002, first)])
+        for number in range(model.SLICES):
+            fails = [model.record_fields(record)["fail"] for record in result.slices[number].records]
+            self.assertEqual(fails, [0x2] * first[number] + [0x1] * (4 - first[number]))
+            self.assertEqual(result.slices[number].sticky, 0x3 if first[number] < 4 else 0x2)
+        self.assertEqual(engine.read(0x1028), 0x2)
+        with self.assertRaises(ValueError):
+            engine.start()
+            engine.run(streams, unloads, [(0xF000, 0, first)])
 
 
 if __name__ == "__main__":

@@ -13,6 +13,7 @@ module sce_compare (
   input  logic [63:0] unload,           // logical chain order
   input  logic [63:0] expected,
   input  logic [63:0] mask,
+  input  logic [63:0] chain_disable,
   input  logic [23:0] pattern,
   input  logic [31:0] cycle,
   output logic        compare_valid,
@@ -25,6 +26,7 @@ module sce_compare (
 );
   logic        compare_now;
   logic        compress_now;
+  logic [63:0] ignore;
   logic [63:0] fail_vector;
   logic [63:0] masked;
   logic [31:0] folded;
@@ -32,9 +34,10 @@ module sce_compare (
 
   assign compare_now = unload_valid && !flush && !signature;
   assign compress_now = unload_valid && !flush && signature;
-  assign fail_vector = (unload ^ expected) & ~mask;
+  assign ignore = mask | chain_disable;
+  assign fail_vector = (unload ^ expected) & ~ignore;
 
-  assign masked = unload & ~mask;
+  assign masked = unload & ~ignore;
   assign folded = masked[31:0] ^ masked[63:32];
   assign misr_next = {misr[30:0], 1'b0} ^ (misr[31] ? misr_poly : 32'd0) ^ folded;
 

@@ -56,6 +56,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
   logic [383:0] unload_map;
   logic         clear_sticky;
   logic         load_seed;
+  logic [63:0]  chain_disable;
   logic [31:0]  misr;
   logic [63:0]  sticky;
 
@@ -86,6 +87,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
     .unload_map        (unload_map),
     .clear_sticky      (clear_sticky),
     .load_seed         (load_seed),
+    .chain_disable     (chain_disable),
     .status_idle       (ctl_idle),
     .status_busy       (ctl_busy),
     .status_halt       (ctl_halt_req),
@@ -315,6 +317,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
     .unload        (chain),
     .expected      (align_expected),
     .mask          (align_mask),
+    .chain_disable (chain_disable),
     .pattern       (align_pattern),
     .cycle         (align_cycle),
     .compare_valid (compare_valid),

@@ -21,6 +21,7 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
   output logic [383:0] unload_map,
   output logic         clear_sticky,
   output logic         load_seed,
+  output logic [63:0]  chain_disable,
   input  logic         status_idle,
   input  logic         status_busy,
   input  logic         status_halt,
@@ -216,6 +217,31 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
     assign unload_map[6*c +: 6] = 6'(~unload_inverted);
   end
 
+  // COMPARE DISABLE
+  // These registers gate their own data and clocks, so that they add no load
+  // to the nets of the step and map registers.
+  logic [31:0] disable_data;
+
+  assign disable_data = access_data & {32{!reset}};
+
+  for (genvar h = 0; h < 2; h++) begin : g_disable
+    logic        disable_clk;
+    logic [31:0] disable_inverted;
+
+    sce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (write_now && control_window && access_address[3:0] == 4'(10 + h))),
+      .test_enable (test_enable),
+      .gated_clk   (disable_clk)
+    );
+
+    always_ff @(posedge disable_clk) begin
+      disable_inverted <= ~disable_data;
+    end
+
+    assign chain_disable[32*h +: 32] = ~disable_inverted;
+  end
+
   // READ
   logic [31:0] control_value;
   logic [21:0] step_value;
@@ -234,6 +260,8 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
       4'd6: control_value = misr;
       4'd8: control_value = sticky[31:0];
       4'd9: control_value = sticky[63:32];
+      4'd10: control_value = chain_disable[31:0];
+      4'd11: control_value = chain_disable[63:32];
       default: control_value = 32'd0;
     endcase
   end

@@ -38,6 +38,8 @@ module sce_top_tb;
   localparam logic [11:0] SLICE_COMMAND = 12'h01C;
   localparam logic [11:0] SLICE_STICKY_LO = 12'h020;
   localparam logic [11:0] SLICE_STICKY_HI = 12'h024;
+  localparam logic [11:0] SLICE_DISABLE_LO = 12'h028;
+  localparam logic [11:0] SLICE_DISABLE_HI = 12'h02C;
   localparam logic [11:0] SLICE_STEP = 12'h040;
   localparam logic [11:0] SLICE_LOAD_MAP = 12'h100;
   localparam logic [11:0] SLICE_UNLOAD_MAP = 12'h200;
@@ -257,6 +259,9 @@ module sce_top_tb;
   bit record_capture;
   int captured_count [8];
   logic [127:0] captured_record [8][RECORD_DEPTH];
+  logic [127:0] after_record [8][RECORD_DEPTH];
+  int after_shift [8][RECORD_DEPTH];
+  int after_count [8];
 
   // APB STATE
   int apb_asks;
@@ -1453,11 +1458,16 @@ module sce_top_tb;
   task automatic test_halt();
     halt_worst = 0;
     halt_states = 3'b000;
-    for (int index = 0; index <= 10; index++) begin
+    for (int index = 0; index <= 11; index++) begin
       light_checks = index > 0;
       halt_case($sformatf("halt_%0d", index), index == 9 ? 8 : 1);
     end
     light_checks = 1'b0;
+
+    // halt enabled, fails only on disabled chains or in a slice without halt
+    set_formatter(1, 8, 0);
+    run_file_case("disable_quiet", 1'b0);
+    if (halt_expected || run_halted) fail("case disable_quiet halted");
     flush_strip(1'b0);
     if (run_halted) fail("run_halted still high after the flush");
     if (halt_states != 3'b111) fail($sformatf("halt run met fails while shifting %0d, stalled %0d, in a capture step %0d", halt_states[0], halt_states[1], halt_states[2]));
@@ -1607,6 +1617,10 @@ module sce_top_tb;
     apb_read(broadcast_address(SLICE_STICKY_HI), data);
     if ((data & ~sticky[63:32]) != 32'd0) fail($sformatf("STICKY_HI of all slices %08x before the core reset, expected bits of %08x", data, sticky[63:32]));
     if (shifts_seen >= shift_total - 20) fail("reset_core: the run ended before the core reset");
+    for (int slice = 0; slice < 8; slice += 7) begin
+      apb_expect(slice_address(slice, SLICE_DISABLE_LO), written_value(slice, SLICE_DISABLE_LO, 32'd0), "DISABLE_LO before the core reset");
+      apb_expect(slice_address(slice, SLICE_DISABLE_HI), written_value(slice, SLICE_DISABLE_HI, 32'd0), "DISABLE_HI before the core reset");
+    end
     $display("reset_core: core reset at shift %0d of %0d", shifts_seen, shift_total);
     fault_at_release = 1'b1;
     @(posedge core_clk);
@@ -1644,6 +1658,8 @@ module sce_top_tb;
     apb_expect(broadcast_address(SLICE_STICKY_LO), 32'd0, "sticky after the core reset");
     apb_expect(broadcast_address(SLICE_STICKY_HI), 32'd0, "sticky after the core reset");
     apb_expect(broadcast_address(SLICE_CTRL), 32'd0, "CTRL after the core reset");
+    apb_expect(broadcast_address(SLICE_DISABLE_LO), 32'd0, "DISABLE_LO after the core reset");
+    apb_expect(broadcast_address(SLICE_DISABLE_HI), 32'd0, "DISABLE_HI after the core reset");
     apb_expect(slice_address(2, SLICE_LOOP), 32'd0, "LOOP written during the core reset");
     apb_expect(slice_address(5, SLICE_MISR_POLY), POLY_RESET, "MISR_POLY after the core reset");
     apb_expect(TOP_TEST_CYCLE, 32'd0, "TEST_CYCLE after the core reset");
@@ -1658,6 +1674,7 @@ module sce_top_tb;
     bit error;
     bit write_error;
     int written;
+    int reads;
     set_formatter(1, 8, 1);
     prepare_case("reset_apb", 1'b1);
     start_run(1'b0);
@@ -1708,8 +1725,29 @@ module sce_top_tb;
     apb_transfer(1'b0, slice_address(6, SLICE_MISR_SEED), 32'd0, 4'h0, data, error);
     if (error || (data != 32'hA5A5_0001 && data != misr_seed_of(6))) fail($sformatf("seed after an interrupted write: %08x", data));
     apb_write(slice_address(6, SLICE_MISR_SEED), misr_seed_of(6));
+
+    // APB reset between accesses, then a read of a disable in its first clock
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (5) @(posedge apb_clk);
+    #2.0;
+    apb_rst_n = 1'b1;
+    apb_transfer(1'b0, slice_address(5, SLICE_DISABLE_HI), 32'd0, 4'h0, data, error);
+    if (error || data != written_value(5, SLICE_DISABLE_HI, 32'd0)) fail($sformatf("DISABLE_HI read first after the APB reset: apb_pslverr %0d data %08x, expected %08x", error, data, written_value(5, SLICE_DISABLE_HI, 32'd0)));
+    apb_expect(broadcast_address(SLICE_DISABLE_LO), disable_or(SLICE_DISABLE_LO), "DISABLE_LO of all slices after the APB resets");
     if (!run_busy && shifts_seen == 0) fail("reset_apb: run stopped by the APB reset");
     finish_case();
+
+    // APB reset at idle, then a write of a disable in its first clock
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (5) @(posedge apb_clk);
+    #2.0;
+    apb_rst_n = 1'b1;
+    apb_transfer(1'b1, slice_address(1, SLICE_DISABLE_LO), 32'h3C3C_5A5A, 4'hF, data, error);
+    if (error) fail("DISABLE_LO write first after the APB reset ended with apb_pslverr");
+    apb_expect(slice_address(1, SLICE_DISABLE_LO), 32'h3C3C_5A5A, "DISABLE_LO written first after the APB reset");
+    apb_expect(slice_address(1, SLICE_DISABLE_HI), written_value(1, SLICE_DISABLE_HI, 32'd0), "DISABLE_HI after the APB reset at idle");
 
     // writes meeting a short core reset at several phases
     send_enable = 1'b0;
@@ -1759,6 +1797,29 @@ module sce_top_tb;
       if (!write_error) written++;
     end
     $display("reset_apb: %0d of 3 writes right after a core reset were performed", written);
+
+    // disable access in the first APB clock after a core reset, at ten
+    // phases of the release
+    reads = 0;
+    written = 0;
+    for (int round = 0; round < 10; round++) begin
+      apb_write(slice_address(7, SLICE_DISABLE_LO), 32'hC3A5_0000 + round);
+      apb_expect(slice_address(7, SLICE_DISABLE_LO), 32'hC3A5_0000 + round, "DISABLE_LO before the core reset");
+      core_reset_pulse(6 + round);
+      apb_transfer(1'b0, slice_address(7, SLICE_DISABLE_LO), 32'd0, 4'h0, data, error);
+      if (data != 32'd0) fail($sformatf("round %0d: DISABLE_LO read first after the core reset gave %08x, apb_pslverr %0d", round, data, error));
+      if (!error) reads++;
+      core_reset_pulse(6 + round);
+      apb_transfer(1'b1, slice_address(0, SLICE_DISABLE_HI), 32'h0F00_0001 << round, 4'hF, data, write_error);
+      wait_core(40);
+      apb_transfer(1'b0, slice_address(0, SLICE_DISABLE_HI), 32'd0, 4'h0, data, error);
+      if (error) fail("read after the core reset ended with apb_pslverr");
+      if (write_error && data != 32'd0) fail($sformatf("round %0d: DISABLE_HI write after the core reset ended with apb_pslverr but took effect: %08x", round, data));
+      if (!write_error && data != 32'h0F00_0001 << round) fail($sformatf("round %0d: DISABLE_HI write after the core reset ended without error but reads %08x", round, data));
+      if (!write_error) written++;
+    end
+    $display("reset_apb: %0d of 10 disable reads and %0d of 10 disable writes right after a core reset were performed", reads, written);
+    if (reads == 0 || written == 0) fail("reset_apb: no disable access right after a core reset was performed");
     wait_link(1'b1, 400, "after the core resets");
     wait_full_credits("after the core resets");
     apb_expect(TOP_STATUS, 32'h1C, "STATUS after the core resets");
@@ -1769,6 +1830,23 @@ module sce_top_tb;
     value = SEED_RESET;
     for (int line = 0; line < register_writes; line++) begin
       if ((int'(register_write[line][47:44]) == slice + 1 || register_write[line][47:44] == 4'hF) && register_write[line][43:32] == SLICE_MISR_SEED) value = register_write[line][31:0];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] disable_or(input logic [11:0] offset);
+    logic [31:0] value;
+    value = 32'd0;
+    for (int slice = 0; slice < 8; slice++) value = value | written_value(slice, offset, 32'd0);
+    return value;
+  endfunction
+
+  // Value that the case's writes leave in a slice register.
+  function automatic logic [31:0] written_value(input int slice, input logic [11:0] offset, input logic [31:0] reset_value);
+    logic [31:0] value;
+    value = reset_value;
+    for (int line = 0; line < register_writes; line++) begin
+      if ((int'(register_write[line][47:44]) == slice + 1 || register_write[line][47:44] == 4'hF) && register_write[line][43:32] == offset) value = register_write[line][31:0];
     end
     return value;
   endfunction
@@ -2139,6 +2217,132 @@ module sce_top_tb;
     apb_expect(slice_address(target, SLICE_STICKY_HI), chain_bits[63:32], "live maps: STICKY_HI");
   endtask
 
+  // Records of the disable case with the write applied from unload word
+  // `first` of a slice: those of earlier shifts from the run with the old
+  // value, the rest from the run with the new one.
+  function automatic int splice_misses(input int slice, input int first);
+    int misses;
+    int index;
+    logic [127:0] expected;
+    misses = 0;
+    index = 0;
+    for (int line = 0; line < record_count[slice]; line++) begin
+      if (record_shift[slice][line] < first) begin
+        expected = record_word[slice][line];
+        expected[0] = index == 0;
+        if (index >= captured_count[slice] || captured_record[slice][index] != expected) misses++;
+        index++;
+      end
+    end
+    for (int line = 0; line < after_count[slice]; line++) begin
+      if (after_shift[slice][line] >= first) begin
+        expected = after_record[slice][line];
+        expected[0] = index == 0;
+        if (index >= captured_count[slice] || captured_record[slice][index] != expected) misses++;
+        index++;
+      end
+    end
+    if (index != captured_count[slice]) misses++;
+    return misses;
+  endfunction
+
+  // Disable write during a run. The case files hold the records of the run
+  // with the value before the write, those of disable_live_after the same
+  // run with the value after it. The write reaches slice k at edge
+  // issue + 1 + k/2 and applies to every unload word sampled at its port at
+  // that edge or later. The issue edge is the third or the fourth core edge
+  // after the setup edge, as the crossing lands, and one of the two must
+  // explain the records of all eight slices.
+  task automatic live_disable_run();
+    logic [15:0] address;
+    logic [31:0] value;
+    longint access_clock;
+    longint arrival;
+    int first [2][8];
+    int misses [2];
+    int chosen;
+    int shift;
+    int counts [8];
+
+    set_formatter(3, 3, 0);
+    light_checks = 1'b1;
+    load_case("disable_live_after");
+    if (register_writes != 1) fail($sformatf("case disable_live_after holds %0d writes, expected one", register_writes));
+    address = register_write[0][47:32];
+    value = register_write[0][31:0];
+    for (int slice = 0; slice < 8; slice++) begin
+      after_count[slice] = record_count[slice];
+      for (int index = 0; index < record_count[slice]; index++) begin
+        after_record[slice][index] = record_word[slice][index];
+        after_shift[slice][index] = record_shift[slice][index];
+      end
+    end
+
+    // The records are checked after the run, so the drain waits for none.
+    prepare_case("disable_live", 1'b1);
+    for (int slice = 0; slice < 8; slice++) begin
+      counts[slice] = record_count[slice];
+      record_count[slice] = 0;
+      captured_count[slice] = 0;
+      unload_driven[slice] = 0;
+    end
+    record_capture = 1'b1;
+    start_run(1'b0);
+    while (shifts_seen < shift_total / 2) begin
+      @(posedge core_clk);
+      if (clock - last_progress > PROGRESS_LIMIT) fail("live disable: stuck before the write");
+    end
+    apb_write(address, value);
+    access_clock = apb_setup_clock;
+    finish_case();
+    record_capture = 1'b0;
+    light_checks = 1'b0;
+    for (int slice = 0; slice < 8; slice++) record_count[slice] = counts[slice];
+
+    // first affected word of each slice for both landings
+    for (int landing = 0; landing < 2; landing++) begin
+      misses[landing] = 0;
+      for (int slice = 0; slice < 8; slice++) begin
+        arrival = access_clock + 3 + landing + 1 + slice / 2;
+        first[landing][slice] = shift_total;
+        for (int index = shift_total - 1; index >= 0; index--) begin
+          if (unload_clock[slice][index] + 1 >= arrival) first[landing][slice] = index;
+        end
+        misses[landing] += splice_misses(slice, first[landing][slice]);
+      end
+    end
+    chosen = misses[0] == 0 ? 0 : (misses[1] == 0 ? 1 : -1);
+    if (chosen < 0) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        shift = -1;
+        for (int index = 0; index <= shift_total && shift < 0; index++) begin
+          if (splice_misses(slice, index) == 0) shift = index;
+        end
+        $display("live disable: slice %0d, %0d records, which fit the write from word %0d, predicted %0d or %0d",
+                 slice, captured_count[slice], shift, first[0][slice], first[1][slice]);
+      end
+      fail($sformatf("live disable: the records match neither landing of the write (%0d and %0d records differ)", misses[0], misses[1]));
+    end
+
+    // The check must tell each first word from its neighbours.
+    for (int slice = 0; slice < 8; slice++) begin
+      shift = first[chosen][slice];
+      if (shift == 0 || shift >= shift_total) fail($sformatf("live disable: slice %0d first met the new value at word %0d", slice, shift));
+      if (splice_misses(slice, shift - 1) == 0 || splice_misses(slice, shift + 1) == 0) fail($sformatf("live disable: the records of slice %0d do not fix the first word %0d", slice, shift));
+      if (unload_clock[slice][shift - 1] != unload_clock[slice][shift] - 1) fail($sformatf("live disable: slice %0d words %0d and %0d not in consecutive clocks", slice, shift - 1, shift));
+      $display("live disable: slice %0d from word %0d, sampled at edge %0d, %0d after the setup edge",
+               slice, shift, unload_clock[slice][shift] + 1, unload_clock[slice][shift] + 1 - access_clock);
+      apb_expect(slice_address(slice, SLICE_DISABLE_LO), value, "live disable: DISABLE_LO after the run");
+      apb_expect(slice_address(slice, SLICE_DISABLE_HI), written_value(slice, SLICE_DISABLE_HI, 32'd0), "live disable: DISABLE_HI after the run");
+    end
+    $display("live disable: the write was issued %0d clocks after its setup edge", 3 + chosen);
+
+    apb_write(broadcast_address(SLICE_DISABLE_LO), 32'd0);
+    apb_write(broadcast_address(SLICE_DISABLE_HI), 32'd0);
+    apb_expect(broadcast_address(SLICE_DISABLE_LO), 32'd0, "DISABLE_LO cleared");
+    apb_expect(broadcast_address(SLICE_DISABLE_HI), 32'd0, "DISABLE_HI cleared");
+  endtask
+
   task automatic test_maps();
     set_formatter(1, 8, 0);
 
@@ -2158,7 +2362,8 @@ module sce_top_tb;
     wait_full_credits("after the core reset");
     run_file_case("maps_reset", 1'b0);
 
-    // map writes during a run
+    // disable and map writes during a run
+    live_disable_run();
     live_map_run(2);
   endtask
 
@@ -2167,7 +2372,8 @@ module sce_top_tb;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
-    case_folder = "tests/cases";
+    // Release 1.1 is built as a patched copy, and its cases are made there.
+    case_folder = "build/eco/src/tests/cases";
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
     period_ns = 1.0;
