@@ -71,11 +71,35 @@ module sce_cfg_bus (
     stage_wdata[3:1] <= stage_wdata[2:0];
   end
 
+  // WRITE ALIGNMENT
+  // A write reaches every slice in the clock in which it reaches slices 6
+  // and 7, so that a broadcast write acts in all slices at once. The stage
+  // fields hold still until then, because the responder issues at most one
+  // access in eight clocks. Reads keep the select of their own pair.
+  logic [5:0] write_select_1;   // pairs 0 to 2, one clock later
+  logic [3:0] write_select_2;   // pairs 0 and 1, two clocks later
+  logic [1:0] write_select_3;   // pair 0, three clocks later
+  logic [7:0] write_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_select_1 <= '0;
+      write_select_2 <= '0;
+      write_select_3 <= '0;
+    end else begin
+      write_select_1 <= select[5:0];
+      write_select_2 <= write_select_1[3:0];
+      write_select_3 <= write_select_2[1:0];
+    end
+  end
+
+  assign write_select = {select[7:6], write_select_1[5:4], write_select_2[3:2], write_select_3[1:0]};
+
   // SLICE AND TOP TARGETS
   // The top registers sit at the centre, behind stage 1.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      cfg_req[k] = select[k];
+      cfg_req[k] = stage_write[k/2] ? write_select[k] : select[k];
       cfg_we[k] = stage_write[k/2];
       cfg_addr[10*k +: 10] = stage_offset[k/2];
       cfg_wdata[32*k +: 32] = stage_wdata[k/2];

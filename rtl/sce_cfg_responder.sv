@@ -28,6 +28,21 @@ module sce_cfg_responder (
     .q   (request_seen)
   );
 
+  // ARMING
+  // After its reset the responder takes a request only once it has seen the
+  // request low. The APB slave leaves reset later than the responder and
+  // holds its request until then, and that request may be one that was
+  // already performed.
+  logic armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b0;
+    end else if (!request_seen) begin
+      armed <= 1'b1;
+    end
+  end
+
   // ACCESS
   logic       waiting;
   logic       reading;
@@ -36,8 +51,8 @@ module sce_cfg_responder (
   logic       refuse;
   logic       complete;
 
-  assign accept = request_seen && !acknowledge && !waiting && !core_in_reset;
-  assign refuse = request_seen && !acknowledge && !waiting && core_in_reset;
+  assign accept = !reset && armed && request_seen && !acknowledge && !waiting && !core_in_reset;
+  assign refuse = !reset && armed && request_seen && !acknowledge && !waiting && core_in_reset;
   assign complete = waiting && (wait_count == 4'd0);
   assign issue = accept && (held_read || held_write);
 

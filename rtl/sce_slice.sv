@@ -44,6 +44,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
 
   // CONFIGURATION
   logic         signature;
+  logic         run_signature;
   logic         halt_enable;
   logic [3:0]   loop_first;
   logic [3:0]   loop_last;
@@ -198,7 +199,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
   );
 
   assign slice_pop[STREAM_LOAD] = shift;
-  assign slice_pop[STREAM_EXPECTED] = shift && !signature;
+  assign slice_pop[STREAM_EXPECTED] = shift && !run_signature;
   assign slice_pop[STREAM_MASK] = shift;
 
   // CLOCK GATES
@@ -308,7 +309,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
     .reset         (reset),
     .start         (start),
     .flush         (flush),
-    .signature     (signature),
+    .signature     (run_signature),
     .clear_sticky  (clear_sticky),
     .load_seed     (load_seed),
     .misr_poly     (misr_poly),
@@ -366,6 +367,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
     .ctl_idle         (ctl_idle),
     .ctl_busy         (ctl_busy),
     .signature        (signature),
+    .run_signature    (run_signature),
     .halt_enable      (halt_enable),
     .running          (running),
     .stepping         (stepping),

@@ -16,6 +16,7 @@ module sce_slice_ctl (
   output logic       ctl_idle,
   output logic       ctl_busy,
   input  logic       signature,
+  output logic       run_signature,     // mode taken at the start
   input  logic       halt_enable,
   input  logic       running,
   input  logic       stepping,
@@ -70,6 +71,17 @@ module sce_slice_ctl (
     end
   end
 
+  // RUN MODE
+  // The mode decides which streams a shift takes, and advances granted under
+  // one mode shift later, so a run keeps the mode it started with.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_signature <= 1'b0;
+    end else if (start) begin
+      run_signature <= signature;
+    end
+  end
+
   // FLUSH AND LINK
   // The link stays down for 16 clocks after a flush and after reset.
   logic [3:0] flush_timer;
@@ -114,7 +126,7 @@ module sce_slice_ctl (
   endfunction
 
   assign load_ok = stream_ok(load_count);
-  assign expected_ok = signature || stream_ok(expected_count);
+  assign expected_ok = run_signature || stream_ok(expected_count);
   assign mask_ok = stream_ok(mask_count);
   assign align_ok = align_count <= 5'(16 - LOOP_DEPTH - 1);
   assign records_in_flight = 6'(align_count) + 6'(chain_valid) + 6'(compare_valid);
