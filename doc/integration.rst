@@ -392,8 +392,8 @@ release, on the RTL only (run 027).
   change nothing.
 - While ``apb_rst_n`` is low, ``apb_pready`` is low and the engine keeps
   running.
-- A start in the four clocks after the synchronized core reset ends is not
-  seen.
+- A start in the four clocks after the synchronized core reset ends is
+  ignored and sets ``start_ignored``.
 
 A start-up that meets these rules:
 
@@ -402,7 +402,7 @@ A start-up that meets these rules:
 #. Release the resets in either order.
 #. The controller raises ``pat_source_ready`` once it can take credits.
    The engine raises ``pat_engine_ready`` when all eight links are up, and
-   the first credit pulse comes at least one clock later.
+   the first credit pulse comes one clock later.
 #. Configure the slices over APB.
 #. Start with ``run_start`` or the ``START`` command once
    ``pat_engine_ready`` is high and ``STATUS`` bit 2 (all slices idle) is
@@ -458,7 +458,8 @@ APB
 
 The APB4 slave works on ``apb_clk`` with wait states. An access completes
 within 8 ``apb_clk`` clocks plus 18 ``core_clk`` clocks while both clocks
-run. The address map is in :doc:`interface`.
+run. Either clock may stop between or during accesses, and an access then
+completes once both run. The address map is in :doc:`interface`.
 
 Scan
 ----

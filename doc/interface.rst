@@ -201,6 +201,9 @@ that FIFO. While ``pat_engine_ready`` is low, ``pat_credit`` is low and the
 engine drops every word it receives. In the clock after the controller samples
 ``pat_engine_ready`` low it must stop sending and drop its credits. The engine
 holds ``pat_engine_ready`` low for at least 16 clocks each time it falls.
+``pat_engine_ready`` falls five clocks after the first clock in which
+``pat_source_ready`` is low, and before the access of a ``FLUSH`` command
+ends.
 
 Formatter
 ~~~~~~~~~
@@ -227,7 +230,12 @@ APB
 APB4 with wait states. ``apb_pready`` ends each access after the core has
 performed it. The slave starts an access in its setup phase, so
 ``apb_penable`` is not read. An access completes within 8 ``apb_clk`` clocks
-plus 18 ``core_clk`` clocks while both clocks run. A write returns zero on
+plus 18 ``core_clk`` clocks while both clocks run. Either clock may stop
+between or during accesses, and an access then completes once both run. A
+read or command acts in one ``core_clk`` clock between the ``apb_clk`` edge
+that ends the setup phase and ``apb_pready``, so a bit that changes in
+between may read either way. An error bit is set at most four clocks after
+its word at the ports. A write returns zero on
 ``apb_prdata``, and ``apb_pslverr`` is high only together with
 ``apb_pready``. A write whose strobes are not all high goes through the
 handshake, changes nothing and ends without an error unless the core is in
@@ -309,8 +317,8 @@ offset in every slice.
    * - 0x000
      - ``CTRL``
      - RW
-     - [0] ``signature`` (1 signature mode, 0 compare mode), [1]
-       ``halt_enable``
+     - [0] ``signature`` (1 signature mode, 0 compare mode; a run takes it
+       at its start), [1] ``halt_enable``
      - 0
    * - 0x004
      - ``STATUS``
@@ -322,12 +330,13 @@ offset in every slice.
    * - 0x008
      - ``LOOP``
      - RW
-     - [3:0] ``first``, [11:8] ``last``, [19:16] ``end``
+     - [3:0] ``first``, [11:8] ``last``, [19:16] ``end``; a run takes it at
+       its start
      - 0
    * - 0x00C
      - ``PASSES``
      - RW
-     - [23:0] loop passes minus one
+     - [23:0] loop passes minus one; a run takes it at its start
      - 0
    * - 0x010
      - ``MISR_POLY``
@@ -374,7 +383,7 @@ offset in every slice.
      - ``STEP[i]``, i = 0 to 15
      - RW
      - [15:0] clocks minus one, [17:16] kind (0 shift, 1 capture, 2 and 3
-       idle), [23:20] capture mask
+       idle), [23:20] capture mask; a run takes the table at its start
      - 0
    * - 0x100 + 4c
      - ``LOAD_MAP[c]``, c = 0 to 63
@@ -426,31 +435,14 @@ At the top's ports the split is free within one clock. Let ``A`` be the
 that ends the setup phase unless the acknowledge of the previous access is
 still clearing, and let ``E`` be the first ``core_clk`` edge after ``A``.
 Depending on the phase of the two clocks, the request synchronizer takes
-the request at ``E`` or at ``E + 1``, and either can happen. The
-configuration bus then adds one register stage per slice pair.
+the request at ``E`` or at ``E + 1``, and either can happen. ``cfg_req`` of
+the write is then high in clock ``E + 5`` or ``E + 6`` at every slice, and
+that clock is also the first of the unload words with the new value.
 ``fmt_unload`` goes straight from the top's ports to the slice port
-registers, so the clocks below hold at the top's ports as well.
-
-.. list-table::
-   :header-rows: 1
-
-   * - slices
-     - ``cfg_req`` of the write, and the first unload word with the new
-       value, in clock
-   * - 0 and 1
-     - ``E + 2`` or ``E + 3``
-   * - 2 and 3
-     - ``E + 3`` or ``E + 4``
-   * - 4 and 5
-     - ``E + 4`` or ``E + 5``
-   * - 6 and 7
-     - ``E + 5`` or ``E + 6``
-
-Both choices give the same spacing, so a broadcast write reaches slices
-``2p`` and ``2p + 1`` exactly ``p`` clocks after slices 0 and 1. Because
-the slices shift in lockstep, the first affected word of slice pair ``p``
-is ``p`` shifts later than that of slices 0 and 1 when the strip shifts in
-every clock and the formatter round trips are equal.
+registers, so these clocks hold at the top's ports as well. A broadcast
+write reaches all eight slices in the same clock, so with equal formatter
+round trips the first affected word of every slice belongs to the same
+shift.
 
 Slice ports
 -----------

@@ -64,8 +64,9 @@ when the links of all eight slices are up. While a link is down:
 
 When the link comes up, the slice grants 128 credits to each of its three
 FIFOs, one pulse a clock on each stream, and after that one credit for each
-word read out of a FIFO. The first pulse comes at least one clock after
-``pat_engine_ready`` rises.
+word read out of a FIFO. The first pulse comes one clock after
+``pat_engine_ready`` rises, and the 128 pulses of each stream come in
+consecutive clocks.
 
 The controller must follow two rules. It drives ``pat_source_ready`` low
 during its own reset and until it is ready to take credits. In the clock
@@ -137,6 +138,13 @@ loop runs ``PASSES`` plus one times. A run therefore executes steps 0 to
 steps after ``last`` up to ``end`` once. A table in which ``last`` is below
 ``first`` or above ``end`` runs steps 0 to ``end`` once.
 
+Each slice takes the table, ``LOOP`` and ``PASSES`` into its sequencer at
+the run start and runs that copy. A write of these registers during a run
+reads back at once and acts from the next start. ``STEP``, ``LOOP`` and
+``PASSES`` must hold the same values in every slice, so they are written
+through the broadcast window. A run whose slices' tables differ may not end
+before a flush.
+
 The sequencer moves only on ``ctl_advance``, which the top broadcasts to all
 slices. Each advance is one clock of the current step:
 
@@ -168,7 +176,10 @@ In a clock without an advance, ``fmt_shift`` and ``fmt_capture`` are 0 and
 ``fmt_se`` keeps its value. ``fmt_load`` changes only in a shift clock, when it
 carries the load slice through the load crossbar. In compare mode each shift
 also takes one expected and one mask slice. In signature mode it takes one
-mask slice and no expected slice.
+mask slice and no expected slice. Each slice takes the mode (``CTRL`` bit
+``signature``) at the run start, so every shift and every unload word of a
+run follows the mode that the run started with, and a write of the bit
+during a run acts from the next start.
 
 Two counters go with every shift into the alignment FIFO:
 
@@ -198,17 +209,17 @@ A slice raises ``ctl_ready`` only when all of these hold:
 - every stream in use holds at least ``min(D + 1, shifts left)`` decoded
   slices, where shifts left is the number of shift clocks of the run that the
   sequencer has not yet performed. The expected stream is not in use in
-  signature mode,
+  a run in signature mode,
 - the alignment FIFO has at least ``D + 1`` free entries,
 - the fail buffer has at least ``D + 1`` free places beyond one for every
   compare still in flight (alignment FIFO entries and unload stages).
 
 The slice works out the number of shift clocks and of advances of the run
-when the run starts, from the step table, the loop range and ``PASSES``. This
-takes 42 clocks, during which ``ctl_ready`` stays low. The table is read live
-afterwards, so a table written during a run changes the steps but not these
-counts. Once no shifts are left, capture and idle steps need no data, so a
-run always ends.
+when the run starts, from the copy of the step table, the loop range and
+``PASSES`` that it takes then. This takes 42 clocks, during which
+``ctl_ready`` stays low. The run then steps through the same copy, so it
+makes exactly the advances counted, in every slice. Once no shifts are left,
+capture and idle steps need no data, so a run always ends.
 
 A slice also holds ``ctl_ready`` low once the advances already on their way
 cover the rest of the run, so that no advance arrives after the last step.
@@ -240,8 +251,9 @@ most 11 entries are in use. The ready rule keeps ``D + 1`` = 4 more free,
 which gives 15 of 16.
 
 An unload word that arrives while no shift is in flight is dropped, and the
-slice sets ``err_orphan``. During a flush unload words are dropped without an
-error.
+slice sets ``err_orphan``. During the 16 clocks of a flush unload words are
+dropped without an error. After them an unload word with no shift in flight
+is an orphan, also while ``pat_source_ready`` holds the links down.
 
 Compare and signature
 ---------------------
@@ -266,7 +278,9 @@ Each set bit sets the sticky fail bit of its chain. A non-zero fail vector
 makes one fail record. If ``halt_enable`` is set, it also raises the slice's
 halt request, which stays set until the next flush. A halted strip leaves
 every sequencer where it stopped, so each slice reads busy and not idle until
-the flush. A disabled chain sets no sticky bit, adds nothing to a record's
+the flush. When the last unload word of a run raises the halt, the
+sequencers have already stopped, so the slices read not busy, and those
+without a halt request read idle. A disabled chain sets no sticky bit, adds nothing to a record's
 fail vector and raises no halt request, and a word that differs only on
 disabled chains makes no record.
 
@@ -400,7 +414,8 @@ A start comes from ``run_start`` or the ``START`` command. It is accepted
 only in the idle state, with every slice out of reset, idle and with its link
 up. Any other start is ignored and sets the ``start_ignored`` status bit, and
 a ``run_start`` held high sets it in each further clock. A start in the four
-clocks after the top's synchronized core reset ends is not seen at all. For
+clocks after the top's synchronized core reset ends is ignored and sets
+``start_ignored``. For
 seven clocks after an accepted start or a flush the top refuses starts and
 does not judge run end or halt, because the slice flags lag by up to four
 clocks. The
@@ -408,6 +423,14 @@ top registers the start at the centre and broadcasts it to the slices with
 equal depth, so every sequencer starts in the same clock. The FIFOs keep
 their contents across a normal run end, so the next run can be streaming in
 already.
+
+``run_busy`` rises two clocks after the clock in which an accepted
+``run_start`` is high, and falls at most seven clocks after the later of the
+run's last unload word and the clock in which its last advance shows at the
+``fmt_`` outputs. ``run_halted`` rises at edge ``E + 5``, with ``E`` as in
+section Halt on fail. A slice register write whose access ended
+(``apb_pready``) before the clock in which ``run_start`` is high, or before
+the access of the ``START`` command began, is part of the run.
 
 A flush comes from the ``FLUSH`` command, or from a fall of
 ``pat_source_ready``. It returns the strip to idle from any state. Every slice
@@ -423,7 +446,7 @@ controller sends the next run from its start. A halted strip needs a flush
 before the next start.
 
 When a start and a flush meet in one clock, the flush wins and the start is
-ignored.
+ignored and sets ``start_ignored``.
 
 Configuration
 -------------
@@ -433,11 +456,15 @@ handshake, with the address and data held, carries each access to
 ``core_clk``, and read data comes back the same way. The core-side responder
 performs the access on the configuration bus, which runs along the spine
 with one register stage per slice pair. Each slice has its own select, and a
-broadcast select reaches all eight. Read data is OR-merged back, so a read
-of the broadcast window returns the OR of the slices.
+broadcast select reaches all eight. A write reaches every slice in the same
+clock, the one in which the last stage delivers it, so a broadcast write
+acts in all slices at once. A read is taken by each pair from its own stage.
+Read data is OR-merged back, so a read of the broadcast window returns the
+OR of the slices.
 
 Writes of registers take effect in the next clock, also while a run is
-active. Only accesses of the whole word are performed. A write with any
+active. The exceptions are the step table, ``LOOP``, ``PASSES`` and the mode
+bit ``signature``, which a run takes at its start (section Sequencer). Only accesses of the whole word are performed. A write with any
 ``apb_pstrb`` bit low completes without an error and changes nothing.
 
 Resets
@@ -467,15 +494,18 @@ least four clocks of its domain while that clock runs.
    * - ``apb_rst_n``
      - Resets the APB slave and, through a synchronizer to ``core_clk``, the
        core-side responder. ``apb_pready`` is low during the reset. An access
-       that the core had already performed stays done. The engine keeps
-       running.
+       that the core had already performed stays done, and an access that
+       the reset cuts is performed at most once. The engine keeps running.
 
 Every functional clock gate is on while its slice is in reset, so that the
 synchronous reset reaches the gated registers. A slice holds its internal
 reset for at least two clocks.
 
 After its reset the APB side raises a request only once it has seen the
-acknowledge low. While the core is in reset, the responder answers every
+acknowledge low, and the responder takes a request only once it has seen
+the request low. The responder leaves its reset before the APB slave does,
+and the request that the slave still holds then may be one that was already
+performed. While the core is in reset, the responder answers every
 request with an acknowledge and an error bit, and ``apb_pslverr`` comes only
 from that bit. The responder is reset by ``apb_rst_n``, not by
 ``core_rst_n``, so a short core reset never ends an access twice.
