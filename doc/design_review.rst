@@ -226,7 +226,8 @@ Change 1.1 review
      - low
      - The specification gives the first affected word of each slice from
        the clock in which the write reaches that slice, and states what is
-       free at the ports.
+       free at the ports. Since the mend of D2 a write reaches every slice
+       in the same clock.
      - ``test=maps`` (a broadcast write during a run, the first affected
        word of each slice against the model)
    * - R15
@@ -238,3 +239,55 @@ Change 1.1 review
        an ECO target.
      - scan shift through every chain of both levels, run 037
        (chain report)
+
+Defects after sign-off
+----------------------
+
+Three defects were found in the signed-off RTL of change 1.1 by working
+cases through it against the specification. They are listed here in the
+same form. Their mends changed the RTL of both levels, which were then laid
+out again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - An APB reset falls 15 to 35 ns after the setup phase of a ``START``
+       write. The responder leaves its reset about 2 ns after the fall,
+       while the APB slave still holds the request for 20 to 30 ns, so the
+       held write is issued again in every core clock in between: the run
+       starts and ``start_ignored`` then reads 1, and a cut ``FLUSH`` takes
+       the links down twice.
+     - high
+     - The responder accepts, refuses and issues nothing while in reset,
+       and after its reset takes a request only once it has seen the
+       request low.
+     - ``test=reset_apb`` (COVERED_D1)
+   * - D2
+     - A broadcast ``STEP`` write during a run reaches slice pair ``p``
+       ``p`` clocks after slices 0 and 1, so in one capture step slices 0
+       to 5 show the new mask and 6 and 7 the old. A step count written
+       during a run made the walk over the live table longer or shorter
+       than the advance count of the start, so the run hung or ended at a
+       wrong total.
+     - high
+     - A write reaches every slice in the clock of slices 6 and 7. Writes
+       of the table, ``LOOP`` and ``PASSES`` are ignored while the
+       sequencer runs, so the counts and the steps come from one table.
+     - COVERED_D2
+   * - D3
+     - ``CTRL.signature`` is cleared during a signature run. Advances
+       granted while the expected stream was not in use then pop it, the
+       buffer runs empty and those unload words are compared against a
+       stale expected slice.
+     - high
+     - Each slice takes the mode at the run start, for its streams, its
+       ready rule and its compare.
+     - COVERED_D3
+

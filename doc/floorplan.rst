@@ -3,9 +3,8 @@ Slice floorplan
 
 The slice is a tall strip with two SRAM columns in its northern part and the
 crossbars in the south, next to the channel pins. Its outline follows from
-the first synthesis and from the 4:1 outline of the top. The flow derives it
-in its floorplan stage, so a new synthesis gives a new outline until RTL
-freeze.
+the synthesis at RTL freeze and from the 4:1 outline of the top, and is
+fixed in the floorplan stage since then (82.512 x 151.200 um).
 
 Outline
 -------
@@ -46,9 +45,11 @@ rows (1.08 um) at the top and bottom and 16 sites (0.864 um) at the sides.
    * - top outline
      - 805.8 x 201.1 um, ratio 4.006
 
-The first synthesis holds more than twice the planned cells (60,600 against
-27,000), so this outline is larger than the planned 78 x 144 um. It shrinks
-with the RTL, and the derivation stays the same.
+The first synthesis held more than twice the planned cells (60,600 against
+27,000), so this outline was larger than the planned 78 x 144 um. The same
+derivation on the synthesis at RTL freeze gave 82.512 x 151.200 um, which the
+floorplan stage now sets. A later RTL change keeps it, and the floorplan
+check holds its starting utilization to 46% within one point.
 
 SRAM columns
 ------------

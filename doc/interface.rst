@@ -330,13 +330,13 @@ offset in every slice.
    * - 0x008
      - ``LOOP``
      - RW
-     - [3:0] ``first``, [11:8] ``last``, [19:16] ``end``; a run takes it at
-       its start
+     - [3:0] ``first``, [11:8] ``last``, [19:16] ``end``; writes are
+       ignored during a run
      - 0
    * - 0x00C
      - ``PASSES``
      - RW
-     - [23:0] loop passes minus one; a run takes it at its start
+     - [23:0] loop passes minus one; writes are ignored during a run
      - 0
    * - 0x010
      - ``MISR_POLY``
@@ -383,7 +383,7 @@ offset in every slice.
      - ``STEP[i]``, i = 0 to 15
      - RW
      - [15:0] clocks minus one, [17:16] kind (0 shift, 1 capture, 2 and 3
-       idle), [23:20] capture mask; a run takes the table at its start
+       idle), [23:20] capture mask; writes are ignored during a run
      - 0
    * - 0x100 + 4c
      - ``LOAD_MAP[c]``, c = 0 to 63

@@ -138,10 +138,10 @@ loop runs ``PASSES`` plus one times. A run therefore executes steps 0 to
 steps after ``last`` up to ``end`` once. A table in which ``last`` is below
 ``first`` or above ``end`` runs steps 0 to ``end`` once.
 
-Each slice takes the table, ``LOOP`` and ``PASSES`` into its sequencer at
-the run start and runs that copy. A write of these registers during a run
-reads back at once and acts from the next start. ``STEP``, ``LOOP`` and
-``PASSES`` must hold the same values in every slice, so they are written
+Writes of the table, ``LOOP`` and ``PASSES`` are ignored while the sequencer
+runs, which is from the start until the run's last advance, so a run keeps
+the table that it started with. The table of the next run is written once
+``run_busy`` is low. ``STEP``, ``LOOP`` and ``PASSES`` must hold the same values in every slice, so they are written
 through the broadcast window. A run whose slices' tables differ may not end
 before a flush.
 
@@ -215,10 +215,10 @@ A slice raises ``ctl_ready`` only when all of these hold:
   compare still in flight (alignment FIFO entries and unload stages).
 
 The slice works out the number of shift clocks and of advances of the run
-when the run starts, from the copy of the step table, the loop range and
-``PASSES`` that it takes then. This takes 42 clocks, during which
-``ctl_ready`` stays low. The run then steps through the same copy, so it
-makes exactly the advances counted, in every slice. Once no shifts are left,
+when the run starts, from the step table, the loop range and ``PASSES``. This
+takes 42 clocks, during which ``ctl_ready`` stays low. The run then steps
+through the same table, which ignores writes until the run ends, so it makes
+exactly the advances counted, in every slice. Once no shifts are left,
 capture and idle steps need no data, so a run always ends.
 
 A slice also holds ``ctl_ready`` low once the advances already on their way
@@ -463,8 +463,9 @@ Read data is OR-merged back, so a read of the broadcast window returns the
 OR of the slices.
 
 Writes of registers take effect in the next clock, also while a run is
-active. The exceptions are the step table, ``LOOP``, ``PASSES`` and the mode
-bit ``signature``, which a run takes at its start (section Sequencer). Only accesses of the whole word are performed. A write with any
+active. The exceptions are the step table, ``LOOP`` and ``PASSES``, which
+ignore writes while a run steps through them, and the mode bit
+``signature``, which a run takes at its start (section Sequencer). Only accesses of the whole word are performed. A write with any
 ``apb_pstrb`` bit low completes without an error and changes nothing.
 
 Resets

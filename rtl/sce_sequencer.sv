@@ -34,26 +34,6 @@ module sce_sequencer (
   logic [1:0]  phase;
   logic [4:0]  phase_count;
 
-  // RUN TABLE
-  // The table, loop range and passes are taken at the start. Counts and
-  // steps then come from the same table, and a write during a run acts from
-  // the next start on.
-  logic [351:0] run_table;
-  logic [3:0]   run_loop_first;
-  logic [3:0]   run_loop_last;
-  logic [3:0]   run_loop_end;
-  logic [23:0]  run_passes;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      run_table <= step_table;
-      run_loop_first <= loop_first;
-      run_loop_last <= loop_last;
-      run_loop_end <= loop_end;
-      run_passes <= passes;
-    end
-  end
-
   // FETCH POINTER
   logic [3:0]  fetch_index;
   logic [23:0] fetch_passes;
@@ -66,7 +46,7 @@ module sce_sequencer (
   logic [3:0]  fetch_mask;
 
   for (genvar i = 0; i < 16; i++) begin : g_step
-    assign steps[i] = run_table[22*i +: 22];
+    assign steps[i] = step_table[22*i +: 22];
   end
 
   assign fetch_entry = steps[fetch_index];
@@ -78,9 +58,9 @@ module sce_sequencer (
   logic fetch_loops_back;
   logic fetch_at_end;
 
-  assign loop_valid = (run_loop_last >= run_loop_first) && (run_loop_last <= run_loop_end);
-  assign fetch_loops_back = loop_valid && (fetch_index == run_loop_last) && (fetch_passes != 24'd0);
-  assign fetch_at_end = fetch_index == run_loop_end;
+  assign loop_valid = (loop_last >= loop_first) && (loop_last <= loop_end);
+  assign fetch_loops_back = loop_valid && (fetch_index == loop_last) && (fetch_passes != 24'd0);
+  assign fetch_at_end = fetch_index == loop_end;
 
   // CURRENT STEP
   logic        step_valid;
@@ -118,7 +98,7 @@ module sce_sequencer (
   logic [22:0] count_high_sum;
   logic [22:0] count_addend;
 
-  assign read_in_loop = loop_valid && (fetch_index >= run_loop_first) && (fetch_index <= run_loop_last);
+  assign read_in_loop = loop_valid && (fetch_index >= loop_first) && (fetch_index <= loop_last);
   assign count_addend = (phase == PHASE_SUM) ? 23'(read_clocks) : 23'(loop_sum);
   assign count_high_sum = count[46:24] + count_addend;
 
@@ -173,9 +153,9 @@ module sce_sequencer (
       read_any_base <= 1'b0;
       read_any_loop <= 1'b0;
     end else begin
-      read_base <= (phase == PHASE_SUM) && !phase_count[4] && (fetch_kind == KIND_SHIFT) && (fetch_index <= run_loop_end);
+      read_base <= (phase == PHASE_SUM) && !phase_count[4] && (fetch_kind == KIND_SHIFT) && (fetch_index <= loop_end);
       read_loop <= (phase == PHASE_SUM) && !phase_count[4] && (fetch_kind == KIND_SHIFT) && read_in_loop;
-      read_any_base <= (phase == PHASE_SUM) && !phase_count[4] && (fetch_index <= run_loop_end);
+      read_any_base <= (phase == PHASE_SUM) && !phase_count[4] && (fetch_index <= loop_end);
       read_any_loop <= (phase == PHASE_SUM) && !phase_count[4] && read_in_loop;
     end
   end
@@ -218,7 +198,7 @@ module sce_sequencer (
         count[46:24] <= count_high_sum;
       end
       if (phase_count == 5'd16) begin
-        count[23:0] <= run_passes;
+        count[23:0] <= passes;
       end
     end else if (phase == PHASE_MULTIPLY) begin
       if (count[0]) begin
@@ -289,10 +269,10 @@ module sce_sequencer (
       if (!phase_count[4]) begin
         fetch_index <= fetch_index + 4'd1;
       end
-      fetch_passes <= run_passes;
+      fetch_passes <= passes;
     end else if (step_load && !fetch_done) begin
       if (fetch_loops_back) begin
-        fetch_index <= run_loop_first;
+        fetch_index <= loop_first;
         fetch_passes <= fetch_passes - 24'd1;
       end else if (fetch_at_end) begin
         fetch_done <= 1'b1;

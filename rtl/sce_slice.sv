@@ -45,6 +45,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
   // CONFIGURATION
   logic         signature;
   logic         run_signature;
+  logic         running;
   logic         halt_enable;
   logic [3:0]   loop_first;
   logic [3:0]   loop_last;
@@ -69,6 +70,7 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
   sce_slice_cfg #(.XBAR_REACH(XBAR_REACH)) u_cfg (
     .clk               (core_clk),
     .reset             (reset),
+    .table_locked      (running),
     .test_enable       (test_se),
     .cfg_req           (cfg_req),
     .cfg_we            (cfg_we),
@@ -164,7 +166,6 @@ module sce_slice #(parameter int XBAR_REACH = 32) (
 
   // SEQUENCER
   logic        shift;
-  logic        running;
   logic        stepping;
   logic        shifts_many;
   logic [1:0]  shifts_low;

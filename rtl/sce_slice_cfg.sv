@@ -3,6 +3,7 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
+  input  logic         table_locked,    // the sequencer runs
   input  logic         cfg_req,
   input  logic         cfg_we,
   input  logic [9:0]   cfg_addr,
@@ -85,9 +86,17 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
   logic write_seed;
   logic write_command;
 
+  // A run reads the step table, LOOP and PASSES live, and its counts come
+  // from their values at the start, so writes of them are ignored while the
+  // sequencer runs. Every slice takes a write in the same clock and runs in
+  // lockstep, so every slice ignores the same writes.
+  logic write_table;
+
+  assign write_table = write_now && !table_locked;
+
   assign write_control = write_now && control_window && access_address[3:0] == 4'd0;
-  assign write_loop = write_now && control_window && access_address[3:0] == 4'd2;
-  assign write_passes = write_now && control_window && access_address[3:0] == 4'd3;
+  assign write_loop = write_table && control_window && access_address[3:0] == 4'd2;
+  assign write_passes = write_table && control_window && access_address[3:0] == 4'd3;
   assign write_poly = write_now && control_window && access_address[3:0] == 4'd4;
   assign write_seed = write_now && control_window && access_address[3:0] == 4'd5;
   assign write_command = write_now && control_window && access_address[3:0] == 4'd7;
@@ -167,7 +176,7 @@ module sce_slice_cfg #(parameter int XBAR_REACH = 64) (
 
     sce_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset || (write_now && step_window && word_select[16+i])),
+      .enable      (reset || (write_table && step_window && word_select[16+i])),
       .test_enable (test_enable),
       .gated_clk   (step_clk)
     );

@@ -25,29 +25,17 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_area [expr {5 * $sram_width * $sram_height}]
 
 # OUTLINE
-# Eight slices and seven channels must span four times the strip height, so
-# the slice width is W = (4 (south_band + H + spine) - 7 channel) / 8.
-set utilization 0.46
+# The outline was frozen at RTL freeze, where the synthesized area at 46%
+# starting utilization gave it. Eight slices and seven channels span four
+# times the strip height. Heights snap to rows and M4 tracks, widths to
+# sites and M5 tracks, so that mirrored copies in the top stay on track.
+set die_width 82.512
+set die_height 151.200
 set channel 6.0
 set south_band 4.0
 set spine 20.0
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set width_offset [expr {(4 * ($south_band + $spine) - 7 * $channel) / 8.0}]
-set core_target [expr {$cell_area / $utilization + $sram_area}]
-
-# (H/2 + width_offset - 2 margin_x) (H - 2 margin_y) = core_target
-set a [expr {$width_offset - 2 * $margin_x}]
-set b [expr {2 * $margin_y}]
-set linear [expr {2 * $a - $b}]
-set height_exact [expr {(-$linear + sqrt($linear * $linear + 8 * ($a * $b + $core_target))) / 2}]
-
-# Heights snap to rows and M4 tracks, widths to sites and M5 tracks, so
-# that mirrored copies in the top stay on track.
-set height_grid 2.16
-set width_grid 0.432
-set die_height [expr {$height_grid * round($height_exact / $height_grid)}]
-set die_width [expr {$width_grid * round(($die_height / 2 + $width_offset) / $width_grid)}]
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$die_width - $margin_x}]
