@@ -2372,8 +2372,7 @@ module sce_top_tb;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
-    // Release 1.1 is built as a patched copy, and its cases are made there.
-    case_folder = "build/eco/src/tests/cases";
+    case_folder = "tests/cases";
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
     period_ns = 1.0;
