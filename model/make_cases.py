@@ -16,6 +16,11 @@ Every case folder holds the files of the verification contract and three more:
   with those strobes, op 2 reads and expects (prdata & mask) == data with
   pslverr low, op f ends the script.
 
+Cases whose run meets a load_seed hold seeded<k>.hex as well: line j is
+the MISR of slice k at the end of the run if the load_seed meets unload
+word j, so that word is the first compressed after the seed (8 hex
+digits, one line more than the run has shifts).
+
 A stream or record file without entries holds one zero line, which counts.hex
 does not count. In a halt case line 50 of counts.hex is one more than the
 index of the shift whose fail raised the first halt request. Records of the
@@ -24,7 +29,10 @@ Steps, loads and records past the halt are listed as if the run went on.
 
 The runs use their cases in this order, from the bench's reset:
 
-- workload, literal, starve, signature, reset_apb, backpressure: one case.
+- workload, literal, starve, signature, backpressure: one case.
+- reset_apb: reset_apb, then reset_apb_seed, a signature run in which the
+  bench writes load_seed to every slice and cuts the write with an APB
+  reset.
 - halt: halt_0 to halt_11 and disable_quiet, each after a FLUSH but the
   first. halt_0 fails in every slice at once, halt_1 to halt_8 in slice 0
   to 7 while shifting, halt_9 in slice 3 while its lane is starved, halt_10
@@ -362,6 +370,7 @@ class Case:
         self.misr = [model.SEED_RESET] * model.SLICES
         self.sticky = [0] * model.SLICES
         self.maps = None
+        self.seeded = None
 
 
 def prepare(engine, case, desired):
@@ -736,7 +745,38 @@ def run_reset_apb():
     shifts = prepare(engine, case, desired)
     builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
     finish(engine, case, builders, spread_fails(rng, shifts, 4), rng, unload_maps)
-    return [case]
+    return [case, seed_case(rng, engine, load_maps, unload_maps)]
+
+
+SEED_SHIFTS = 400
+SEED_WRITE = 0x2
+
+
+def seed_case(rng, engine, load_maps, unload_maps):
+    seeds = [0x2468ACE1 ^ (0x01010101 * number) for number in range(model.SLICES)]
+    desired = configuration(model.CTRL_SIGNATURE, [step(0, SEED_SHIFTS)], loop(0, 0, 0), 0, load_maps, unload_maps,
+                            seeds=seeds)
+    case = Case("reset_apb_seed", "flush")
+    shifts = prepare(engine, case, desired)
+    before = copy.deepcopy(engine)
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
+    finish(engine, case, builders, {}, rng, unload_maps, noise=0.5)
+    check_rate(case)
+    case.seeded = [model.seeded_signatures(engine.slices[number].seed, engine.slices[number].poly,
+                                           case.result.slices[number].compressed)
+                   for number in range(model.SLICES)]
+
+    # Each MISR must name its word alone, and the model's run with the
+    # write at one word must give the same value.
+    address = (model.BROADCAST_WINDOW << 12) | model.COMMAND
+    first = [shifts // 2 + number for number in range(model.SLICES)]
+    result = copy.deepcopy(before).run(case.streams, case.unloads, [(address, SEED_WRITE, first)])
+    for number in range(model.SLICES):
+        if len(set(case.seeded[number])) != shifts + 1:
+            raise RuntimeError("reset_apb_seed slice %d: two words give the same MISR" % number)
+        if result.slices[number].misr != case.seeded[number][first[number]]:
+            raise RuntimeError("reset_apb_seed slice %d: the load_seed during the run differs" % number)
+    return case
 
 
 def run_backpressure():
@@ -1290,6 +1330,9 @@ def write_case(folder, case):
     counts.append(result.halt_limit if result else 0)
     write_lines(os.path.join(path, "counts.hex"), counts, 16)
     write_lines(os.path.join(path, "steps.hex"), result.steps if result else [], 2)
+    if case.seeded:
+        for number in range(model.SLICES):
+            write_lines(os.path.join(path, "seeded%d.hex" % number), case.seeded[number], 8)
 
 
 # REACH CHECK

@@ -352,7 +352,20 @@ def first_affected(arrival, sample_edges):
     return len(sample_edges)
 
 
-RUN_WRITES = (DISABLE_LO, DISABLE_HI)
+RUN_WRITES = (DISABLE_LO, DISABLE_HI, COMMAND)
+
+
+# MISR at the end of a run when a load_seed meets word `first` of the words
+# that the run compresses, for every `first`. The seed wins, so the word
+# it meets is the first one compressed after it.
+def seeded_signatures(seed, poly, words):
+    result = []
+    for first in range(len(words) + 1):
+        misr = seed
+        for word in words[first:]:
+            misr = misr_step(misr, poly, word, 0)
+        result.append(misr)
+    return result
 
 
 # RUN RESULTS
@@ -363,6 +376,7 @@ class SliceResult:
         self.unloads = []
         self.records = []
         self.record_shifts = []
+        self.compressed = []
         self.misr = 0
         self.sticky = 0
 
@@ -507,6 +521,7 @@ class Engine:
                 mask = decoded[MASK][index]
                 if unit.signature():
                     unit.misr = misr_step(unit.misr, unit.poly, logical, mask, unit.disable)
+                    slice_result.compressed.append(logical & ~(mask | unit.disable) & MASK64)
                     continue
                 fail = fail_vector(logical, decoded[EXPECTED][index], mask, unit.disable)
                 if not fail:

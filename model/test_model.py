@@ -1,3 +1,4 @@
+import copy
 import unittest
 
 import sce_model as model
@@ -211,6 +212,29 @@ class Engine(unittest.TestCase):
         with self.assertRaises(ValueError):
             engine.start()
             engine.run(streams, unloads, [(0xF000, 0, first)])
+
+    def test_seed_during_run(self):
+        engine = model.Engine()
+        engine.write(0xF040, 0x00000003)
+        engine.write(0xF000, model.CTRL_SIGNATURE)
+        engine.write(0xF014, 0x12345678)
+        engine.write(0x3014, 0x0BADCAFE)
+        self.assertTrue(engine.start())
+        streams = [[[0x4000000000000003], [], [0x4000000000000003]] for _ in range(model.SLICES)]
+        unloads = [[WORD_A, WORD_B, ONES, WORD_A] for _ in range(model.SLICES)]
+        plain = copy.deepcopy(engine).run(streams, unloads)
+        first = [number % 4 for number in range(model.SLICES)]
+        result = engine.run(streams, unloads, [(0xF01C, 0x2, first)])
+        for number in range(model.SLICES):
+            seed = 0x0BADCAFE if number == 2 else 0x12345678
+            words = result.slices[number].compressed
+            self.assertEqual(words, [WORD_A, WORD_B, ONES, WORD_A])
+            seeded = model.seeded_signatures(seed, model.POLY_RESET, words)
+            self.assertEqual(len(seeded), 5)
+            self.assertEqual(seeded[0], plain.slices[number].misr)
+            self.assertEqual(seeded[4], seed)
+            self.assertEqual(seeded[3], model.misr_step(seed, model.POLY_RESET, WORD_A, 0))
+            self.assertEqual(result.slices[number].misr, seeded[first[number]])
 
 
 if __name__ == "__main__":

@@ -20,6 +20,8 @@ module sce_top_tb;
   localparam longint PROGRESS_LIMIT = 6000;
   localparam int LIVE_SHIFTS = 1000;
   localparam int LIVE_OFFSET = 4;
+  localparam real CUT_NS [3] = '{6.0, 13.0, 21.0};
+  localparam int SEED_EDGES [2] = '{2, 12};
 
   // TOP ADDRESSES
   localparam logic [15:0] TOP_ID = 16'h0000;
@@ -156,6 +158,7 @@ module sce_top_tb;
   int pause_shifts [PAUSE_DEPTH];
   int pause_clocks [PAUSE_DEPTH];
   logic [87:0] script_line [SCRIPT_DEPTH];
+  logic [31:0] seeded_misr [8][SHIFT_DEPTH + 1];
   string case_name;
 
   // FILE BUFFERS
@@ -165,6 +168,7 @@ module sce_top_tb;
   logic [47:0] file_register [REGISTER_DEPTH];
   logic [63:0] file_count [COUNT_LINES];
   logic [63:0] file_pause [PAUSE_DEPTH];
+  logic [31:0] file_misr [SHIFT_DEPTH + 1];
 
   // SETTINGS FROM THE TEST
   real period_ns;
@@ -247,6 +251,7 @@ module sce_top_tb;
   longint window_last_clock;
   longint last_progress;
   bit busy_previous;
+  int busy_rises;
   logic [7:0] next_valid;
   logic [15:0] next_stream;
   logic [511:0] next_data;
@@ -524,6 +529,20 @@ module sce_top_tb;
              record_count[0], record_count[1], record_count[2], record_count[3], record_count[4], record_count[5], record_count[6], record_count[7], halt_expected);
   endtask
 
+  task automatic load_seeded(input string name);
+    string path;
+    for (int slice = 0; slice < 8; slice++) begin
+      path = $sformatf("%s/%s/seeded%0d.hex", case_folder, name, slice);
+      need_file(path);
+      for (int index = 0; index <= SHIFT_DEPTH; index++) file_misr[index] = 'x;
+      $readmemh(path, file_misr);
+      for (int index = 0; index <= shift_total; index++) begin
+        if ($isunknown(file_misr[index])) fail($sformatf("case %s: seeded%0d.hex has fewer than %0d lines", name, slice, shift_total + 1));
+        seeded_misr[slice][index] = file_misr[index];
+      end
+    end
+  endtask
+
   // Cases written by the bench itself have no files.
   task automatic clear_case(input string name);
     case_name = name;
@@ -578,6 +597,7 @@ module sce_top_tb;
     window_last_clock = -1;
     last_progress = 0;
     busy_previous = 1'b0;
+    busy_rises = 0;
     next_valid = '0;
     next_stream = '0;
     next_data = '0;
@@ -953,6 +973,7 @@ module sce_top_tb;
     else ready_low_clocks = 0;
     if (!pat_engine_ready && ready_previous) ready_falls++;
     ready_previous = pat_engine_ready;
+    if (run_busy && !busy_previous) busy_rises++;
     busy_previous = run_busy;
     load_previous = fmt_load;
   end
@@ -1749,6 +1770,11 @@ module sce_top_tb;
     apb_expect(slice_address(1, SLICE_DISABLE_LO), 32'h3C3C_5A5A, "DISABLE_LO written first after the APB reset");
     apb_expect(slice_address(1, SLICE_DISABLE_HI), written_value(1, SLICE_DISABLE_HI, 32'd0), "DISABLE_HI after the APB reset at idle");
 
+    // load_seed, START and FLUSH cut by an APB reset
+    cut_seed_run();
+    foreach (CUT_NS[cut]) cut_start_run(CUT_NS[cut]);
+    foreach (CUT_NS[cut]) cut_flush(CUT_NS[cut]);
+
     // writes meeting a short core reset at several phases
     send_enable = 1'b0;
     for (int phase = 0; phase < 6; phase++) begin
@@ -1823,6 +1849,115 @@ module sce_top_tb;
     wait_link(1'b1, 400, "after the core resets");
     wait_full_credits("after the core resets");
     apb_expect(TOP_STATUS, 32'h1C, "STATUS after the core resets");
+  endtask
+
+  // The reset falls `cut_ns` after the edge at which the APB slave takes the
+  // write, and the master drops apb_psel. By then the core has performed the
+  // write, so it must take effect exactly once.
+  task automatic cut_write(input logic [15:0] address, input logic [31:0] data, input real cut_ns, output longint setup_clock);
+    logic [31:0] read_data;
+    bit error;
+    fork
+      begin
+        apb_transfer(1'b1, address, data, 4'hF, read_data, error);
+      end
+      begin
+        @(posedge apb_psel);
+        @(posedge apb_clk);
+        #(cut_ns);
+        apb_rst_n = 1'b0;
+      end
+    join
+    setup_clock = apb_setup_clock;
+    if (!apb_abort) fail($sformatf("the APB reset %0.1f ns after the setup edge did not meet the write to %04x", cut_ns, address));
+    repeat (4) @(posedge apb_clk);
+    #2.0;
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic cut_start_run(input real cut_ns);
+    logic [31:0] step [16];
+    logic [31:0] status;
+    longint setup_clock;
+    int rises;
+    prepare_case("cut_start", 1'b0);
+    light_checks = 1'b1;
+    for (int index = 0; index < 16; index++) step[index] = 32'd0;
+    step[0] = 32'h0091_003B;
+    apb_write(broadcast_address(SLICE_STEP), step[0]);
+    apb_write(broadcast_address(SLICE_LOOP), 32'd0);
+    apb_write(broadcast_address(SLICE_PASSES), 32'd0);
+    apb_write(TOP_COMMAND, 32'h4);
+    expand_steps(step, 0, 0, 0, 0);
+    wait_link(1'b1, 400, "before the cut START");
+    wait_all_idle("before the cut START");
+    rises = busy_rises;
+    @(posedge core_clk);
+    run_active = 1'b1;
+    last_progress = clock;
+    cut_write(TOP_COMMAND, 32'h1, cut_ns, setup_clock);
+    apb_read(TOP_STATUS, status);
+    if (status[5]) fail($sformatf("START cut %0.1f ns after its setup edge: STATUS %08x shows start_ignored, so the write was performed again", cut_ns, status));
+    finish_case();
+    light_checks = 1'b0;
+    if (busy_rises != rises + 1) fail($sformatf("START cut %0.1f ns after its setup edge: run_busy rose %0d times", cut_ns, busy_rises - rises));
+    $display("reset_apb: START cut %0.1f ns after its setup edge started one run of %0d advances, start_ignored 0", cut_ns, advance_pointer);
+  endtask
+
+  task automatic cut_flush(input real cut_ns);
+    longint setup_clock;
+    int falls;
+    send_enable = 1'b0;
+    wait_full_credits("before the cut FLUSH");
+    falls = ready_falls;
+    flushing = 1'b1;
+    cut_write(TOP_COMMAND, 32'h2, cut_ns, setup_clock);
+    wait_link(1'b1, 400, "after the cut FLUSH");
+    wait_core(100);
+    flushing = 1'b0;
+    if (ready_falls != falls + 1) fail($sformatf("FLUSH cut %0.1f ns after its setup edge took pat_engine_ready low %0d times", cut_ns, ready_falls - falls));
+    wait_full_credits("after the cut FLUSH");
+    $display("reset_apb: FLUSH cut %0.1f ns after its setup edge took pat_engine_ready low once", cut_ns);
+  endtask
+
+  // A load_seed to every slice in the middle of a signature run, cut by an
+  // APB reset. The MISR must hold every word from one word on, and that
+  // word must be sampled within SEED_EDGES of the setup edge: the write is
+  // issued three or four clocks after that edge and reaches every slice
+  // within four more. A write performed again in each clock of the
+  // responder's reset moves the word by more than ten clocks.
+  task automatic cut_seed_run();
+    logic [31:0] data;
+    longint setup_clock;
+    longint sample_edge;
+    int word;
+    set_formatter(3, 3, 0);
+    prepare_case("reset_apb_seed", 1'b1);
+    load_seeded("reset_apb_seed");
+    light_checks = 1'b1;
+    for (int slice = 0; slice < 8; slice++) unload_driven[slice] = 0;
+    start_run(1'b0);
+    while (shifts_seen < shift_total / 3) begin
+      @(posedge core_clk);
+      if (clock - last_progress > PROGRESS_LIMIT) fail("reset_apb: stuck before the load_seed");
+    end
+    cut_write(broadcast_address(SLICE_COMMAND), 32'h2, CUT_NS[1], setup_clock);
+    finish_case();
+    light_checks = 1'b0;
+    for (int slice = 0; slice < 8; slice++) begin
+      apb_read(slice_address(slice, SLICE_MISR), data);
+      word = -1;
+      for (int index = 0; index <= shift_total; index++) begin
+        if (seeded_misr[slice][index] == data) word = index;
+      end
+      if (word < 0 || word >= shift_total) fail($sformatf("slice %0d: MISR %08x after a load_seed cut by an APB reset fits no load_seed within the run", slice, data));
+      sample_edge = unload_clock[slice][word] + 1;
+      $display("reset_apb: slice %0d MISR %08x holds the words from %0d on, the first sampled %0d clocks after the setup edge of the cut load_seed",
+               slice, data, word, sample_edge - setup_clock);
+      if (sample_edge - setup_clock < SEED_EDGES[0] || sample_edge - setup_clock > SEED_EDGES[1])
+        fail($sformatf("slice %0d: the MISR leaves out the words sampled up to %0d clocks after the setup edge of the cut load_seed, outside %0d to %0d",
+                       slice, sample_edge - 1 - setup_clock, SEED_EDGES[0], SEED_EDGES[1]));
+    end
   endtask
 
   function automatic logic [31:0] misr_seed_of(input int slice);
