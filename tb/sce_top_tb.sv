@@ -21,6 +21,13 @@ module sce_top_tb;
   localparam int LIVE_SHIFTS = 1000;
   localparam int LIVE_OFFSET = 4;
   localparam real CUT_NS [3] = '{6.0, 13.0, 21.0};
+  // A run on data that never runs short ends within COUNT_CLOCKS plus three
+  // clocks an advance plus END_CLOCKS of run_start. Three clocks is the
+  // slowest advance, under the every-third-clock rule near the end of a run.
+  // The start and advance pipelines, the longest formatter round trip, the
+  // compare and the busy registers take less than END_CLOCKS.
+  localparam int COUNT_CLOCKS = 42;
+  localparam int END_CLOCKS = 30;
   localparam int SEED_EDGES [2] = '{2, 12};
 
   // TOP ADDRESSES
@@ -159,6 +166,7 @@ module sce_top_tb;
   int pause_clocks [PAUSE_DEPTH];
   logic [87:0] script_line [SCRIPT_DEPTH];
   logic [31:0] seeded_misr [8][SHIFT_DEPTH + 1];
+  logic [31:0] table_written [18];
   string case_name;
 
   // FILE BUFFERS
@@ -1530,9 +1538,14 @@ module sce_top_tb;
 
   task automatic test_restart();
     logic [31:0] status;
+    logic [31:0] step [16];
+    logic [31:0] changed [2];
+    logic [31:0] loops [2];
     int quiet_clocks;
     int idle_reads;
     int flushing_reads;
+    changed = '{32'h0000_003B, 32'h0000_0013};
+    loops = '{32'h0001_0101, 32'h0001_0000};
     set_formatter(1, 8, 1);
     prepare_case("restart_a", 1'b1);
     if (!halt_expected) fail("case restart_a does not halt");
@@ -1607,6 +1620,137 @@ module sce_top_tb;
     end
     $display("restart: %0d status reads before the flush, %0d after", idle_reads, flushing_reads);
     if (idle_reads == 0 || flushing_reads == 0) fail("restart: the status reads did not span the flush");
+
+    // step count, loop range and step mask written during a run
+    set_formatter(1, 8, 0);
+    apb_write(broadcast_address(SLICE_CTRL), 32'd0);
+    for (int slice = 0; slice < 8; slice++) begin
+      signature_mode[slice] = 1'b0;
+      halt_enable[slice] = 1'b0;
+    end
+    for (int index = 0; index < 16; index++) step[index] = 32'd0;
+    foreach (table_written[index]) table_written[index] = 'x;
+    step[0] = 32'h0000_0027;
+    step[1] = 32'h0031_0004;
+    for (int point = 0; point < 7; point++) begin
+      foreach (changed[value]) begin
+        table_case("table_count", step, 0, 0, 1, 0);
+        table_run(SLICE_STEP, changed[value], 8 * point - 2, 1);
+      end
+    end
+    step[0] = 32'h0000_0004;
+    step[1] = 32'h0031_0001;
+    for (int point = 0; point < 4; point++) begin
+      foreach (loops[value]) begin
+        table_case("table_loop", step, 0, 1, 1, 9);
+        table_run(SLICE_LOOP, loops[value], 38 + 9 * point, 1);
+      end
+    end
+    step[0] = 32'h0000_0001;
+    step[1] = 32'h0061_0005;
+    table_case("table_mask", step, 0, 1, 1, 200);
+    table_run(SLICE_STEP + 12'h004, 32'h0041_0005, 202, 5);
+
+    // the next run takes the mask written during the last one
+    step[1] = 32'h0041_0005;
+    table_case("table_mask_next", step, 0, 1, 1, 200);
+    table_run(SLICE_STEP, 32'd0, 0, 0);
+  endtask
+
+  function automatic int table_index(input logic [11:0] offset);
+    if (offset == SLICE_LOOP) return 16;
+    if (offset == SLICE_PASSES) return 17;
+    return int'(offset - SLICE_STEP) / 4;
+  endfunction
+
+  // Broadcast write of a table register unless it holds the value already.
+  task automatic table_write(input logic [11:0] offset, input logic [31:0] value);
+    if (table_written[table_index(offset)] !== value) apb_write(broadcast_address(offset), value);
+    table_written[table_index(offset)] = value;
+  endtask
+
+  // A run on one FILL0 word of 65,536 slices in every stream, so data never
+  // runs short and the strip never stalls for it.
+  task automatic table_case(input string name, input logic [31:0] step [16], input int first, input int last, input int final_step, input int passes);
+    prepare_case(name, 1'b0);
+    light_checks = 1'b1;
+    brief_checks = 1'b1;
+    for (int index = 0; index <= final_step; index++) table_write(SLICE_STEP + 12'(4 * index), step[index]);
+    table_write(SLICE_LOOP, {12'd0, 4'(final_step), 4'd0, 4'(last), 4'd0, 4'(first)});
+    table_write(SLICE_PASSES, 32'(passes));
+    expand_steps(step, first, last, final_step, passes);
+    shift_total = 0;
+    for (int advance = 0; advance < advance_total; advance++) begin
+      if (step_code[advance][4]) shift_total++;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int stream = 0; stream < 3; stream++) stream_word[3 * lane + stream][0] = {2'd1, 46'd0, 16'hFFFF};
+      for (int index = 0; index < shift_total; index++) begin
+        load_word[lane][index] = '0;
+        unload_word[lane][index] = '0;
+        shift_fails[lane][index] = 1'b0;
+      end
+    end
+    for (int stream = 0; stream < 24; stream++) begin
+      stream_count[stream] = 1;
+      stream_slices[stream] = slices_of(stream, 1);
+    end
+  endtask
+
+  // Start by run_start and write with the setup edge `offset` clocks after
+  // the start. A write posted at an APB edge has its setup edge one APB
+  // clock later, so the write waits whole APB clocks and the start the rest.
+  // Further writes alternate between the old value and the new one, each
+  // meeting the steps at another phase, and the last writes the new one.
+  task automatic table_run(input logic [11:0] offset_written, input logic [31:0] value, input int offset, input int writes);
+    logic [31:0] old_value;
+    longint start_clock;
+    longint setup_clock;
+    longint bound;
+    int apb_clocks;
+    int rises;
+    string state;
+    wait_link(1'b1, 400, {"before the start of case ", case_name});
+    wait_all_idle({"start of case ", case_name});
+    rises = busy_rises;
+    apb_clocks = offset > 10 ? (offset + 9) / 10 - 1 : 0;
+    @(posedge apb_clk);
+    run_active = 1'b1;
+    last_progress = clock;
+    setup_clock = -1;
+    fork
+      begin
+        wait_core(10 * (apb_clocks + 1) - offset);
+        start_clock = clock;
+        start_asks++;
+      end
+      begin
+        repeat (apb_clocks) @(posedge apb_clk);
+        old_value = table_written[table_index(offset_written)];
+        for (int count = writes - 1; count >= 0; count--) begin
+          table_write(offset_written, count % 2 == 0 ? value : old_value);
+          if (setup_clock < 0) setup_clock = apb_setup_clock;
+        end
+      end
+    join
+    bound = COUNT_CLOCKS + 3 * advance_total + END_CLOCKS;
+    while (busy_rises == rises || run_busy) begin
+      @(posedge core_clk);
+      state = busy_rises == rises ? "not yet high" : "still high";
+      if (clock - start_clock > bound) fail($sformatf("case %s: run_busy %s %0d clocks after run_start, after %0d of %0d advances",
+                                                      case_name, state, bound, advance_pointer, advance_total));
+    end
+    finish_case();
+    light_checks = 1'b0;
+    brief_checks = 1'b0;
+    if (busy_rises != rises + 1) fail($sformatf("case %s: run_busy rose %0d times", case_name, busy_rises - rises));
+    if (writes > 0) begin
+      apb_expect(slice_address(7, offset_written), value, {"case ", case_name, ": slice 7 reads back the write during the run"});
+      $display("restart: case %s, %03x written with %08x, first setup edge %0d clocks after run_start, %0d advances", case_name, offset_written, value,
+               setup_clock - start_clock, advance_pointer);
+    end else begin
+      $display("restart: case %s, %0d advances", case_name, advance_pointer);
+    end
   endtask
 
   task automatic core_reset_pulse(input int clocks);
