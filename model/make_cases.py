@@ -29,7 +29,14 @@ Steps, loads and records past the halt are listed as if the run went on.
 
 The runs use their cases in this order, from the bench's reset:
 
-- workload, literal, starve, signature, backpressure: one case.
+- workload, literal, starve, backpressure: one case.
+- signature: signature, then signature_switch and signature_next. In
+  signature_switch every stream holds one FILL0 word of 65,536 slices, and
+  the expected word is held back until 200 clocks after shift 100. The
+  bench writes CTRL = 0 to every slice after 100 shifts, which acts from
+  the next run, so the run ends in signature mode. signature_next writes no
+  CTRL and runs in compare mode on that write, while the bench writes
+  CTRL = 1 to every slice halfway through it.
 - reset_apb: reset_apb, then reset_apb_seed, a signature run in which the
   bench writes load_seed to every slice and cuts the write with an APB
   reset.
@@ -371,6 +378,7 @@ class Case:
         self.sticky = [0] * model.SLICES
         self.maps = None
         self.seeded = None
+        self.late_writes = []
 
 
 def prepare(engine, case, desired):
@@ -700,7 +708,41 @@ def run_signature():
     builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=(0,)), plain(),
                             mask_plain(ones_share=0.3, start_repeat_lanes=(4,)))
     finish(engine, case, builders, {}, rng, unload_maps, noise=0.5)
-    return [case]
+    return [case] + signature_switch(rng, engine, load_maps, unload_maps)
+
+
+SWITCH_SHIFTS = 300
+SWITCH_HOLD = (100, 200)
+
+
+def signature_switch(rng, engine, load_maps, unload_maps):
+    seeds = [0x3C5A7E91 + number for number in range(model.SLICES)]
+    desired = configuration(model.CTRL_SIGNATURE, [step(0, SWITCH_SHIFTS)], loop(0, 0, 0), 0, load_maps, unload_maps,
+                            seeds=seeds)
+    case = Case("signature_switch", "flush")
+    shifts = prepare(engine, case, desired)
+    fill = model.control_word(model.FILL0, 65536)
+    held, clocks = SWITCH_HOLD
+    for number in range(model.SLICES):
+        case.streams[number] = [[fill], [fill], [fill]]
+        case.unloads[number] = [dense(rng) for _ in range(shifts)]
+        case.pauses.append((number << 56) | (model.EXPECTED << 48) | (held << 16) | clocks)
+    case.late_writes = [((model.BROADCAST_WINDOW << 12) | model.CTRL, 0)]
+    conclude(engine, case)
+    for address, data in case.late_writes:
+        engine.write(address, data)
+
+    after = Case("signature_next", "flush")
+    desired = configuration(0, [step(0, 80)], loop(0, 0, 0), 0, load_maps, unload_maps, seeds=seeds)
+    shifts = prepare(engine, after, desired)
+    if any(address & 0xFFC == model.CTRL for address, _ in after.writes):
+        raise RuntimeError("signature_next writes CTRL")
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
+    after.late_writes = [((model.BROADCAST_WINDOW << 12) | model.CTRL, model.CTRL_SIGNATURE)]
+    finish(engine, after, builders, spread_fails(rng, shifts, 2), rng, unload_maps)
+    for address, data in after.late_writes:
+        engine.write(address, data)
+    return [case, after]
 
 
 def run_reset_core():
@@ -1350,6 +1392,8 @@ def replay(cases, reach):
             engine.write(address, data)
         engine.start()
         result = engine.run(case.streams, case.unloads)
+        for address, data in case.late_writes:
+            engine.write(address, data)
         for number in range(model.SLICES):
             ours = result.slices[number]
             theirs = case.result.slices[number]

@@ -260,6 +260,7 @@ module sce_top_tb;
   longint last_progress;
   bit busy_previous;
   int busy_rises;
+  longint start_requested;
   logic [7:0] next_valid;
   logic [15:0] next_stream;
   logic [511:0] next_data;
@@ -1247,6 +1248,7 @@ module sce_top_tb;
     wait_all_idle({"start of case ", case_name});
     @(posedge core_clk);
     run_active = 1'b1;
+    start_requested = clock;
     if (by_command) apb_write(TOP_COMMAND, 32'h1);
     else start_asks++;
     clocks = 0;
@@ -1513,6 +1515,8 @@ module sce_top_tb;
   endtask
 
   task automatic test_signature();
+    int rises;
+    int records;
     set_formatter(1, 8, 1);
     prepare_case("signature", 1'b1);
     for (int slice = 0; slice < 8; slice++) begin
@@ -1527,6 +1531,42 @@ module sce_top_tb;
     apb_write(slice_address(4, SLICE_COMMAND), 32'h2);
     apb_expect(slice_address(4, SLICE_MISR), 32'h1357_9BDF, "MISR after load_seed");
     apb_expect(slice_address(3, SLICE_MISR), misr_expected[3], "MISR of a slice without load_seed");
+
+    // CTRL written to compare mode during a signature run, whose expected
+    // stream stays empty until long after the write
+    prepare_case("signature_switch", 1'b1);
+    if (pause_total != 8) fail($sformatf("case signature_switch has %0d pauses", pause_total));
+    for (int slice = 0; slice < 8; slice++) begin
+      if (!signature_mode[slice]) fail($sformatf("case signature_switch: slice %0d not in signature mode", slice));
+    end
+    rises = busy_rises;
+    start_run(1'b0);
+    while (shifts_seen < pause_shifts[0]) begin
+      @(posedge core_clk);
+      if (clock - last_progress > PROGRESS_LIMIT) fail("signature: stuck before the CTRL write");
+    end
+    apb_write(broadcast_address(SLICE_CTRL), 32'd0);
+    wait_bounded_end(rises);
+    finish_case();
+    apb_expect(broadcast_address(SLICE_CTRL), 32'd0, "CTRL written during the signature run");
+
+    // the next run compares, also after CTRL is written back to signature
+    // mode halfway through it
+    for (int slice = 0; slice < 8; slice++) signature_mode[slice] = 1'b0;
+    prepare_case("signature_next", 1'b1);
+    records = 0;
+    for (int slice = 0; slice < 8; slice++) records += record_count[slice];
+    if (records == 0) fail("case signature_next makes no record");
+    rises = busy_rises;
+    start_run(1'b0);
+    while (shifts_seen < shift_total / 2) begin
+      @(posedge core_clk);
+      if (clock - last_progress > PROGRESS_LIMIT) fail("signature: stuck before the second CTRL write");
+    end
+    apb_write(broadcast_address(SLICE_CTRL), 32'h1);
+    wait_bounded_end(rises);
+    finish_case();
+    apb_expect(broadcast_address(SLICE_CTRL), 32'h1, "CTRL written during the compare run");
   endtask
 
   task automatic test_backpressure();
@@ -1657,6 +1697,18 @@ module sce_top_tb;
     table_run(SLICE_STEP, 32'd0, 0, 0);
   endtask
 
+  task automatic wait_bounded_end(input int rises);
+    longint bound;
+    string state;
+    bound = COUNT_CLOCKS + 3 * advance_total + END_CLOCKS;
+    while (busy_rises == rises || run_busy) begin
+      @(posedge core_clk);
+      state = busy_rises == rises ? "not yet high" : "still high";
+      if (clock - start_requested > bound) fail($sformatf("case %s: run_busy %s %0d clocks after run_start, after %0d of %0d advances",
+                                                          case_name, state, bound, advance_pointer, advance_total));
+    end
+  endtask
+
   function automatic int table_index(input logic [11:0] offset);
     if (offset == SLICE_LOOP) return 16;
     if (offset == SLICE_PASSES) return 17;
@@ -1704,12 +1756,9 @@ module sce_top_tb;
   // meeting the steps at another phase, and the last writes the new one.
   task automatic table_run(input logic [11:0] offset_written, input logic [31:0] value, input int offset, input int writes);
     logic [31:0] old_value;
-    longint start_clock;
     longint setup_clock;
-    longint bound;
     int apb_clocks;
     int rises;
-    string state;
     wait_link(1'b1, 400, {"before the start of case ", case_name});
     wait_all_idle({"start of case ", case_name});
     rises = busy_rises;
@@ -1721,7 +1770,7 @@ module sce_top_tb;
     fork
       begin
         wait_core(10 * (apb_clocks + 1) - offset);
-        start_clock = clock;
+        start_requested = clock;
         start_asks++;
       end
       begin
@@ -1733,13 +1782,7 @@ module sce_top_tb;
         end
       end
     join
-    bound = COUNT_CLOCKS + 3 * advance_total + END_CLOCKS;
-    while (busy_rises == rises || run_busy) begin
-      @(posedge core_clk);
-      state = busy_rises == rises ? "not yet high" : "still high";
-      if (clock - start_clock > bound) fail($sformatf("case %s: run_busy %s %0d clocks after run_start, after %0d of %0d advances",
-                                                      case_name, state, bound, advance_pointer, advance_total));
-    end
+    wait_bounded_end(rises);
     finish_case();
     light_checks = 1'b0;
     brief_checks = 1'b0;
@@ -1747,7 +1790,7 @@ module sce_top_tb;
     if (writes > 0) begin
       apb_expect(slice_address(7, offset_written), value, {"case ", case_name, ": slice 7 reads back the write during the run"});
       $display("restart: case %s, %03x written with %08x, first setup edge %0d clocks after run_start, %0d advances", case_name, offset_written, value,
-               setup_clock - start_clock, advance_pointer);
+               setup_clock - start_requested, advance_pointer);
     end else begin
       $display("restart: case %s, %0d advances", case_name, advance_pointer);
     end
