@@ -1129,7 +1129,8 @@ def live_disable(rng, engine, zero):
 
     # the model's run with the write at one word in each slice against the
     # splice of the two runs
-    first = [shifts // 2 + number // 2 for number in range(model.SLICES)]
+    arrivals = [model.slice_arrival(0, number) for number in range(model.SLICES)]
+    first = [shifts // 2 + arrival - arrivals[0] for arrival in arrivals]
     middle = copy.deepcopy(before)
     result = middle.run(case.streams, case.unloads, [(address, LIVE_WRITE, first)])
     for number in range(model.SLICES):

@@ -336,11 +336,10 @@ class Slice:
 
 # WRITES DURING A RUN
 
-# Request stage of the configuration bus that drives each slice pair: the
-# access reaches slices 0 and 1 one clock after the issue edge, and each
-# pair further east one clock later.
+# A write reaches every slice in the same clock, four clocks after the
+# issue edge.
 def slice_arrival(issue_edge, number):
-    return issue_edge + 1 + number // 2
+    return issue_edge + 4
 
 
 # A disable write sampled at the slice at edge `arrival` applies to every

@@ -143,8 +143,7 @@ class Engine(unittest.TestCase):
         self.assertEqual(engine.read(0xF028), 0)
 
     def test_write_timing(self):
-        self.assertEqual([model.slice_arrival(100, number) for number in range(8)],
-                         [101, 101, 102, 102, 103, 103, 104, 104])
+        self.assertEqual([model.slice_arrival(100, number) for number in range(8)], [104] * 8)
         self.assertEqual(model.first_affected(103, [100, 101, 102, 103, 104]), 3)
         self.assertEqual(model.first_affected(90, [100, 101]), 0)
         self.assertEqual(model.first_affected(110, [100, 101]), 2)

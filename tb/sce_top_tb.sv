@@ -2570,9 +2570,9 @@ module sce_top_tb;
 
   // Disable write during a run. The case files hold the records of the run
   // with the value before the write, those of disable_live_after the same
-  // run with the value after it. The write reaches slice k at edge
-  // issue + 1 + k/2 and applies to every unload word sampled at its port at
-  // that edge or later. The issue edge is the third or the fourth core edge
+  // run with the value after it. The write reaches every slice at edge
+  // issue + 4 and applies to every unload word sampled at its port at that
+  // edge or later. The issue edge is the third or the fourth core edge
   // after the setup edge, as the crossing lands, and one of the two must
   // explain the records of all eight slices.
   task automatic live_disable_run();
@@ -2625,7 +2625,7 @@ module sce_top_tb;
     for (int landing = 0; landing < 2; landing++) begin
       misses[landing] = 0;
       for (int slice = 0; slice < 8; slice++) begin
-        arrival = access_clock + 3 + landing + 1 + slice / 2;
+        arrival = access_clock + 3 + landing + 4;
         first[landing][slice] = shift_total;
         for (int index = shift_total - 1; index >= 0; index--) begin
           if (unload_clock[slice][index] + 1 >= arrival) first[landing][slice] = index;
