@@ -167,6 +167,7 @@ module sce_top_tb;
   logic [87:0] script_line [SCRIPT_DEPTH];
   logic [31:0] seeded_misr [8][SHIFT_DEPTH + 1];
   logic [31:0] table_written [18];
+  bit table_known [18];
   string case_name;
 
   // FILE BUFFERS
@@ -176,7 +177,7 @@ module sce_top_tb;
   logic [47:0] file_register [REGISTER_DEPTH];
   logic [63:0] file_count [COUNT_LINES];
   logic [63:0] file_pause [PAUSE_DEPTH];
-  logic [31:0] file_misr [SHIFT_DEPTH + 1];
+  logic [35:0] file_misr [SHIFT_DEPTH + 1];
 
   // SETTINGS FROM THE TEST
   real period_ns;
@@ -543,11 +544,11 @@ module sce_top_tb;
     for (int slice = 0; slice < 8; slice++) begin
       path = $sformatf("%s/%s/seeded%0d.hex", case_folder, name, slice);
       need_file(path);
-      for (int index = 0; index <= SHIFT_DEPTH; index++) file_misr[index] = 'x;
+      for (int index = 0; index <= SHIFT_DEPTH; index++) file_misr[index] = 36'hF_0000_0000;
       $readmemh(path, file_misr);
       for (int index = 0; index <= shift_total; index++) begin
-        if ($isunknown(file_misr[index])) fail($sformatf("case %s: seeded%0d.hex has fewer than %0d lines", name, slice, shift_total + 1));
-        seeded_misr[slice][index] = file_misr[index];
+        if (file_misr[index][35:32] != 4'd0) fail($sformatf("case %s: seeded%0d.hex has fewer than %0d lines", name, slice, shift_total + 1));
+        seeded_misr[slice][index] = file_misr[index][31:0];
       end
     end
   endtask
@@ -1669,7 +1670,7 @@ module sce_top_tb;
       halt_enable[slice] = 1'b0;
     end
     for (int index = 0; index < 16; index++) step[index] = 32'd0;
-    foreach (table_written[index]) table_written[index] = 'x;
+    foreach (table_known[index]) table_known[index] = 1'b0;
     step[0] = 32'h0000_0027;
     step[1] = 32'h0031_0004;
     for (int point = 0; point < 7; point++) begin
@@ -1717,8 +1718,9 @@ module sce_top_tb;
 
   // Broadcast write of a table register unless it holds the value already.
   task automatic table_write(input logic [11:0] offset, input logic [31:0] value);
-    if (table_written[table_index(offset)] !== value) apb_write(broadcast_address(offset), value);
+    if (!table_known[table_index(offset)] || table_written[table_index(offset)] != value) apb_write(broadcast_address(offset), value);
     table_written[table_index(offset)] = value;
+    table_known[table_index(offset)] = 1'b1;
   endtask
 
   // A run on one FILL0 word of 65,536 slices in every stream, so data never
