@@ -16,6 +16,11 @@ Every case folder holds the files of the verification contract and three more:
   with those strobes, op 2 reads and expects (prdata & mask) == data with
   pslverr low, op f ends the script.
 
+Cases whose run meets a load_seed hold seeded<k>.hex as well: line j is
+the MISR of slice k at the end of the run if the load_seed meets unload
+word j, so that word is the first compressed after the seed (8 hex
+digits, one line more than the run has shifts).
+
 A stream or record file without entries holds one zero line, which counts.hex
 does not count. In a halt case line 50 of counts.hex is one more than the
 index of the shift whose fail raised the first halt request. Records of the
@@ -24,7 +29,17 @@ Steps, loads and records past the halt are listed as if the run went on.
 
 The runs use their cases in this order, from the bench's reset:
 
-- workload, literal, starve, signature, reset_apb, backpressure: one case.
+- workload, literal, starve, backpressure: one case.
+- signature: signature, then signature_switch and signature_next. In
+  signature_switch every stream holds one FILL0 word of 65,536 slices, and
+  the expected word is held back until 200 clocks after shift 100. The
+  bench writes CTRL = 0 to every slice after 100 shifts, which acts from
+  the next run, so the run ends in signature mode. signature_next writes no
+  CTRL and runs in compare mode on that write, while the bench writes
+  CTRL = 1 to every slice halfway through it.
+- reset_apb: reset_apb, then reset_apb_seed, a signature run in which the
+  bench writes load_seed to every slice and cuts the write with an APB
+  reset.
 - halt: halt_0 to halt_11 and disable_quiet, each after a FLUSH but the
   first. halt_0 fails in every slice at once, halt_1 to halt_8 in slice 0
   to 7 while shifting, halt_9 in slice 3 while its lane is starved, halt_10
@@ -362,6 +377,8 @@ class Case:
         self.misr = [model.SEED_RESET] * model.SLICES
         self.sticky = [0] * model.SLICES
         self.maps = None
+        self.seeded = None
+        self.late_writes = []
 
 
 def prepare(engine, case, desired):
@@ -691,7 +708,41 @@ def run_signature():
     builders = builders_for(rng, engine, shifts, plain(start_repeat_lanes=(0,)), plain(),
                             mask_plain(ones_share=0.3, start_repeat_lanes=(4,)))
     finish(engine, case, builders, {}, rng, unload_maps, noise=0.5)
-    return [case]
+    return [case] + signature_switch(rng, engine, load_maps, unload_maps)
+
+
+SWITCH_SHIFTS = 300
+SWITCH_HOLD = (100, 200)
+
+
+def signature_switch(rng, engine, load_maps, unload_maps):
+    seeds = [0x3C5A7E91 + number for number in range(model.SLICES)]
+    desired = configuration(model.CTRL_SIGNATURE, [step(0, SWITCH_SHIFTS)], loop(0, 0, 0), 0, load_maps, unload_maps,
+                            seeds=seeds)
+    case = Case("signature_switch", "flush")
+    shifts = prepare(engine, case, desired)
+    fill = model.control_word(model.FILL0, 65536)
+    held, clocks = SWITCH_HOLD
+    for number in range(model.SLICES):
+        case.streams[number] = [[fill], [fill], [fill]]
+        case.unloads[number] = [dense(rng) for _ in range(shifts)]
+        case.pauses.append((number << 56) | (model.EXPECTED << 48) | (held << 16) | clocks)
+    case.late_writes = [((model.BROADCAST_WINDOW << 12) | model.CTRL, 0)]
+    conclude(engine, case)
+    for address, data in case.late_writes:
+        engine.write(address, data)
+
+    after = Case("signature_next", "flush")
+    desired = configuration(0, [step(0, 80)], loop(0, 0, 0), 0, load_maps, unload_maps, seeds=seeds)
+    shifts = prepare(engine, after, desired)
+    if any(address & 0xFFC == model.CTRL for address, _ in after.writes):
+        raise RuntimeError("signature_next writes CTRL")
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
+    after.late_writes = [((model.BROADCAST_WINDOW << 12) | model.CTRL, model.CTRL_SIGNATURE)]
+    finish(engine, after, builders, spread_fails(rng, shifts, 2), rng, unload_maps)
+    for address, data in after.late_writes:
+        engine.write(address, data)
+    return [case, after]
 
 
 def run_reset_core():
@@ -736,7 +787,38 @@ def run_reset_apb():
     shifts = prepare(engine, case, desired)
     builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
     finish(engine, case, builders, spread_fails(rng, shifts, 4), rng, unload_maps)
-    return [case]
+    return [case, seed_case(rng, engine, load_maps, unload_maps)]
+
+
+SEED_SHIFTS = 400
+SEED_WRITE = 0x2
+
+
+def seed_case(rng, engine, load_maps, unload_maps):
+    seeds = [0x2468ACE1 ^ (0x01010101 * number) for number in range(model.SLICES)]
+    desired = configuration(model.CTRL_SIGNATURE, [step(0, SEED_SHIFTS)], loop(0, 0, 0), 0, load_maps, unload_maps,
+                            seeds=seeds)
+    case = Case("reset_apb_seed", "flush")
+    shifts = prepare(engine, case, desired)
+    before = copy.deepcopy(engine)
+    builders = builders_for(rng, engine, shifts, plain(), plain(), mask_plain())
+    finish(engine, case, builders, {}, rng, unload_maps, noise=0.5)
+    check_rate(case)
+    case.seeded = [model.seeded_signatures(engine.slices[number].seed, engine.slices[number].poly,
+                                           case.result.slices[number].compressed)
+                   for number in range(model.SLICES)]
+
+    # Each MISR must name its word alone, and the model's run with the
+    # write at one word must give the same value.
+    address = (model.BROADCAST_WINDOW << 12) | model.COMMAND
+    first = [shifts // 2 + number for number in range(model.SLICES)]
+    result = copy.deepcopy(before).run(case.streams, case.unloads, [(address, SEED_WRITE, first)])
+    for number in range(model.SLICES):
+        if len(set(case.seeded[number])) != shifts + 1:
+            raise RuntimeError("reset_apb_seed slice %d: two words give the same MISR" % number)
+        if result.slices[number].misr != case.seeded[number][first[number]]:
+            raise RuntimeError("reset_apb_seed slice %d: the load_seed during the run differs" % number)
+    return case
 
 
 def run_backpressure():
@@ -1047,7 +1129,8 @@ def live_disable(rng, engine, zero):
 
     # the model's run with the write at one word in each slice against the
     # splice of the two runs
-    first = [shifts // 2 + number // 2 for number in range(model.SLICES)]
+    arrivals = [model.slice_arrival(0, number) for number in range(model.SLICES)]
+    first = [shifts // 2 + arrival - arrivals[0] for arrival in arrivals]
     middle = copy.deepcopy(before)
     result = middle.run(case.streams, case.unloads, [(address, LIVE_WRITE, first)])
     for number in range(model.SLICES):
@@ -1290,6 +1373,9 @@ def write_case(folder, case):
     counts.append(result.halt_limit if result else 0)
     write_lines(os.path.join(path, "counts.hex"), counts, 16)
     write_lines(os.path.join(path, "steps.hex"), result.steps if result else [], 2)
+    if case.seeded:
+        for number in range(model.SLICES):
+            write_lines(os.path.join(path, "seeded%d.hex" % number), case.seeded[number], 8)
 
 
 # REACH CHECK
@@ -1307,6 +1393,8 @@ def replay(cases, reach):
             engine.write(address, data)
         engine.start()
         result = engine.run(case.streams, case.unloads)
+        for address, data in case.late_writes:
+            engine.write(address, data)
         for number in range(model.SLICES):
             ours = result.slices[number]
             theirs = case.result.slices[number]

@@ -336,11 +336,10 @@ class Slice:
 
 # WRITES DURING A RUN
 
-# Request stage of the configuration bus that drives each slice pair: the
-# access reaches slices 0 and 1 one clock after the issue edge, and each
-# pair further east one clock later.
+# A write reaches every slice in the same clock, four clocks after the
+# issue edge.
 def slice_arrival(issue_edge, number):
-    return issue_edge + 1 + number // 2
+    return issue_edge + 4
 
 
 # A disable write sampled at the slice at edge `arrival` applies to every
@@ -352,7 +351,20 @@ def first_affected(arrival, sample_edges):
     return len(sample_edges)
 
 
-RUN_WRITES = (DISABLE_LO, DISABLE_HI)
+RUN_WRITES = (DISABLE_LO, DISABLE_HI, COMMAND)
+
+
+# MISR at the end of a run when a load_seed meets word `first` of the words
+# that the run compresses, for every `first`. The seed wins, so the word
+# it meets is the first one compressed after it.
+def seeded_signatures(seed, poly, words):
+    result = []
+    for first in range(len(words) + 1):
+        misr = seed
+        for word in words[first:]:
+            misr = misr_step(misr, poly, word, 0)
+        result.append(misr)
+    return result
 
 
 # RUN RESULTS
@@ -363,6 +375,7 @@ class SliceResult:
         self.unloads = []
         self.records = []
         self.record_shifts = []
+        self.compressed = []
         self.misr = 0
         self.sticky = 0
 
@@ -507,6 +520,7 @@ class Engine:
                 mask = decoded[MASK][index]
                 if unit.signature():
                     unit.misr = misr_step(unit.misr, unit.poly, logical, mask, unit.disable)
+                    slice_result.compressed.append(logical & ~(mask | unit.disable) & MASK64)
                     continue
                 fail = fail_vector(logical, decoded[EXPECTED][index], mask, unit.disable)
                 if not fail:

@@ -20,6 +20,15 @@ module sce_top_tb;
   localparam longint PROGRESS_LIMIT = 6000;
   localparam int LIVE_SHIFTS = 1000;
   localparam int LIVE_OFFSET = 4;
+  localparam real CUT_NS [3] = '{6.0, 13.0, 21.0};
+  // A run on data that never runs short ends within COUNT_CLOCKS plus three
+  // clocks an advance plus END_CLOCKS of run_start. Three clocks is the
+  // slowest advance, under the every-third-clock rule near the end of a run.
+  // The start and advance pipelines, the longest formatter round trip, the
+  // compare and the busy registers take less than END_CLOCKS.
+  localparam int COUNT_CLOCKS = 42;
+  localparam int END_CLOCKS = 30;
+  localparam int SEED_EDGES [2] = '{2, 12};
 
   // TOP ADDRESSES
   localparam logic [15:0] TOP_ID = 16'h0000;
@@ -156,6 +165,9 @@ module sce_top_tb;
   int pause_shifts [PAUSE_DEPTH];
   int pause_clocks [PAUSE_DEPTH];
   logic [87:0] script_line [SCRIPT_DEPTH];
+  logic [31:0] seeded_misr [8][SHIFT_DEPTH + 1];
+  logic [31:0] table_written [18];
+  bit table_known [18];
   string case_name;
 
   // FILE BUFFERS
@@ -165,6 +177,7 @@ module sce_top_tb;
   logic [47:0] file_register [REGISTER_DEPTH];
   logic [63:0] file_count [COUNT_LINES];
   logic [63:0] file_pause [PAUSE_DEPTH];
+  logic [35:0] file_misr [SHIFT_DEPTH + 1];
 
   // SETTINGS FROM THE TEST
   real period_ns;
@@ -247,6 +260,8 @@ module sce_top_tb;
   longint window_last_clock;
   longint last_progress;
   bit busy_previous;
+  int busy_rises;
+  longint start_requested;
   logic [7:0] next_valid;
   logic [15:0] next_stream;
   logic [511:0] next_data;
@@ -524,6 +539,20 @@ module sce_top_tb;
              record_count[0], record_count[1], record_count[2], record_count[3], record_count[4], record_count[5], record_count[6], record_count[7], halt_expected);
   endtask
 
+  task automatic load_seeded(input string name);
+    string path;
+    for (int slice = 0; slice < 8; slice++) begin
+      path = $sformatf("%s/%s/seeded%0d.hex", case_folder, name, slice);
+      need_file(path);
+      for (int index = 0; index <= SHIFT_DEPTH; index++) file_misr[index] = 36'hF_0000_0000;
+      $readmemh(path, file_misr);
+      for (int index = 0; index <= shift_total; index++) begin
+        if (file_misr[index][35:32] != 4'd0) fail($sformatf("case %s: seeded%0d.hex has fewer than %0d lines", name, slice, shift_total + 1));
+        seeded_misr[slice][index] = file_misr[index][31:0];
+      end
+    end
+  endtask
+
   // Cases written by the bench itself have no files.
   task automatic clear_case(input string name);
     case_name = name;
@@ -578,6 +607,7 @@ module sce_top_tb;
     window_last_clock = -1;
     last_progress = 0;
     busy_previous = 1'b0;
+    busy_rises = 0;
     next_valid = '0;
     next_stream = '0;
     next_data = '0;
@@ -953,6 +983,7 @@ module sce_top_tb;
     else ready_low_clocks = 0;
     if (!pat_engine_ready && ready_previous) ready_falls++;
     ready_previous = pat_engine_ready;
+    if (run_busy && !busy_previous) busy_rises++;
     busy_previous = run_busy;
     load_previous = fmt_load;
   end
@@ -1218,6 +1249,7 @@ module sce_top_tb;
     wait_all_idle({"start of case ", case_name});
     @(posedge core_clk);
     run_active = 1'b1;
+    start_requested = clock;
     if (by_command) apb_write(TOP_COMMAND, 32'h1);
     else start_asks++;
     clocks = 0;
@@ -1484,6 +1516,8 @@ module sce_top_tb;
   endtask
 
   task automatic test_signature();
+    int rises;
+    int records;
     set_formatter(1, 8, 1);
     prepare_case("signature", 1'b1);
     for (int slice = 0; slice < 8; slice++) begin
@@ -1498,6 +1532,42 @@ module sce_top_tb;
     apb_write(slice_address(4, SLICE_COMMAND), 32'h2);
     apb_expect(slice_address(4, SLICE_MISR), 32'h1357_9BDF, "MISR after load_seed");
     apb_expect(slice_address(3, SLICE_MISR), misr_expected[3], "MISR of a slice without load_seed");
+
+    // CTRL written to compare mode during a signature run, whose expected
+    // stream stays empty until long after the write
+    prepare_case("signature_switch", 1'b1);
+    if (pause_total != 8) fail($sformatf("case signature_switch has %0d pauses", pause_total));
+    for (int slice = 0; slice < 8; slice++) begin
+      if (!signature_mode[slice]) fail($sformatf("case signature_switch: slice %0d not in signature mode", slice));
+    end
+    rises = busy_rises;
+    start_run(1'b0);
+    while (shifts_seen < pause_shifts[0]) begin
+      @(posedge core_clk);
+      if (clock - last_progress > PROGRESS_LIMIT) fail("signature: stuck before the CTRL write");
+    end
+    apb_write(broadcast_address(SLICE_CTRL), 32'd0);
+    wait_bounded_end(rises);
+    finish_case();
+    apb_expect(broadcast_address(SLICE_CTRL), 32'd0, "CTRL written during the signature run");
+
+    // the next run compares, also after CTRL is written back to signature
+    // mode halfway through it
+    for (int slice = 0; slice < 8; slice++) signature_mode[slice] = 1'b0;
+    prepare_case("signature_next", 1'b1);
+    records = 0;
+    for (int slice = 0; slice < 8; slice++) records += record_count[slice];
+    if (records == 0) fail("case signature_next makes no record");
+    rises = busy_rises;
+    start_run(1'b0);
+    while (shifts_seen < shift_total / 2) begin
+      @(posedge core_clk);
+      if (clock - last_progress > PROGRESS_LIMIT) fail("signature: stuck before the second CTRL write");
+    end
+    apb_write(broadcast_address(SLICE_CTRL), 32'h1);
+    wait_bounded_end(rises);
+    finish_case();
+    apb_expect(broadcast_address(SLICE_CTRL), 32'h1, "CTRL written during the compare run");
   endtask
 
   task automatic test_backpressure();
@@ -1509,9 +1579,14 @@ module sce_top_tb;
 
   task automatic test_restart();
     logic [31:0] status;
+    logic [31:0] step [16];
+    logic [31:0] changed [2];
+    logic [31:0] loops [2];
     int quiet_clocks;
     int idle_reads;
     int flushing_reads;
+    changed = '{32'h0000_003B, 32'h0000_0013};
+    loops = '{32'h0001_0101, 32'h0001_0000};
     set_formatter(1, 8, 1);
     prepare_case("restart_a", 1'b1);
     if (!halt_expected) fail("case restart_a does not halt");
@@ -1586,6 +1661,141 @@ module sce_top_tb;
     end
     $display("restart: %0d status reads before the flush, %0d after", idle_reads, flushing_reads);
     if (idle_reads == 0 || flushing_reads == 0) fail("restart: the status reads did not span the flush");
+
+    // step count, loop range and step mask written during a run
+    set_formatter(1, 8, 0);
+    apb_write(broadcast_address(SLICE_CTRL), 32'd0);
+    for (int slice = 0; slice < 8; slice++) begin
+      signature_mode[slice] = 1'b0;
+      halt_enable[slice] = 1'b0;
+    end
+    for (int index = 0; index < 16; index++) step[index] = 32'd0;
+    foreach (table_known[index]) table_known[index] = 1'b0;
+    step[0] = 32'h0000_0027;
+    step[1] = 32'h0031_0004;
+    for (int point = 0; point < 7; point++) begin
+      foreach (changed[value]) begin
+        table_case("table_count", step, 0, 0, 1, 0);
+        table_run(SLICE_STEP, changed[value], 8 * point - 2, 1);
+      end
+    end
+    step[0] = 32'h0000_0004;
+    step[1] = 32'h0031_0001;
+    for (int point = 0; point < 4; point++) begin
+      foreach (loops[value]) begin
+        table_case("table_loop", step, 0, 1, 1, 9);
+        table_run(SLICE_LOOP, loops[value], 38 + 9 * point, 1);
+      end
+    end
+    step[0] = 32'h0000_0001;
+    step[1] = 32'h0061_0005;
+    table_case("table_mask", step, 0, 1, 1, 200);
+    table_run(SLICE_STEP + 12'h004, 32'h0041_0005, 202, 5);
+
+    // the next run takes the mask written during the last one
+    step[1] = 32'h0041_0005;
+    table_case("table_mask_next", step, 0, 1, 1, 200);
+    table_run(SLICE_STEP, 32'd0, 0, 0);
+  endtask
+
+  task automatic wait_bounded_end(input int rises);
+    longint bound;
+    string state;
+    bound = COUNT_CLOCKS + 3 * advance_total + END_CLOCKS;
+    while (busy_rises == rises || run_busy) begin
+      @(posedge core_clk);
+      state = busy_rises == rises ? "not yet high" : "still high";
+      if (clock - start_requested > bound) fail($sformatf("case %s: run_busy %s %0d clocks after run_start, after %0d of %0d advances",
+                                                          case_name, state, bound, advance_pointer, advance_total));
+    end
+  endtask
+
+  function automatic int table_index(input logic [11:0] offset);
+    if (offset == SLICE_LOOP) return 16;
+    if (offset == SLICE_PASSES) return 17;
+    return int'(offset - SLICE_STEP) / 4;
+  endfunction
+
+  // Broadcast write of a table register unless it holds the value already.
+  task automatic table_write(input logic [11:0] offset, input logic [31:0] value);
+    if (!table_known[table_index(offset)] || table_written[table_index(offset)] != value) apb_write(broadcast_address(offset), value);
+    table_written[table_index(offset)] = value;
+    table_known[table_index(offset)] = 1'b1;
+  endtask
+
+  // A run on one FILL0 word of 65,536 slices in every stream, so data never
+  // runs short and the strip never stalls for it.
+  task automatic table_case(input string name, input logic [31:0] step [16], input int first, input int last, input int final_step, input int passes);
+    prepare_case(name, 1'b0);
+    light_checks = 1'b1;
+    brief_checks = 1'b1;
+    for (int index = 0; index <= final_step; index++) table_write(SLICE_STEP + 12'(4 * index), step[index]);
+    table_write(SLICE_LOOP, {12'd0, 4'(final_step), 4'd0, 4'(last), 4'd0, 4'(first)});
+    table_write(SLICE_PASSES, 32'(passes));
+    expand_steps(step, first, last, final_step, passes);
+    shift_total = 0;
+    for (int advance = 0; advance < advance_total; advance++) begin
+      if (step_code[advance][4]) shift_total++;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int stream = 0; stream < 3; stream++) stream_word[3 * lane + stream][0] = {2'd1, 46'd0, 16'hFFFF};
+      for (int index = 0; index < shift_total; index++) begin
+        load_word[lane][index] = '0;
+        unload_word[lane][index] = '0;
+        shift_fails[lane][index] = 1'b0;
+      end
+    end
+    for (int stream = 0; stream < 24; stream++) begin
+      stream_count[stream] = 1;
+      stream_slices[stream] = slices_of(stream, 1);
+    end
+  endtask
+
+  // Start by run_start and write with the setup edge `offset` clocks after
+  // the start. A write posted at an APB edge has its setup edge one APB
+  // clock later, so the write waits whole APB clocks and the start the rest.
+  // Further writes alternate between the old value and the new one, each
+  // meeting the steps at another phase, and the last writes the new one.
+  task automatic table_run(input logic [11:0] offset_written, input logic [31:0] value, input int offset, input int writes);
+    logic [31:0] old_value;
+    longint setup_clock;
+    int apb_clocks;
+    int rises;
+    wait_link(1'b1, 400, {"before the start of case ", case_name});
+    wait_all_idle({"start of case ", case_name});
+    rises = busy_rises;
+    apb_clocks = offset > 10 ? (offset + 9) / 10 - 1 : 0;
+    @(posedge apb_clk);
+    run_active = 1'b1;
+    last_progress = clock;
+    setup_clock = -1;
+    fork
+      begin
+        wait_core(10 * (apb_clocks + 1) - offset);
+        start_requested = clock;
+        start_asks++;
+      end
+      begin
+        repeat (apb_clocks) @(posedge apb_clk);
+        old_value = table_written[table_index(offset_written)];
+        for (int count = writes - 1; count >= 0; count--) begin
+          table_write(offset_written, count % 2 == 0 ? value : old_value);
+          if (setup_clock < 0) setup_clock = apb_setup_clock;
+        end
+      end
+    join
+    wait_bounded_end(rises);
+    finish_case();
+    light_checks = 1'b0;
+    brief_checks = 1'b0;
+    if (busy_rises != rises + 1) fail($sformatf("case %s: run_busy rose %0d times", case_name, busy_rises - rises));
+    if (writes > 0) begin
+      apb_expect(slice_address(7, offset_written), value, {"case ", case_name, ": slice 7 reads back the write during the run"});
+      $display("restart: case %s, %03x written with %08x, first setup edge %0d clocks after run_start, %0d advances", case_name, offset_written, value,
+               setup_clock - start_requested, advance_pointer);
+    end else begin
+      $display("restart: case %s, %0d advances", case_name, advance_pointer);
+    end
   endtask
 
   task automatic core_reset_pulse(input int clocks);
@@ -1749,6 +1959,11 @@ module sce_top_tb;
     apb_expect(slice_address(1, SLICE_DISABLE_LO), 32'h3C3C_5A5A, "DISABLE_LO written first after the APB reset");
     apb_expect(slice_address(1, SLICE_DISABLE_HI), written_value(1, SLICE_DISABLE_HI, 32'd0), "DISABLE_HI after the APB reset at idle");
 
+    // load_seed, START and FLUSH cut by an APB reset
+    cut_seed_run();
+    foreach (CUT_NS[cut]) cut_start_run(CUT_NS[cut]);
+    foreach (CUT_NS[cut]) cut_flush(CUT_NS[cut]);
+
     // writes meeting a short core reset at several phases
     send_enable = 1'b0;
     for (int phase = 0; phase < 6; phase++) begin
@@ -1823,6 +2038,115 @@ module sce_top_tb;
     wait_link(1'b1, 400, "after the core resets");
     wait_full_credits("after the core resets");
     apb_expect(TOP_STATUS, 32'h1C, "STATUS after the core resets");
+  endtask
+
+  // The reset falls `cut_ns` after the edge at which the APB slave takes the
+  // write, and the master drops apb_psel. By then the core has performed the
+  // write, so it must take effect exactly once.
+  task automatic cut_write(input logic [15:0] address, input logic [31:0] data, input real cut_ns, output longint setup_clock);
+    logic [31:0] read_data;
+    bit error;
+    fork
+      begin
+        apb_transfer(1'b1, address, data, 4'hF, read_data, error);
+      end
+      begin
+        @(posedge apb_psel);
+        @(posedge apb_clk);
+        #(cut_ns);
+        apb_rst_n = 1'b0;
+      end
+    join
+    setup_clock = apb_setup_clock;
+    if (!apb_abort) fail($sformatf("the APB reset %0.1f ns after the setup edge did not meet the write to %04x", cut_ns, address));
+    repeat (4) @(posedge apb_clk);
+    #2.0;
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic cut_start_run(input real cut_ns);
+    logic [31:0] step [16];
+    logic [31:0] status;
+    longint setup_clock;
+    int rises;
+    prepare_case("cut_start", 1'b0);
+    light_checks = 1'b1;
+    for (int index = 0; index < 16; index++) step[index] = 32'd0;
+    step[0] = 32'h0091_003B;
+    apb_write(broadcast_address(SLICE_STEP), step[0]);
+    apb_write(broadcast_address(SLICE_LOOP), 32'd0);
+    apb_write(broadcast_address(SLICE_PASSES), 32'd0);
+    apb_write(TOP_COMMAND, 32'h4);
+    expand_steps(step, 0, 0, 0, 0);
+    wait_link(1'b1, 400, "before the cut START");
+    wait_all_idle("before the cut START");
+    rises = busy_rises;
+    @(posedge core_clk);
+    run_active = 1'b1;
+    last_progress = clock;
+    cut_write(TOP_COMMAND, 32'h1, cut_ns, setup_clock);
+    apb_read(TOP_STATUS, status);
+    if (status[5]) fail($sformatf("START cut %0.1f ns after its setup edge: STATUS %08x shows start_ignored, so the write was performed again", cut_ns, status));
+    finish_case();
+    light_checks = 1'b0;
+    if (busy_rises != rises + 1) fail($sformatf("START cut %0.1f ns after its setup edge: run_busy rose %0d times", cut_ns, busy_rises - rises));
+    $display("reset_apb: START cut %0.1f ns after its setup edge started one run of %0d advances, start_ignored 0", cut_ns, advance_pointer);
+  endtask
+
+  task automatic cut_flush(input real cut_ns);
+    longint setup_clock;
+    int falls;
+    send_enable = 1'b0;
+    wait_full_credits("before the cut FLUSH");
+    falls = ready_falls;
+    flushing = 1'b1;
+    cut_write(TOP_COMMAND, 32'h2, cut_ns, setup_clock);
+    wait_link(1'b1, 400, "after the cut FLUSH");
+    wait_core(100);
+    flushing = 1'b0;
+    if (ready_falls != falls + 1) fail($sformatf("FLUSH cut %0.1f ns after its setup edge took pat_engine_ready low %0d times", cut_ns, ready_falls - falls));
+    wait_full_credits("after the cut FLUSH");
+    $display("reset_apb: FLUSH cut %0.1f ns after its setup edge took pat_engine_ready low once", cut_ns);
+  endtask
+
+  // A load_seed to every slice in the middle of a signature run, cut by an
+  // APB reset. The MISR must hold every word from one word on, and that
+  // word must be sampled within SEED_EDGES of the setup edge: the write is
+  // issued three or four clocks after that edge and reaches every slice
+  // within four more. A write performed again in each clock of the
+  // responder's reset moves the word by more than ten clocks.
+  task automatic cut_seed_run();
+    logic [31:0] data;
+    longint setup_clock;
+    longint sample_edge;
+    int word;
+    set_formatter(3, 3, 0);
+    prepare_case("reset_apb_seed", 1'b1);
+    load_seeded("reset_apb_seed");
+    light_checks = 1'b1;
+    for (int slice = 0; slice < 8; slice++) unload_driven[slice] = 0;
+    start_run(1'b0);
+    while (shifts_seen < shift_total / 3) begin
+      @(posedge core_clk);
+      if (clock - last_progress > PROGRESS_LIMIT) fail("reset_apb: stuck before the load_seed");
+    end
+    cut_write(broadcast_address(SLICE_COMMAND), 32'h2, CUT_NS[1], setup_clock);
+    finish_case();
+    light_checks = 1'b0;
+    for (int slice = 0; slice < 8; slice++) begin
+      apb_read(slice_address(slice, SLICE_MISR), data);
+      word = -1;
+      for (int index = 0; index <= shift_total; index++) begin
+        if (seeded_misr[slice][index] == data) word = index;
+      end
+      if (word < 0 || word >= shift_total) fail($sformatf("slice %0d: MISR %08x after a load_seed cut by an APB reset fits no load_seed within the run", slice, data));
+      sample_edge = unload_clock[slice][word] + 1;
+      $display("reset_apb: slice %0d MISR %08x holds the words from %0d on, the first sampled %0d clocks after the setup edge of the cut load_seed",
+               slice, data, word, sample_edge - setup_clock);
+      if (sample_edge - setup_clock < SEED_EDGES[0] || sample_edge - setup_clock > SEED_EDGES[1])
+        fail($sformatf("slice %0d: the MISR leaves out the words sampled up to %0d clocks after the setup edge of the cut load_seed, outside %0d to %0d",
+                       slice, sample_edge - 1 - setup_clock, SEED_EDGES[0], SEED_EDGES[1]));
+    end
   endtask
 
   function automatic logic [31:0] misr_seed_of(input int slice);
@@ -2248,9 +2572,9 @@ module sce_top_tb;
 
   // Disable write during a run. The case files hold the records of the run
   // with the value before the write, those of disable_live_after the same
-  // run with the value after it. The write reaches slice k at edge
-  // issue + 1 + k/2 and applies to every unload word sampled at its port at
-  // that edge or later. The issue edge is the third or the fourth core edge
+  // run with the value after it. The write reaches every slice at edge
+  // issue + 4 and applies to every unload word sampled at its port at that
+  // edge or later. The issue edge is the third or the fourth core edge
   // after the setup edge, as the crossing lands, and one of the two must
   // explain the records of all eight slices.
   task automatic live_disable_run();
@@ -2303,7 +2627,7 @@ module sce_top_tb;
     for (int landing = 0; landing < 2; landing++) begin
       misses[landing] = 0;
       for (int slice = 0; slice < 8; slice++) begin
-        arrival = access_clock + 3 + landing + 1 + slice / 2;
+        arrival = access_clock + 3 + landing + 4;
         first[landing][slice] = shift_total;
         for (int index = shift_total - 1; index >= 0; index--) begin
           if (unload_clock[slice][index] + 1 >= arrival) first[landing][slice] = index;
