@@ -410,6 +410,15 @@ specification, section Compare and signature. Release 1.0 has no
 ignore writes. ``ID`` reads the same in both releases, so software that
 needs to tell them apart writes a ``DISABLE`` register and reads it back.
 
+Writes of ``STEP``, ``LOOP`` and ``PASSES`` are ignored while a run steps
+through the table, and such a write still completes without an error. At
+the top's ports, with ``run_start`` high in clock ``r`` and ``E`` the first
+``core_clk`` edge after the ``apb_clk`` edge at which the APB slave takes
+the write (section Compare disable during a run), the write is taken into
+the table when ``E`` is at most ``r - 4`` and ignored when ``E`` is at
+least ``r - 2``. With ``E`` at ``r - 3`` either can happen, and every slice
+does the same. After the run's last advance the table takes writes again.
+
 Where a command and the hardware meet on one register in one clock, a fail
 wins over ``clear_sticky`` and an error wins over ``clear_errors``, so no event
 is lost; ``load_seed`` wins over an unload word. A slice is idle when its
