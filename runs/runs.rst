@@ -368,3 +368,12 @@ record beside this table.
      - 0
      - slice 0 (36 of 144 windows); top passes
      - slice 5,982.7 (cells); 349 cells added
+   * - :doc:`040-slice-table-copy`
+     - slice
+     - sign-off (mended sources with a copy of the step table)
+     - +37.3 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0
+     - 6,231.7 (cells); die 84.672 x 155.520 um over the frozen outline
