@@ -139,9 +139,9 @@ steps after ``last`` up to ``end`` once. A table in which ``last`` is below
 ``first`` or above ``end`` runs steps 0 to ``end`` once.
 
 Writes of the table, ``LOOP`` and ``PASSES`` are ignored while the sequencer
-runs, which is from the start until the run's last advance, or until the
-flush when the strip halts or is flushed first, so a run keeps the table
-that it started with. The table of the next run is written once
+runs, which is from the start until the run's last advance or a flush, so
+a run keeps the table that it started with. A halted strip's sequencers run
+until its flush. The table of the next run is written once
 ``run_busy`` is low. ``STEP``, ``LOOP`` and ``PASSES`` must hold the same values in every slice, so they are written
 through the broadcast window. A run whose slices' tables differ may not end
 before a flush.
