@@ -144,6 +144,9 @@ module sce_top_tb;
   int record_shift [8][RECORD_DEPTH];
   bit shift_fails [8][SHIFT_DEPTH];
   logic [5:0] step_code [ADVANCE_DEPTH];
+  logic [5:0] step_other [ADVANCE_DEPTH];
+  int other_total;
+  bit other_followed;
   int shift_advance [SHIFT_DEPTH];
   int advance_shift [ADVANCE_DEPTH];
   logic [63:0] count_word [COUNT_LINES];
@@ -262,6 +265,7 @@ module sce_top_tb;
   bit busy_previous;
   int busy_rises;
   longint start_requested;
+  longint start_clock;            // clock in which run_start is high
   logic [7:0] next_valid;
   logic [15:0] next_stream;
   logic [511:0] next_data;
@@ -769,6 +773,7 @@ module sce_top_tb;
       if (!visible) begin
         if (advance_pointer < advance_total && step_code[advance_pointer] == seen) advance_pointer++;
       end else begin
+        if (other_total > 0 && !other_followed && (advance_pointer >= advance_total || step_code[advance_pointer] != seen)) follow_other(seen);
         if (advance_pointer >= advance_total) fail($sformatf("case %s: advance beyond the %0d of the run: se %0d shift %0d capture %x", case_name, advance_total, se, shift, capture));
         if (step_code[advance_pointer] != seen) fail($sformatf("case %s advance %0d: se %0d shift %0d capture %x, expected se %0d shift %0d capture %x",
                                                              case_name, advance_pointer, se, shift, capture,
@@ -795,6 +800,29 @@ module sce_top_tb;
     end
     se_previous = se;
   endtask
+
+  // A write that meets the start in the clock that the specification leaves
+  // free gives the run a second table. The run may follow it from the first
+  // advance in which the two tables differ.
+  task automatic follow_other(input logic [5:0] seen);
+    if (advance_pointer >= other_total || step_other[advance_pointer] != seen) return;
+    for (int advance = 0; advance < advance_pointer; advance++) begin
+      if (step_other[advance] != step_code[advance]) return;
+    end
+    for (int advance = 0; advance < other_total; advance++) step_code[advance] = step_other[advance];
+    advance_total = other_total;
+    shift_total = shifts_of_steps();
+    other_followed = 1'b1;
+  endtask
+
+  function automatic int shifts_of_steps();
+    int shifts;
+    shifts = 0;
+    for (int advance = 0; advance < advance_total; advance++) begin
+      if (step_code[advance][4]) shifts++;
+    end
+    return shifts;
+  endfunction
 
   task automatic check_busy_fall();
     if (busy_previous && !run_busy && !flushing && !relaxed) begin
@@ -1013,6 +1041,7 @@ module sce_top_tb;
     fail_ready <= next_fail_ready;
     if (start_asks != start_done) begin
       run_start <= 1'b1;
+      start_clock = clock;
       start_done++;
     end else begin
       run_start <= 1'b0;
@@ -1221,6 +1250,8 @@ module sce_top_tb;
   task automatic prepare_body(input string name, input bit from_file);
     send_enable = 1'b0;
     if (sent_since_drop || run_halted) flush_strip(1'b0);
+    other_total = 0;
+    other_followed = 1'b0;
     if (from_file) load_case(name);
     else clear_case(name);
     @(posedge core_clk);
@@ -1582,11 +1613,15 @@ module sce_top_tb;
     logic [31:0] step [16];
     logic [31:0] changed [2];
     logic [31:0] loops [2];
+    int count_leads [11];
+    int loop_leads [5];
     int quiet_clocks;
     int idle_reads;
     int flushing_reads;
     changed = '{32'h0000_003B, 32'h0000_0013};
     loops = '{32'h0001_0101, 32'h0001_0000};
+    count_leads = '{-5, -4, -3, -2, -1, 7, 15, 23, 31, 39, 47};
+    loop_leads = '{-5, 39, 48, 57, 66};
     set_formatter(1, 8, 1);
     prepare_case("restart_a", 1'b1);
     if (!halt_expected) fail("case restart_a does not halt");
@@ -1662,7 +1697,8 @@ module sce_top_tb;
     $display("restart: %0d status reads before the flush, %0d after", idle_reads, flushing_reads);
     if (idle_reads == 0 || flushing_reads == 0) fail("restart: the status reads did not span the flush");
 
-    // step count, loop range and step mask written during a run
+    // step count, loop range, passes and step mask written around the start
+    // and during a run
     set_formatter(1, 8, 0);
     apb_write(broadcast_address(SLICE_CTRL), 32'd0);
     for (int slice = 0; slice < 8; slice++) begin
@@ -1673,28 +1709,38 @@ module sce_top_tb;
     foreach (table_known[index]) table_known[index] = 1'b0;
     step[0] = 32'h0000_0027;
     step[1] = 32'h0031_0004;
-    for (int point = 0; point < 7; point++) begin
+    foreach (count_leads[point]) begin
       foreach (changed[value]) begin
         table_case("table_count", step, 0, 0, 1, 0);
-        table_run(SLICE_STEP, changed[value], 8 * point - 2, 1);
+        table_run(SLICE_STEP, changed[value], count_leads[point], 1);
       end
     end
     step[0] = 32'h0000_0004;
     step[1] = 32'h0031_0001;
-    for (int point = 0; point < 4; point++) begin
+    foreach (loop_leads[point]) begin
       foreach (loops[value]) begin
         table_case("table_loop", step, 0, 1, 1, 9);
-        table_run(SLICE_LOOP, loops[value], 38 + 9 * point, 1);
+        table_run(SLICE_LOOP, loops[value], loop_leads[point], 1);
       end
     end
+    table_case("table_passes", step, 0, 1, 1, 9);
+    table_run(SLICE_PASSES, 32'd2, -5, 1);
+    table_case("table_passes", step, 0, 1, 1, 9);
+    table_run(SLICE_PASSES, 32'd2, 44, 1);
     step[0] = 32'h0000_0001;
     step[1] = 32'h0061_0005;
     table_case("table_mask", step, 0, 1, 1, 200);
-    table_run(SLICE_STEP + 12'h004, 32'h0041_0005, 202, 5);
+    table_run(SLICE_STEP + 12'h004, 32'h0041_0005, 203, 5);
 
-    // the next run takes the mask written during the last one
-    step[1] = 32'h0041_0005;
+    // The next run keeps the mask in force. The new mask written at idle
+    // reads back before the start and acts in the run after it.
     table_case("table_mask_next", step, 0, 1, 1, 200);
+    table_run(SLICE_STEP, 32'd0, 0, 0);
+    step[1] = 32'h0041_0005;
+    table_case("table_mask_idle", step, 0, 1, 1, 200);
+    for (int slice = 0; slice < 8; slice++) begin
+      apb_expect(slice_address(slice, SLICE_STEP + 12'h004), step[1], $sformatf("slice %0d STEP[1] written at idle", slice));
+    end
     table_run(SLICE_STEP, 32'd0, 0, 0);
   endtask
 
@@ -1732,18 +1778,8 @@ module sce_top_tb;
     for (int index = 0; index <= final_step; index++) table_write(SLICE_STEP + 12'(4 * index), step[index]);
     table_write(SLICE_LOOP, {12'd0, 4'(final_step), 4'd0, 4'(last), 4'd0, 4'(first)});
     table_write(SLICE_PASSES, 32'(passes));
-    expand_steps(step, first, last, final_step, passes);
-    shift_total = 0;
-    for (int advance = 0; advance < advance_total; advance++) begin
-      if (step_code[advance][4]) shift_total++;
-    end
     for (int lane = 0; lane < 8; lane++) begin
       for (int stream = 0; stream < 3; stream++) stream_word[3 * lane + stream][0] = {2'd1, 46'd0, 16'hFFFF};
-      for (int index = 0; index < shift_total; index++) begin
-        load_word[lane][index] = '0;
-        unload_word[lane][index] = '0;
-        shift_fails[lane][index] = 1'b0;
-      end
     end
     for (int stream = 0; stream < 24; stream++) begin
       stream_count[stream] = 1;
@@ -1751,36 +1787,81 @@ module sce_top_tb;
     end
   endtask
 
-  // Start by run_start and write with the setup edge `offset` clocks after
-  // the start. A write posted at an APB edge has its setup edge one APB
-  // clock later, so the write waits whole APB clocks and the start the rest.
+  // Advance codes of the table held in STEP, LOOP and PASSES.
+  task automatic expand_table(input logic [31:0] registers [18]);
+    logic [31:0] step [16];
+    for (int index = 0; index < 16; index++) step[index] = registers[index];
+    expand_steps(step, int'(registers[16][3:0]), int'(registers[16][11:8]), int'(registers[16][19:16]), int'(registers[17][23:0]));
+  endtask
+
+  // Start by run_start with the first write placed `lead` clocks from it,
+  // counted as E - r: E is the first core edge after the write's setup edge,
+  // r the clock in which run_start is high. The write is taken at a lead of
+  // -4 or less and ignored from -2 on, and at -3 the run may follow either
+  // table. A write posted at an APB edge has its setup edge one APB clock
+  // later, so the write waits whole APB clocks and the start the rest.
   // Further writes alternate between the old value and the new one, each
   // meeting the steps at another phase, and the last writes the new one.
-  task automatic table_run(input logic [11:0] offset_written, input logic [31:0] value, input int offset, input int writes);
-    logic [31:0] old_value;
-    longint setup_clock;
+  task automatic table_run(input logic [11:0] offset_written, input logic [31:0] value, input int lead, input int writes);
+    logic [31:0] in_force [18];
+    logic [31:0] first_table [18];
+    logic [31:0] written;
+    logic [31:0] expected;
+    longint setup_clock [8];
+    int index;
+    int lead_seen;
+    int shifts;
     int apb_clocks;
     int rises;
+    bit either;
+    string outcome;
+    string note;
+    if (writes > 8) fail("table_run takes at most 8 writes");
+    index = table_index(offset_written);
+    in_force = table_written;
+    first_table = table_written;
+    first_table[index] = (writes - 1) % 2 == 0 ? value : in_force[index];
+    either = writes > 0 && lead == -3;
+
+    // expected advances
+    if (either) begin
+      expand_table(in_force);
+      for (int advance = 0; advance < advance_total; advance++) step_other[advance] = step_code[advance];
+      other_total = advance_total;
+      shifts = shifts_of_steps();
+      expand_table(first_table);
+    end else begin
+      expand_table(writes > 0 && lead <= -4 ? first_table : in_force);
+      shifts = 0;
+    end
+    shift_total = shifts_of_steps();
+    if (shifts < shift_total) shifts = shift_total;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int shift = 0; shift < shifts; shift++) begin
+        load_word[lane][shift] = '0;
+        unload_word[lane][shift] = '0;
+        shift_fails[lane][shift] = 1'b0;
+      end
+    end
+
     wait_link(1'b1, 400, {"before the start of case ", case_name});
     wait_all_idle({"start of case ", case_name});
     rises = busy_rises;
-    apb_clocks = offset > 10 ? (offset + 9) / 10 - 1 : 0;
+    apb_clocks = lead > 10 ? (lead + 9) / 10 - 1 : 0;
     @(posedge apb_clk);
     run_active = 1'b1;
     last_progress = clock;
-    setup_clock = -1;
     fork
       begin
-        wait_core(10 * (apb_clocks + 1) - offset);
+        wait_core(10 * (apb_clocks + 1) + 1 - lead);
         start_requested = clock;
         start_asks++;
       end
       begin
         repeat (apb_clocks) @(posedge apb_clk);
-        old_value = table_written[table_index(offset_written)];
         for (int count = writes - 1; count >= 0; count--) begin
-          table_write(offset_written, count % 2 == 0 ? value : old_value);
-          if (setup_clock < 0) setup_clock = apb_setup_clock;
+          apb_write(broadcast_address(offset_written), count % 2 == 0 ? value : in_force[index]);
+          setup_clock[count] = apb_setup_clock;
         end
       end
     join
@@ -1789,13 +1870,39 @@ module sce_top_tb;
     light_checks = 1'b0;
     brief_checks = 1'b0;
     if (busy_rises != rises + 1) fail($sformatf("case %s: run_busy rose %0d times", case_name, busy_rises - rises));
-    if (writes > 0) begin
-      apb_expect(slice_address(7, offset_written), value, {"case ", case_name, ": slice 7 reads back the write during the run"});
-      $display("restart: case %s, %03x written with %08x, first setup edge %0d clocks after run_start, %0d advances", case_name, offset_written, value,
-               setup_clock - start_requested, advance_pointer);
-    end else begin
+    if (writes == 0) begin
       $display("restart: case %s, %0d advances", case_name, advance_pointer);
+      return;
     end
+
+    // The first write must meet the start as placed. Every write after the
+    // start must reach the slices (cfg_req high in clock E + 6 at the
+    // latest) four clocks or more before the last advance shows at the
+    // ports, so that the run ignores it.
+    for (int count = writes - 1; count >= 0; count--) begin
+      lead_seen = int'(setup_clock[count] + 1 - start_clock);
+      if (count == writes - 1 && lead_seen != lead) fail($sformatf("case %s: write at E - r = %0d, placed at %0d", case_name, lead_seen, lead));
+      if (count < writes - 1 && lead_seen < -2) fail($sformatf("case %s: write %0d at E - r = %0d, before the run", case_name, writes - 1 - count, lead_seen));
+      if (lead_seen >= -2 && setup_clock[count] + 1 + 6 + 4 > last_visible_clock - 1) fail($sformatf("case %s: write at E - r = %0d too close to the last advance, shown in clock %0d",
+                                                                                                  case_name, lead_seen, last_visible_clock - 1));
+    end
+
+    // Read-back of the table in force. Writes that meet the start are read
+    // back in every slice, later ones in the slices at the two ends of the
+    // configuration bus.
+    written = first_table[index];
+    if (lead <= -4 || (either && !other_followed)) expected = written;
+    else expected = in_force[index];
+    for (int slice = 0; slice < 8; slice += lead <= 0 ? 1 : 7) begin
+      apb_expect(slice_address(slice, offset_written), expected, $sformatf("case %s slice %0d, write at E - r = %0d", case_name, slice, lead));
+    end
+    table_written[index] = expected;
+    if (expected == written && written != in_force[index]) outcome = "taken";
+    else outcome = "ignored";
+    note = "";
+    if (either) note = ", either allowed";
+    $display("restart: case %s, %03x written %0d times with %08x, the first at E - r = %0d, %s%s, %0d advances", case_name, offset_written, writes, value,
+             lead, outcome, note, advance_pointer);
   endtask
 
   task automatic core_reset_pulse(input int clocks);
@@ -2728,6 +2835,8 @@ module sce_top_tb;
     relaxed = 1'b0;
     light_checks = 1'b0;
     record_capture = 1'b0;
+    other_total = 0;
+    other_followed = 1'b0;
     apb_reset_clocks = 0;
     apb_abort = 1'b0;
     halt_worst = 0;
