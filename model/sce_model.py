@@ -412,11 +412,19 @@ class Engine:
 
     # CONFIGURATION ACCESS
 
+    # The sequencer runs from the start until the run's last advance, and
+    # after a halt until the flush, and ignores writes of its table meanwhile.
+    def table_locked(self, offset):
+        in_table = offset in (LOOP, PASSES) or STEP <= offset < STEP + 64
+        return in_table and self.state != "idle"
+
     def write(self, address, data, strobe=0xF):
         if strobe != 0xF:
             return
         window = (address >> 12) & 0xF
         offset = address & 0xFFC
+        if window != 0 and self.table_locked(offset):
+            return
         if window == 0:
             if offset == TOP_COMMAND:
                 self.command(data)

@@ -212,6 +212,25 @@ class Engine(unittest.TestCase):
             engine.start()
             engine.run(streams, unloads, [(0xF000, 0, first)])
 
+    def test_table_during_run(self):
+        engine = model.Engine()
+        engine.write(0xF040, 0x00000001)
+        self.assertTrue(engine.start())
+        engine.write(0xF040, 0x00000005)
+        engine.write(0xF008, 0x00010101)
+        engine.write(0x800C, 0x00000003)
+        engine.write(0xF014, 0x12345678)
+        self.assertEqual(engine.read(0x1040), 0x00000001)
+        self.assertEqual(engine.read(0x8008), 0)
+        self.assertEqual(engine.read(0x800C), 0)
+        self.assertEqual(engine.read(0x4014), 0x12345678)
+        streams = [[[0x4000000000000001]] * model.STREAMS for _ in range(model.SLICES)]
+        unloads = [[0, 0] for _ in range(model.SLICES)]
+        result = engine.run(streams, unloads)
+        self.assertEqual(result.steps, [0x30, 0x30])
+        engine.write(0xF040, 0x00000005)
+        self.assertEqual(engine.read(0x8040), 0x00000005)
+
     def test_seed_during_run(self):
         engine = model.Engine()
         engine.write(0xF040, 0x00000003)
