@@ -72,35 +72,6 @@ fail once. Each check fails on a missing file, a crash or a time-out.
      - every output of the top against the model's cases
      - seven damaged copies of the starve case (load data, record test
        cycle, fail vector, capture mask, MISR, record count, step count)
-   * - top scan stage
-     - every top flop on exactly one chain
-     - chain 71 left unstitched
-
-Release 1.1 adds three checks of its own, and runs the checks above on the
-changed slice and on the patched RTL:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 38 40
-
-   * - check
-     - what it holds
-     - seen to fail on
-   * - ``eco/chain_growth.sh``
-     - the changed slice has the 1.0 slice's chains, and its longest chain
-       is at most 8 flops longer than the 1.0 slice's longest (the change's
-       target)
-     - a chain table with chain 1 at 962 flops (12 over the limit); a table
-       line without its inversion parity (unparsed)
-   * - the change stage's wire check
-     - every new net, and every 1.0 net that the stage routes again, has
-       wires after detailed routing, or the stage stops
-     - the changed slice with the wires of one new net destroyed
-       (``1 changed nets have no wires: u_cfg/change_data_3_net``, run 038)
-   * - ``eco/picture.py``
-     - every cell that the change stage lists as new is marked in the
-       picture
-     - a list that also named 71 nets (not in the DEF's components)
    * - the bench's disable checks
      - the disable against the model in both modes, during a run and
        across each reset (section Bench runs)
@@ -108,6 +79,25 @@ changed slice and on the patched RTL:
        ``reset_core``, ``reset_apb`` and ``maps`` fail), with its polarity
        inverted in the fail vector (10 of the 12 runs fail) and left out of
        the MISR's word (``signature`` fails)
+   * - the bench's checks of writes that meet a run
+     - commands cut by an APB reset act once, ``CTRL`` acts from the next
+       start, a write reaches every slice in one clock, and table writes
+       are taken or ignored as the interface states (section Bench runs)
+     - the RTL before the mends of the responder, the configuration bus and
+       the signature bit, and an RTL copy whose slices take table writes
+       during a run
+   * - top scan stage
+     - every top flop on exactly one chain
+     - chain 71 left unstitched
+
+The layout change of release 1.1, at commit 68c3608, has three checks of
+its own, which the build does not run now:
+
+- ``eco/chain_growth.sh`` holds the changed slice's chains to the 1.0
+  slice's, with the longest at most 8 flops longer.
+- The change stage's wire check requires wires after detailed routing on
+  every new net and every 1.0 net that the stage routes again.
+- ``eco/picture.py`` marks every cell that the change stage lists as new.
 
 Weaknesses that stand:
 
@@ -124,6 +114,10 @@ Weaknesses that stand:
   flops and that every flop lands on one chain have not been seen to fail
   on a bad input.
 - The four-state run covers the RTL, not a netlist.
+- The simulation lands the APB crossing the same way every time, so a table
+  write at ``E - r`` = -3 is always taken. The step check's switch to the
+  old table there has run only in a copy of the bench that also allows
+  either table at -2, where the RTL ignores the write and the runs pass.
 - An RTL copy whose disable takes effect one clock late in every slice
   passes the bench. At the top's ports it looks the same as the APB
   crossing landing one clock later, which the specification leaves free,
@@ -159,25 +153,28 @@ ports. The sign-off command allows twelve runs, and all twelve are in use.
    * - ``test=starve``
      - paused streams stall the strip, once with 1 to 3 shifts left
    * - ``test=signature``
-     - signature mode in every slice, the MISR against the model, and
-       ``load_seed`` in one slice
+     - signature mode in every slice, the MISR against the model,
+       ``load_seed`` in one slice, and ``CTRL`` written during a run in
+       both directions
    * - ``test=reset_core``
      - a core reset in mid-run, accesses during it ending with
        ``apb_pslverr``, a word and a start in the first clocks after it,
        reset values and full credits afterwards, then a fresh case
    * - ``test=reset_apb``
      - an APB reset in the middle of a read and of a write while the strip
-       runs, writes and reads meeting short core resets at several phases,
-       and an access in the first APB clock after each core reset
+       runs, ``START``, ``FLUSH`` and ``load_seed`` cut by an APB reset,
+       writes and reads meeting short core resets at several phases, and an
+       access in the first APB clock after each core reset
    * - ``test=backpressure``
      - round trip 8 with ``fail_ready`` low in long stretches, so the fail
        buffers hold the strip
    * - ``test=restart``
      - a halt, a start while halted, ``CLEAR_ERRORS``, flushes by
        ``pat_source_ready`` and by command (one while shifting), the case
-       again whole, and slice ``STATUS`` reads meeting a flush by
+       again whole, slice ``STATUS`` reads meeting a flush by
        ``pat_source_ready`` at 16 phases, none of which may show a slice
-       idle without its link up
+       idle without its link up, and 37 short runs with writes of
+       ``STEP``, ``LOOP`` and ``PASSES`` around the start and during the run
    * - ``test=registers``
      - reset values, scripted accesses, map width, step and map read-back,
        partial strobes, unmapped offsets, three sequencer runs without data,
@@ -187,11 +184,10 @@ ports. The sign-off command allows twelve runs, and all twelve are in use.
        case starving one lane in its last shifts
    * - ``test=maps``
      - the second half of the map walk, read-back of the maps, a run on the
-       maps that a core reset left, and unload map writes during a run (see
-       below)
+       maps that a core reset left, and a ``DISABLE_LO`` write and unload
+       map writes during a run
 
-The bench of release 1.1 (the patched copy) keeps the twelve runs and adds
-the compare disable to six of them:
+Six of the runs also check the compare disable:
 
 - ``test=registers``: ``DISABLE_LO`` and ``DISABLE_HI`` read 0 after reset
   in every slice and through the broadcast window, broadcast writes read
@@ -218,9 +214,10 @@ the compare disable to six of them:
   which one chain of each slice goes from enabled to disabled and another
   the other way. The model writes the records for both values, and the
   bench requires the old records up to each slice's first affected word
-  and the new ones from it on, with that word counted from the clock in
-  which the write reaches the slice. One landing of the APB crossing must
-  explain all eight slices.
+  and the new ones from it on. That word is counted from one edge for all
+  eight slices, four clocks after the write is issued, and the write is
+  issued at the third or the fourth core edge after its setup edge. One of
+  the two must explain all eight slices.
 
 The unload map writes run 1,000 shifts at one shift per clock with a fixed
 round trip of 3 clocks. Four unload maps of slice 2 (chains 0, 16, 17 and 63)
@@ -231,6 +228,131 @@ the handshake idle, so the bench requires all eight writes to take effect
 at the same number of clocks after their APB setup edge. This holds a map
 register to the rule that a write takes effect in the next clock, which no
 read-back can show.
+
+Writes that meet a run
+~~~~~~~~~~~~~~~~~~~~~~
+
+Four runs check configuration writes that meet a run, each with the bad
+RTL on which its check was seen to fail.
+
+**Commands cut by an APB reset** (``test=reset_apb``). An APB reset falls 6,
+13 or 21 ns after the edge at which the APB slave takes a ``COMMAND`` write,
+and is held for about four APB clocks. The core has performed the write by
+then, so it must act exactly once:
+
+- A top ``START`` into an idle strip, with a run of 60 capture advances,
+  raises ``run_busy`` once, leaves ``start_ignored`` at 0 and reads 60 in
+  ``TEST_CYCLE``.
+- A top ``FLUSH`` takes ``pat_engine_ready`` low once.
+- A broadcast ``load_seed``, cut at 13 ns in the middle of a 400-shift
+  signature run (case ``reset_apb_seed``), leaves in every slice the MISR
+  that the model gives for one ``load_seed``, met by a word sampled 2 to 12
+  clocks after the setup edge.
+
+Before the responder was mended, the MISR of slice 0 left out the words
+sampled up to 42 clocks after the setup edge, a cut ``START`` left
+``start_ignored`` set, and the ``FLUSH`` cut at 21 ns took
+``pat_engine_ready`` low twice.
+
+**CTRL during a run** (``test=signature``). In case ``signature_switch``
+every slice runs 300 shifts in signature mode, and the expected stream of
+each lane is held back until 200 clocks after shift 100. After 100 shifts
+the bench writes ``CTRL`` = 0 to all slices. The run must end as a signature
+run within the bound of the table runs below, with no record, every slice's
+MISR as the model gives it, and 300 in ``TEST_CYCLE``. Case
+``signature_next`` follows in compare mode, and the bench writes ``CTRL`` =
+1 halfway through it. It must give the model's 16 records, and every MISR
+stays at its seed. Both writes read back afterwards. Before the mend, the
+assertion ``no_empty_pop`` fired in slice 0 as the first write landed, and
+with assertions off the bench stopped on a record of slice 0 in the
+signature run.
+
+**One clock for every slice** (``test=maps``). The ``DISABLE_LO`` write
+described above must meet every slice at the same edge. Before the
+configuration bus was mended, slices 0 to 7 met the new value from words
+314, 314, 315, 315, 316, 316, 317 and 317, and neither landing of the
+crossing fitted.
+
+**Table writes around the start** (``test=restart``). The restart run ends
+with 37 runs on one FILL0 word of 65,536 slices in every stream, so data
+never runs short. Each is started by ``run_start``, and 35 of them have a
+broadcast write of one table register placed against the start. We count
+the place as ``E - r``, as the interface notes do (Interface, section Slice
+registers). ``E`` is the first ``core_clk`` edge after the write's setup
+edge and ``r`` the clock in which ``run_start`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 20 16 16
+
+   * - register
+     - table at the start, and the values written
+     - ``E - r`` of the first write
+     - required
+     - seen
+   * - ``STEP[0]``
+     - 40 shifts and a 5-clock capture (45 advances), rewritten to 60 or
+       20 shifts
+     - -5, -4
+     - taken
+     - taken
+   * - ``STEP[0]``
+     - as above
+     - -3
+     - either, the same in every slice
+     - taken
+   * - ``STEP[0]``
+     - as above
+     - -2, -1, 7, 15, 23, 31, 39, 47
+     - ignored
+     - ignored
+   * - ``LOOP``
+     - 5 shifts and a 2-clock capture looped 10 times (70 advances), range
+       rewritten to 1..1 or 0..0
+     - -5
+     - taken
+     - taken
+   * - ``LOOP``
+     - as above
+     - 39, 48, 57, 66
+     - ignored
+     - ignored
+   * - ``PASSES``
+     - as above, rewritten from 9 to 2
+     - -5, 44
+     - taken, ignored
+     - taken, ignored
+   * - ``STEP[1]``
+     - 201 passes of 2 shifts and a 6-clock capture (1,608 advances), the
+       mask written five times between 0x6 and 0x4
+     - 203
+     - ignored
+     - ignored
+
+Every one of these runs must:
+
+- make exactly the advances of the table in force at its start, in order,
+  with the lockstep of the eight slices checked in every clock,
+- end within 42 + 3 per advance + 30 clocks of ``run_start``, raise
+  ``run_busy`` once and read that table's advance count in ``TEST_CYCLE``,
+- read back the table in force, in all eight slices for a write placed at
+  ``E - r`` of 0 or less and in slices 0 and 7 for later ones.
+
+At -3 the bench accepts the other table from the first advance in which the
+two differ, and the read-back must then show the table that the run
+followed. The bench fails when the first write lands at another ``E - r``
+than placed, or when a later write reaches the slices less than four clocks
+before the last advance shows at the ports. After the ignored mask writes
+the next run must still use mask 0x6. The new mask is then written while the
+strip is idle, must read back in every slice before the start, and the run
+after it must use mask 0x4.
+
+On an RTL copy with ``write_table`` set to ``write_now``, so that the slices
+take table writes during a run, ``test=restart`` fails at the first ignored
+write (``case table_count advance 40: se 1 shift 1 capture 0, expected se 0
+shift 0 capture 3``). With only the writes at ``E - r`` = 47 kept in a copy
+of the bench, the same RTL fails on the read-back (``case table_count slice
+0, write at E - r = 47: read 1040 gave 0000003b, expected 00000027``).
 
 Surviving mutants
 -----------------
