@@ -884,33 +884,31 @@ flat timing at SS setup or FF hold on any group, or when a row fails flat
 and passes on the model. Run on run 036's top with run 032's views, it
 fails (section figures in the run 036 record).
 
-Change 1.1
-----------
+Changes since release 1.0
+-------------------------
 
-Release 1.1 adds the compare disable registers ``DISABLE_LO`` and
-``DISABLE_HI`` to the slice (:doc:`interface`). The top's logic, ports,
-address map and layout are those of 1.0, and only the slice's layout
-changes. For integration:
+The current sources hold change 1.1 and three RTL mends, and both levels
+are laid out from them, from synthesis on. The outlines, the slice's pins
+and pin order, the top's ports and the address map are those of 1.0. For
+integration:
 
-- The slice's outline, pins, pin order and every 1.0 cell's place are
-  those of 1.0, and its LEF abstract is unchanged. Six 1.0 cells on one
-  path have their SLVT twins (same footprint and pins).
-- The slice has 8 more flops in each of its 8 scan chains (949 or 950 instead
-  of 941 or 942), so each top chain that passes a slice grows by 8 flops per
-  slice on it.
-- The top's GDS is streamed again with the changed slice. Its database,
-  netlist and SPEF are those of 1.0.
-- The slice's timing views are written again from the changed slice, and
-  the top is timed with them in ``signoff/sce_top_eco.toml``. The top's
-  own Liberty model is written again on those views (``make handoff``).
-- The slice's clock arrivals move by up to 3.2 ps late and 1.7 ps early at
-  its 1.0 registers (run 038, clean build), from coupling of rerouted nets
-  onto the clock wires. The change's target was 2 ps.
+- The slice has the compare disable registers ``DISABLE_LO`` and
+  ``DISABLE_HI`` (:doc:`interface`), absent from release 1.0.
+- A write over APB reaches all eight slices in the same clock, so the
+  compare disable's first affected unload word is the same clock in every
+  slice.
+- Writes of ``STEP``, ``LOOP`` and ``PASSES`` are ignored while a run steps
+  through the table, and a run takes ``CTRL.signature`` at its start.
+  Software writes the table and the mode before the start, with
+  ``run_busy`` low.
+- An access cut by an APB reset is performed at most once.
+- Every figure of the layout in these notes that names run 036 is that of
+  release 1.0. The figures of the current layout are in the record of
+  run 041, which also gives the chain lengths of its flow tables.
 
-The change is made by two stages on the 1.0 final slice: the change itself
-(``eco/slice_change.tcl``, 349 cells added, 7,385 nets rerouted) and the
-flavour swaps that mend setup after it (``eco/slice_timing.tcl``). Run 038
-records them and their sign-off.
+Change 1.1 was first made as a functional ECO on the 1.0 layout (run 039,
+SIGNOFF PASS at both levels, release not made). Its stages, patch and
+configurations stay in ``eco/`` and run at commit 68c3608.
 
 Open items
 ----------

@@ -10,44 +10,35 @@ yield-approved cell list.
 
 ![routed top](runs/036-top-final.png)
 
-Both levels are signed off. One `make signoff` from a clean checkout of
-commit 0a12e08 (run 036, 4 h 24 min) gives SIGNOFF PASS for the slice and
-for the top, and every own check passes on that build: scan shift through
-all chains of both levels, flat timing of both netlists, four-state reset,
-floorplan, off-list and Vt reports. The slice's timing model agrees with
-flat timing within 4.4 ps at SS setup and FF hold (model check of run
-036). The hand-off views of that build were made by `make handoff`. The
-open items are in the integration notes (`doc/integration.rst`, section
-Open items).
+The sources hold change 1.1, a compare disable for each logical chain
+(`DISABLE_LO` and `DISABLE_HI`, see `doc/interface.rst`), and the mends of
+three RTL defects found against the specification (`doc/design_review.rst`,
+rows D1 to D3). Both levels are laid out from these sources, from synthesis
+on. The current sources are not yet signed off: run 040 laid out a slice
+whose outline grew (fixed since), and run 041, the `make signoff` of the
+current sources from an empty build, has its results in its record once
+it has ended. The open items are in the integration notes
+(`doc/integration.rst`, section Open items).
 
-**Release 1.0** (tag `v1.0`) is made from run 036. `signoff run --release`
+**Release 1.0** (tag `v1.0`) is made from run 036, the `make signoff` of
+commit 0a12e08 from a clean checkout (4 h 24 min). `signoff run --release`
 on run 036's build gives SIGNOFF PASS for `sce_slice` (29 passed, 1,604 s)
 and for `sce_top` (30 passed, 2,973 s), with the locked limits compared
-and the figures equal to run 036's. The release notes (`doc/release.rst`)
-list the hand-off's 25 files, the signing-off run, the known limitations
-and the open items.
+and the figures equal to run 036's. The release notes
+(`doc/release.rst`) list the hand-off's 25 files, the signing-off run, the
+known limitations and the open items.
 
-**Change 1.1** adds a compare disable for each logical chain
-(`DISABLE_LO` and `DISABLE_HI`, see `doc/interface.rst`). It is made as a
-functional ECO on the 1.0 layout: the 1.0 sources and scripts are unchanged,
-the RTL, model and testbench change is a patch in `eco/` that make applies
-to a copy, and the slice's layout change is made by two stages on the 1.0
-final slice (`eco/slice_change.tcl`, then the flavour swaps of
-`eco/slice_timing.tcl`). The top's 1.0 layout is kept whole and timed with
-the changed slice's views. One `make signoff` from a clean checkout of
-fba0f55 (run 039, 4 h 59 min, `runs/039-clean-make-signoff-1.1.rst`) gives
-SIGNOFF PASS for `sce_slice_eco` and `sce_top_eco`, and every own check
-passes on that build; the change adds 349 cells, moves and removes no 1.0
-cell, resizes 6 (SLVT twins), and lengthens the longest chain from 942 to
-950 flops; the largest 1.0 clock-arrival change is 3.15 ps, over the 2 ps
-target. Release 1.1 is not yet made: its hand-off and its `--release` runs
-have not been run.
+Change 1.1 was first made as a functional ECO on the 1.0 layout: one `make
+signoff` from a clean checkout of fba0f55 (run 039, 4 h 59 min) gave
+SIGNOFF PASS for both levels with 349 cells added to the slice and no 1.0
+cell moved or removed. That release was not made, and the current layout
+no longer needs the ECO (section Use).
 
 ## Targets
 
 Figures name the run that made them (bench runs by their plusargs, flow
 runs by their record in `runs/`). Run 036 is the clean `make signoff` of
-commit 0a12e08.
+commit 0a12e08, release 1.0.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -91,7 +82,11 @@ review or a failing test, named in its commit message. In this pass the
 slice's north pins were moved clear of the SRAM columns (runs 009), the
 slice's pins clear of its M5 straps (runs 013) and the top's edge ports
 clear of its M7 strap pairs (runs 014, 015). These are floorplan changes
-and leave both outlines as they were.
+and leave both outlines as they were. Since release 1.0 the RTL changed
+twice: change 1.1 added the compare disable, and three defects found
+against the specification were mended (`doc/design_review.rst`, rows D1 to
+D3). Both outlines and the slice's pin order stayed, and the floorplan
+stage now sets the slice outline instead of deriving it (run 040).
 
 ## Use
 
@@ -100,48 +95,39 @@ OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and the ASAP7 kit.
 
 The test command is `make test`. It runs `signoff run --only lock,design,bench`
-on the slice and on the top of release 1.0, and the same with coverage on
-both levels and mutants at the top for release 1.1 (the patched copy in
-`build/eco/src`), one run after another. CI (`.ci/run`) makes the patched
-copy and starts those seven runs side by side, together with the model's
-self-tests (1.0 and 1.1), the slice flow through placement followed by
+and coverage on the slice and on the top, and mutants at the top, one run
+after another. CI (`.ci/run`) starts those five runs side by side, together
+with the model's self-tests, the slice flow through placement followed by
 its early check and the floorplan check, and the top's synthesis followed by
 its early check. Each step keeps its log in `build/ci/` and prints its time.
 A trial of `.ci/run` on a clean clone of release 1.0 took 895 s (longest
 step: the top's mutants, 891 s), with other jobs using part of the
-machine's 15 cores.
+machine's 15 cores; it has not been timed on the current sources.
 
-Release 1.0 and release 1.1 are built from the same checkout.
-`make slice-final top-final` builds the 1.0 databases, and `make
-signoff-1.0` signs them off as released. `make signoff` signs off release
-1.1: it builds the 1.0 databases, makes the patched copy (`make
-eco-source`), synthesizes it as the reference for equivalence (`make
-eco-synth`), runs the change and the timing stage on the 1.0 final slice
-(`make eco-slice`, `make eco-slice-views`), streams the top's GDS again with
-the changed slice (`make eco-top-final`), and runs
-`signoff/sce_slice_eco.toml`, `signoff/sce_top_eco.toml` and the own checks
-on the result. Its parts and their results go to
-`build/signoff/status-1.1/`. `make handoff` writes the hand-off of release
-1.1, and `make handoff-1.0` that of release 1.0.
+`make signoff` builds both levels from the sources to GDS and runs the
+sign-off of every level with the own checks. It runs the slice's sign-off
+and checks while the top is built on the slice's views, writes each part's
+result and time to `build/signoff/status/`, and prints a table of them at
+the end. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. `make handoff
+HANDOFF_RUN=NAME` writes the hand-off views of both levels (GDS, LEF,
+Liberty, netlists with and without supply pins, SPEF, SDC, the cell list
+and the cell reports) to `build/handoff/` with a manifest. Other targets:
+`make cases` writes the bench's cases from the reference model; `make
+slice-views` and `make top-final` run each level's flow (the stages in
+between have targets of their own, such as `slice-place`); `make
+scan-shift`, `make four-state` and `make flat-timing` run the own checks
+listed in `doc/checks.rst`, and `scripts/model_check.sh` compares the
+slice's timing model with flat timing. `build/` may be a link to a cache
+folder.
 
-Other targets: `make cases` writes the bench's cases from the reference
-model; `make slice-views` and `make top-final` run each level's flow (the
-stages in between have targets of their own, such as `slice-place`);
-`make scan-shift`, `make four-state` and `make flat-timing` run the own
-checks listed in `doc/checks.rst`; `make signoff-1.0` builds both levels to
-GDS and runs the whole 1.0 sign-off of every level with those checks. It
-runs the slice's sign-off and checks while the top is built, writes each
-part's result and time to `build/signoff/status/`, and prints a table of
-them at the end. From a clean checkout it (then named `make signoff`) took 4 h 47 min on the machine's 15 cores
-(run 032), 5 h 5 min with a by-hand trial on four threads beside it
-(run 033), and 4 h 24 min with other work on up to six threads beside it
-(run 036); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
-`make handoff HANDOFF_RUN=NAME` writes the hand-off views of both levels
-of release 1.1
-(GDS, LEF, Liberty, netlists with and without supply pins, SPEF, SDC, the
-cell list and the cell reports) to `build/handoff/` with a manifest, and
-`scripts/model_check.sh` compares the slice's timing model with flat
-timing. `build/` may be a link to a cache folder.
+Release 1.0 is rebuilt by the same targets at its tag, `v1.0`. The layout
+change of change 1.1 on the 1.0 databases (`eco/`: the RTL, model and
+testbench patch, the slice change and timing stages, their make rules and
+the chain-growth check, with `signoff/sce_slice_eco.toml`,
+`signoff/sce_top_eco.toml` and their `designs/` files) is outside the
+build and CI now, since the current layout is made from sources that hold
+the change. Those files run at commit 68c3608, where `make signoff`
+builds 1.0 and applies the change.
 
 ## Layout
 
@@ -156,5 +142,5 @@ timing. `build/` may be a link to a cache folder.
 | `scripts/` | own checks: off-list and Vt-mix reports, floorplan check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints, review, integration, release notes |
-| `eco/` | change 1.1: the RTL, model and testbench patch, the slice change stage, its make rules and checks |
+| `eco/` | the layout change of change 1.1 on the 1.0 databases, outside the build (runs at 68c3608) |
 | `runs/` | run table and records |
