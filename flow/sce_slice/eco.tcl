@@ -64,6 +64,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO_BEFORE unbuffered_inputs [llength $unbuffered] $unbuffered"
 
+# The earlier stages repair slew on estimated wires. On the extracted ones
+# the long select nets of the step table's read-out and of a decompressor
+# reached 339 ps at pins whose limit is 320 (run 041), so slew is checked
+# here too, over both corners.
+set slew_violations [sta::max_slew_violation_count]
+puts "ECO_BEFORE slew_violations $slew_violations"
+
 # With timing met, no violation left and every input buffered, the routed
 # database stands as it is. A detailed-routing pass on it reroutes every
 # tile: in run 010 it stood at 327 new violations a third of the way
@@ -74,7 +81,8 @@ set requested {}
 if {[info exists ::env(SCE_ECO_RESIZE)]} {
     set requested $::env(SCE_ECO_RESIZE)
 }
-if {$setup >= 0 && $hold >= 0 && $route_violations == 0 && [llength $unbuffered] == 0 && ![llength $requested]} {
+if {$setup >= 0 && $hold >= 0 && $route_violations == 0 && $slew_violations == 0 \
+        && [llength $unbuffered] == 0 && ![llength $requested]} {
     puts "ECO nothing to repair"
     write_db $::env(STAGE_OUTPUT)
     exit
@@ -105,6 +113,7 @@ foreach {name cell} $requested {
     replace_cell $insts [lindex [get_lib_cells */$cell] 0]
     puts "ECO [get_full_name $insts] resized to $cell"
 }
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_hold_by_mode 10
 
