@@ -79,6 +79,13 @@ fail once. Each check fails on a missing file, a crash or a time-out.
        ``reset_core``, ``reset_apb`` and ``maps`` fail), with its polarity
        inverted in the fail vector (10 of the 12 runs fail) and left out of
        the MISR's word (``signature`` fails)
+   * - the bench's error-bit checks
+     - an orphan unload word sets ``err_orphan`` in its own slice and in no
+       other, and ``clear_errors`` clears only the slices it is written to
+       (section Bench runs)
+     - an RTL copy whose slice 5 never sets ``err_orphan`` (``slice 5
+       STATUS after an orphan in slice 5: read 6004 gave 00000009, expected
+       00000019``)
    * - the bench's checks of writes that meet a run
      - commands cut by an APB reset act once, ``CTRL`` acts from the next
        start, a write reaches every slice in one clock, and table writes
@@ -178,7 +185,8 @@ ports. The sign-off command allows twelve runs, and all twelve are in use.
    * - ``test=registers``
      - reset values, scripted accesses, map width, step and map read-back,
        partial strobes, unmapped offsets, three sequencer runs without data,
-       and the error bits with ``clear_errors``
+       an orphan in each slice alone, and the error bits of three slices
+       with ``clear_errors``
    * - ``test=crossbar``
      - an overflow of every stream, then the first half of the map walk, each
        case starving one lane in its last shifts
@@ -228,6 +236,25 @@ the handshake idle, so the bench requires all eight writes to take effect
 at the same number of clocks after their APB setup edge. This holds a map
 register to the rule that a write takes effect in the next clock, which no
 read-back can show.
+
+The error bits are checked at the end of ``test=registers``, with the strip
+idle and every error bit cleared. The bench sends one unload word to one
+slice at a time while no shift is in flight, so the word is an orphan
+(Specification, section Formatter round trip). Eight clocks later the slice
+that got the word must read 0x19 in ``STATUS`` (idle, link up and
+``err_orphan``) and the other seven 0x09. That slice's own ``clear_errors``
+follows, and the broadcast read of ``STATUS`` must then give 0x09. After the
+eight slices, one fault is placed in each of three slices in the same few
+hundred clocks:
+
+- slice 2 gets a word with tag 3 (``err_tag``),
+- slice 4 gets an orphan (``err_orphan``),
+- slice 6 gets 144 words on its expected stream, 16 more than the FIFO
+  holds (``err_overflow``).
+
+Every slice must show exactly its own bit. After ``clear_errors`` is
+written to slice 2 alone, slices 4 and 6 must keep theirs, and a broadcast
+``clear_errors`` clears them.
 
 Writes that meet a run
 ~~~~~~~~~~~~~~~~~~~~~~

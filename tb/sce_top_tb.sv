@@ -2441,6 +2441,23 @@ module sce_top_tb;
     apb_write(broadcast_address(SLICE_COMMAND), 32'h4);
     apb_expect(broadcast_address(SLICE_STATUS), 32'h9, "broadcast STATUS before the faults");
     wait_full_credits("before the error checks");
+
+    // orphan in each slice alone
+    for (int target = 0; target < 8; target++) begin
+      orphan_slice = target;
+      @(posedge core_clk);
+      orphan_asks++;
+      wait (orphan_done == orphan_asks);
+      wait_core(8);
+      for (int slice = 0; slice < 8; slice++) begin
+        value = slice == target ? 32'h19 : 32'h9;
+        apb_expect(slice_address(slice, SLICE_STATUS), value, $sformatf("slice %0d STATUS after an orphan in slice %0d", slice, target));
+      end
+      apb_write(slice_address(target, SLICE_COMMAND), 32'h4);
+      apb_expect(broadcast_address(SLICE_STATUS), 32'h9, $sformatf("broadcast STATUS after clear_errors of slice %0d", target));
+    end
+
+    // faults in three slices at once
     fault_lane = 2;
     fault_stream = 2'd3;
     fault_data = 64'hFFFF_0000_FFFF_0000;
@@ -2467,8 +2484,12 @@ module sce_top_tb;
       apb_expect(slice_address(slice, SLICE_STATUS), value, $sformatf("slice %0d STATUS after the faults", slice));
     end
     apb_write(slice_address(2, SLICE_COMMAND), 32'h4);
-    apb_expect(slice_address(2, SLICE_STATUS), 32'h9, "STATUS after clear_errors");
-    apb_expect(slice_address(4, SLICE_STATUS), 32'h19, "STATUS of a slice without clear_errors");
+    for (int slice = 0; slice < 8; slice++) begin
+      value = 32'h9;
+      if (slice == 4) value = value | 32'h10;
+      if (slice == 6) value = value | 32'h20;
+      apb_expect(slice_address(slice, SLICE_STATUS), value, $sformatf("slice %0d STATUS after clear_errors of slice 2", slice));
+    end
     apb_write(broadcast_address(SLICE_COMMAND), 32'h4);
     apb_expect(broadcast_address(SLICE_STATUS), 32'h9, "broadcast STATUS after clear_errors");
     apb_expect(TOP_STATUS, 32'h1C, "top STATUS after the faults");
