@@ -384,9 +384,30 @@ of the bench, the same RTL fails on the read-back (``case table_count slice
 Surviving mutants
 -----------------
 
-Three mutants that the sign-off draw holds change nothing that the
-specification states, so no bench check can catch them. The command's proof
-does not set them aside, so they stay counted as survivors.
+Four mutants survive the sign-off draws, two in the slice's and two in the
+top's. None of them changes anything that the specification states, so no
+bench check can catch them. The command's proof does not set them aside, so
+they stay counted as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - draw
+     - mutant
+     - where the command places it
+   * - slice
+     - load stream cleared only by the flush
+     - ``u_stream_load.u_decompressor.clear``
+   * - slice
+     - alignment entry clocked without a write
+     - ``u_align.g_entry[13].u_gate.enable``
+   * - top
+     - fail packer written when full
+     - ``u_slice_3.u_packer.write_now``
+   * - top
+     - advance count reset value
+     - ``u_slice_3.u_sequencer.advance_count``
 
 **Load stream cleared only by the flush.** The mutant drops the slice reset
 from ``reset | flush``, the clear of the load stream's FIFO, credit counter
@@ -412,6 +433,21 @@ and decompressor.
 We compared the port traces of all twelve runs with and without the
 mutant. They differ only in ``fmt_load`` in one clock of three core resets,
 in ``test=reset_core``, ``test=reset_apb`` and ``test=maps``.
+
+**Alignment entry clocked without a write.** The mutant drops
+``write_valid`` from the clock enable of entry 13, so the entry's clock gate
+opens in every clock in which the write pointer rests on it, and the entry
+loads the idle write inputs.
+
+- The entry under the write pointer is free unless all 16 entries are in
+  use, and the next real write overwrites it before the read pointer can
+  reach it.
+- The ready rule keeps at most 15 entries in use (Specification, section
+  Formatter round trip), so the extra loads never reach the head register.
+
+We ran the twelve runs on an RTL copy that records the largest count of
+every alignment FIFO and asserts that it stays below 16. No FIFO held more
+than 10 entries. The mutant costs only clock power.
 
 **Fail packer written when full.** The mutant holds ``!full`` at 1 in the
 packer's write enable, so a record that finds 128 records in the buffer
