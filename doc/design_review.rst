@@ -268,7 +268,8 @@ out again from synthesis.
      - The responder accepts, refuses and issues nothing while in reset,
        and after its reset takes a request only once it has seen the
        request low.
-     - ``test=reset_apb`` (COVERED_D1)
+     - ``test=reset_apb`` (``START``, ``FLUSH`` and ``load_seed`` writes cut
+       by an APB reset, each effect counted at the ports)
    * - D2
      - A broadcast ``STEP`` write during a run reaches slice pair ``p``
        ``p`` clocks after slices 0 and 1, so in one capture step slices 0
@@ -280,7 +281,10 @@ out again from synthesis.
      - A write reaches every slice in the clock of slices 6 and 7. Writes
        of the table, ``LOOP`` and ``PASSES`` are ignored while the
        sequencer runs, so the counts and the steps come from one table.
-     - COVERED_D2
+     - ``test=restart`` (step count, loop range and step mask written around
+       and during 37 runs, each write judged taken or ignored from its
+       clock), ``test=maps`` (a write during a run reaches every slice in
+       one clock), and the lockstep check of every run
    * - D3
      - ``CTRL.signature`` is cleared during a signature run. Advances
        granted while the expected stream was not in use then pop it, the
@@ -289,5 +293,7 @@ out again from synthesis.
      - high
      - Each slice takes the mode at the run start, for its streams, its
        ready rule and its compare.
-     - COVERED_D3
+     - ``test=signature`` (``CTRL`` written during a run in both
+       directions, the run ending in its start mode, and the next run in
+       the new one)
 
