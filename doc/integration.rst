@@ -913,30 +913,16 @@ configurations stay in ``eco/`` and run at commit 68c3608.
 Open items
 ----------
 
-The table gives the figures of run 036, the clean ``make signoff`` of
-commit 0a12e08, from which release 1.0 is made (:doc:`release`).
-``signoff run --release`` on run 036's build gives SIGNOFF PASS at both
-levels: the slice with 29 checks passed, the top with 30.
+The current sources are not signed off. Release 1.0 (run 036) is the last
+signed-off layout, and its figures are in :doc:`release`.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - slice
-     - top
-   * - verdict
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-   * - setup at SS, ``func``
-     - +11.9 ps
-     - +3.8 ps (on the slice's model)
-   * - hold at FF
-     - +10.4 ps
-     - +10.5 ps (on the slice's model)
-   * - flat timing
-     - setup +4.1 ps at SS, hold +10.4 ps (``func``) and +7.9 ps (``shift``) at FF
-     -
-
+- The slice of run 041 passes every sign-off check but slew: 45 pins at SS
+  and 90 at FF lie over the 320 ps limit, on long select nets of the step
+  table's read-out and of a decompressor (run 041). The routing stage now
+  repairs slew with a margin (run 042). Both levels then need one clean
+  ``make signoff``, since the top reads the slice's views.
+- The slice's setup margin at SS is +4.4 ps in run 041 (``fmt_unload_valid``
+  to the unload clock gate), against +11.9 ps in release 1.0.
 - The top's setup margin is small: +3.8 ps at ``fmt_unload_valid[0]``,
   and flat setup +4.1 ps on the same inputs (run 036). The routed H-tree
   puts slices 0 and 1's clock pins about 20 ps before the others (228.6 to
@@ -950,21 +936,20 @@ levels: the slice with 29 checks passed, the top with 30.
   ``make signoff`` covers those ports.
 - One table per arc and corner leaves the views optimistic at SS hold and
   FF setup through the slice's outputs, by up to 21.7 ps (section Slice
-  timing model against flat timing).
+  timing model against flat timing, run 036).
 - The slice's stages read their constraints before their parasitics, so
-  its repair counted the port budgets from a register picked without wires
-  (the top's stages were changed in run 035). The slice passes its sign-off
-  with +11.9 ps of setup and +10.4 ps of hold, and was not rebuilt.
+  its repair counts the port budgets from a register picked without wires
+  (the top's stages were changed in run 035). In run 041 the slice's repair
+  on global routes reached +16.0 ps, and its sign-off read +4.4 ps.
 - Hold at FF is near 10 ps at both levels and across the boundary (+10.4 ps
-  slice, +10.5 ps top, flat +7.9 ps in ``shift``, run 036).
-- The slice's setup repair on global routes stops at +6.0 ps, short of its
-  10 ps margin (runs 028 to 036).
-- The 1.0 ECO stage's fallback after DRT-1231 (every signal net routed
-  again from its guides) has never run. The change 1.1 stage has the same
-  fallback, and it ran once, in the first trial of run 037, where it was
-  stopped before it finished (section Change 1.1).
+  slice, +10.5 ps top, flat +7.9 ps in ``shift``, run 036; +8.5 ps in the
+  slice of run 041).
+- The ECO stage's fallback after DRT-1231 (every signal net routed again
+  from its guides) ran once to its end, on run 041's slice, and left 56
+  violations (run 041). A slice whose ECO stage takes that path is not
+  usable, and its sign-off shows it.
 - The four-state simulation covers the RTL, not a netlist.
 - The routing stage's gate and two of the re-stitching stage's checks have
   not been seen to fail (:doc:`checks`).
-- Three mutants survive that change nothing the specification states
-  (:doc:`checks`, section Surviving mutants).
+- Four mutants survive, two in each draw, that change nothing the
+  specification states (:doc:`checks`, section Surviving mutants).
