@@ -79,12 +79,13 @@ lassign [count_overflow $congestion_report $pin_strips] overflow_total overflow_
 puts "ROUTE congestion_markers $overflow_total at_sram_pins $overflow_at_pins"
 
 # REPAIR ON GLOBAL ROUTES
-# Extracted wires gave 6% more slew than these estimates on the long select
-# nets of the step table's read-out (339 ps against the 320 ps limit, run
-# 041), so slew is repaired with a margin.
+# Extracted wires gave 23% more slew than these estimates on the long select
+# nets of the step table's read-out (275 ps here, 339 ps extracted, against
+# the 320 ps limit, run 041), so slew is repaired with a margin of 30%.
+# On run 041's global routes that buffers 30 nets.
 estimate_parasitics -global_routing
 report_stage ROUTE_GLOBAL
-repair_design -slew_margin 10
+repair_design -slew_margin 30
 repair_timing -setup -setup_margin 10
 repair_hold_by_mode 15
 global_route -start_incremental
