@@ -14,11 +14,13 @@ The sources hold change 1.1, a compare disable for each logical chain
 (`DISABLE_LO` and `DISABLE_HI`, see `doc/interface.rst`), and the mends of
 three RTL defects found against the specification (`doc/design_review.rst`,
 rows D1 to D3). Both levels are laid out from these sources, from synthesis
-on. The current sources are not yet signed off: run 040 laid out a slice
-whose outline grew (fixed since), and run 041, the `make signoff` of the
-current sources from an empty build, has its results in its record once
-it has ended. The open items are in the integration notes
-(`doc/integration.rst`, section Open items).
+on, in the outlines of release 1.0. **The current sources are not signed
+off.** In run 041, the `make signoff` of these sources from an empty
+build, the slice passes every sign-off check but slew (45 pins over the
+320 ps limit at SS, on long select nets); the routing stage has since been
+changed to repair slew with a margin (runs 041 and 042), and both levels
+need one more clean `make signoff`. The open items are in the integration
+notes (`doc/integration.rst`, section Open items).
 
 **Release 1.0** (tag `v1.0`) is made from run 036, the `make signoff` of
 commit 0a12e08 from a clean checkout (4 h 24 min). `signoff run --release`
@@ -36,9 +38,13 @@ no longer needs the ECO (section Use).
 
 ## Targets
 
+The table gives the figures of release 1.0, the last signed-off layout.
 Figures name the run that made them (bench runs by their plusargs, flow
 runs by their record in `runs/`). Run 036 is the clean `make signoff` of
-commit 0a12e08, release 1.0.
+commit 0a12e08, release 1.0. The current sources' figures from run 041
+are in its record: slice setup +4.4 ps and hold +8.5 ps at sign-off, 38,944
+placed cells, IR drop 0.84%, DRC 0, coverage 100% of lines and 99.55% of
+branches, and slew over the limit on 45 pins.
 
 | target | limit | measured | run |
 |---|---|---|---|
