@@ -87,6 +87,66 @@ Two fixes were tried on this slice:
   violations (``ECO drc_violations 56``). The slice's mean register
   insertion rose from 315.6 ps to 328.4 ps. This is not usable, and it is
   the first time that the fallback was seen to run to its end.
-- The routing stage now repairs slew on global routes with a 10% margin
-  (commit 78869b2), so that the extracted wires stay under the limit.
-  Run 042 tries it.
+- The routing stage now repairs slew on global routes with a margin.
+  There the estimate read 275 ps on the pin that extraction put at
+  339 ps, so a margin of 10% (commit 78869b2) changed nothing, and the
+  stage now uses 30% (commit e5908d5), which buffers about 30
+  nets. Run 042 tries it.
+
+Top
+---
+
+The top was built on this slice's views. Its routing stage left 7
+violations, and its ECO stage, after hold and setup repair on 117 cells and
+822 rerouted nets, left 6::
+
+    ECO drc_violations 6
+    FINAL setup_wns_ps 2.3 setup_tns_ps 0.0 hold_wns_ps 7.1
+
+The top's sign-off was killed by the kernel after 447 s for want of memory:
+the routing stage of run 042 (11 GB) had been started beside the top's
+sign-off, flat timing and the model check (about 6.5 GB for each of four
+timing sessions). That is a fault of how the run was scheduled, not of the
+design. A sign-off of part of the checks (``--only`` slack, electrical,
+clocks, routing, corners, parasitics, placement, grid, ir, levels, goals)
+ran after flat timing had ended::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  routing      4 of 7 items passed
+        fail rules/Metal_Spacing/M6: 4: VSS and clock_trunk at 308.490 169.240 um,
+            VSS and clock_trunk at 512.190 165.536 um, clock_trunk at 468.684 165.584 um and 1 more
+        fail shorts: 1 shorts: clknet_0_clock_registers_5 to u_merge_quarter_1/_0986_
+            on M2 at 476.748 165.393 um
+    FAIL  levels       sce_slice: build/signoff/sce_slice/report.json says FAIL
+
+``goals`` found no bench figures, because the bench was not part of that
+run. Setup at SS is +1.6 ps and hold +7.1 ps on the slice's model. The
+routing misses lie where the clock trunk on M6 drops from the spine towards
+the slices' taps beside the M6 straps, and on a leaf net of the top's
+registers on M2. Release 1.0's top routed without a violation.
+
+The own checks on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state, floorplan, slice and top scan shift, off-list, Vt mix
+     - pass
+   * - flat timing
+     - pass: setup +1.3 ps at SS (``func``), hold +8.5 ps at FF (``func``)
+       and 0.0 ps at FF (``shift``)
+   * - model check
+     - fail: the model reads 14.3 ps more setup slack than flat timing on
+       the slice's ``cfg_`` outputs at SS (``u_slice_0``), and 5.7 ps on
+       its lane outputs
+
+Open from this run: the slice's slew (run 042), the top's six routing
+violations by the clock trunk, the model's optimism on the ``cfg_`` and
+lane outputs, and the zero hold margin of flat timing in ``shift`` at FF.
+All of them need the slice's new layout first, since the top and both
+timing checks read its views.

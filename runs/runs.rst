@@ -377,3 +377,12 @@ record beside this table.
      - 0
      - 0
      - 6,231.7 (cells); die 84.672 x 155.520 um over the frozen outline
+   * - :doc:`041-make-signoff-mended`
+     - both
+     - make signoff of the mended sources; slice fails slew only, top routing leaves 6 violations
+     - slice +4.4, top +1.6 (sign-off)
+     - 0
+     - slice +8.5, top +7.1 (FF, sign-off)
+     - 0
+     - slice 0 (router 0); top 6 router violations
+     - slice 5,982.4 (cells); top 2,563.8 (cells)
