@@ -106,9 +106,9 @@ after another. CI (`.ci/run`) starts those five runs side by side, together
 with the model's self-tests, the slice flow through placement followed by
 its early check and the floorplan check, and the top's synthesis followed by
 its early check. Each step keeps its log in `build/ci/` and prints its time.
-A trial of `.ci/run` on a clean clone of release 1.0 took 895 s (longest
-step: the top's mutants, 891 s), with other jobs using part of the
-machine's 15 cores; it has not been timed on the current sources.
+A trial of `.ci/run` with an empty `HOME` on a clean clone of commit
+6f03a4e passed in 798 s (longest step: the top's mutants, 795 s), with a
+slice routing run on four threads beside it.
 
 `make signoff` builds both levels from the sources to GDS and runs the
 sign-off of every level with the own checks. It runs the slice's sign-off
