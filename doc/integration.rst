@@ -919,8 +919,16 @@ signed-off layout, and its figures are in :doc:`release`.
 - The slice of run 041 passes every sign-off check but slew: 45 pins at SS
   and 90 at FF lie over the 320 ps limit, on long select nets of the step
   table's read-out and of a decompressor (run 041). The routing stage now
-  repairs slew with a margin (run 042). Both levels then need one clean
+  repairs slew with a margin of 30%, and the slice routed that way gives
+  SIGNOFF PASS on its own (run 042). Both levels then need one clean
   ``make signoff``, since the top reads the slice's views.
+- The top built on run 041's slice leaves six routing violations where
+  its clock trunk on M6 drops towards the slices' taps, and one short on a
+  leaf net on M2 (run 041).
+- The model check of run 041 fails: the slice's model reads 14.3 ps more
+  setup slack than flat timing on the ``cfg_`` outputs at SS, and 5.7 ps
+  on the lane outputs. Flat timing of that build passes with 0.0 ps of
+  hold in ``shift`` at FF.
 - The slice's setup margin at SS is +4.4 ps in run 041 (``fmt_unload_valid``
   to the unload clock gate), against +11.9 ps in release 1.0.
 - The top's setup margin is small: +3.8 ps at ``fmt_unload_valid[0]``,

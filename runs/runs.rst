@@ -386,3 +386,12 @@ record beside this table.
      - 0
      - slice 0 (router 0); top 6 router violations
      - slice 5,982.4 (cells); top 2,563.8 (cells)
+   * - :doc:`042-slice-slew-margin`
+     - slice
+     - sign-off (routing stage with a 30% slew margin, on run 041's clock tree); SIGNOFF PASS
+     - +6.7 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 0
+     - 0 (router 0)
+     - 5,987.5 (cells)

@@ -17,9 +17,10 @@ rows D1 to D3). Both levels are laid out from these sources, from synthesis
 on, in the outlines of release 1.0. **The current sources are not signed
 off.** In run 041, the `make signoff` of these sources from an empty
 build, the slice passes every sign-off check but slew (45 pins over the
-320 ps limit at SS, on long select nets); the routing stage has since been
-changed to repair slew with a margin (runs 041 and 042), and both levels
-need one more clean `make signoff`. The open items are in the integration
+320 ps limit at SS, on long select nets), and the top's routing leaves six
+violations by its clock trunk. With slew repaired at a margin in the
+routing stage, the slice alone gives SIGNOFF PASS (run 042, setup +6.7 ps,
+hold +9.0 ps). Both levels need one more clean `make signoff`. The open items are in the integration
 notes (`doc/integration.rst`, section Open items).
 
 **Release 1.0** (tag `v1.0`) is made from run 036, the `make signoff` of
