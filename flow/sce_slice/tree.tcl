@@ -151,6 +151,43 @@ foreach inst [$block getInsts] {
     puts "CTS [$inst getName] on $name, fed from the parent of [$leaf_buffer getName]"
     incr sram_index
 }
+
+# CLOCK PIN BUFFER
+# The tree builder drives its root and its delay chain straight from the
+# pin. In run 041 that net ran 115 um to two buffers, and the pin loaded
+# the top's leaf with 15.6 fF, which the view can give only as a lumped
+# load: the leaf's delay read 4.2 ps more on the view than with the slice's
+# wires, and the lane outputs 5.7 ps more setup slack than flat timing. A
+# buffer in the row under the pin drives that net instead, so the pin
+# loads the top with one input and a short wire.
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set top_row_y 0
+foreach row [$block getRows] {
+    set top_row_y [expr {max($top_row_y, [lindex [$row getOrigin] 1])}]
+}
+set pin_buffer [odb::dbInst_create $block $clock_buffer clock_pin_buffer]
+$pin_buffer setLocation [expr {$pin_x - [$clock_buffer getWidth] / 2}] $top_row_y
+$pin_buffer setPlacementStatus PLACED
+set pin_net [odb::dbNet_create $block clknet_pin]
+$pin_net setSigType CLOCK
+set moved 0
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $pin_net
+    incr moved
+}
+foreach iterm [$pin_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm connect $port_net
+    } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $pin_net
+    }
+}
+puts [format "CTS clock_pin_buffer at %.3f %.3f drives the %d loads of the clock pin" \
+    [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] [expr {double($top_row_y) / [$block getDbUnitsPerMicron]}] $moved]
 global_connect
 
 # CHAINS ON THE BUILT TREE

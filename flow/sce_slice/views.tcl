@@ -132,6 +132,12 @@ set mean_insertion [expr {$total / $count}]
 # LIBERTY EDITS
 # Scalar constraints become tables over the data pin's slew, each input
 # takes the slew limit, and the library comment carries the mean insertion.
+# Each output takes the load that its clock-to-output was measured at, which
+# is also the slice's output budget, as its capacitance limit. A Liberty
+# arc sees a wire as a lumped load: in run 041 the top loaded 553 slice
+# outputs with more than that, up to 35 fF, and on the longest cfg_rdata
+# wires the view read 14.3 ps more setup slack than flat timing of the same
+# layout. With the limit, the top's repair buffers such nets near the pin.
 proc table_at {index values load} {
     set index [lmap value [split $index ,] {string trim $value}]
     set values [lmap value [split $values ,] {string trim $value}]
@@ -157,6 +163,7 @@ set table ""
 set index ""
 set written {}
 set tables 0
+set capacitance_limits 0
 set moves {}
 foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
@@ -204,16 +211,20 @@ foreach line $lines {
     if {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $constrained $pin]} {
         lappend written "${indent}max_transition : $data_slew_limit;"
     }
+    if {[regexp {^(\s*)direction : output;} $line -> indent] && $pin ne ""} {
+        lappend written "${indent}max_capacitance : $output_load;"
+        incr capacitance_limits
+    }
 }
-if {$tables == 0 || [llength $moves] == 0} {
-    error "no constraint or clock-to-output table was edited in $liberty_file"
+if {$tables == 0 || [llength $moves] == 0 || $capacitance_limits == 0} {
+    error "no constraint table, clock-to-output table or output load limit was edited in $liberty_file"
 }
 set channel [open $liberty_file w]
 puts -nonewline $channel [join $written \n]
 close $channel
-puts [format "VIEWS sce_slice_%s.lib: %d constraint tables over slews %s ps, %d output tables moved %.1f to %.1f ps, mean register insertion %.1f ps" \
+puts [format "VIEWS sce_slice_%s.lib: %d constraint tables over slews %s ps, %d output tables moved %.1f to %.1f ps, %d outputs limited to %.1f fF, mean register insertion %.1f ps" \
     $corner $tables [join $data_slews /] [llength $moves] \
-    [tcl::mathfunc::min {*}$moves] [tcl::mathfunc::max {*}$moves] $mean_insertion]
+    [tcl::mathfunc::min {*}$moves] [tcl::mathfunc::max {*}$moves] $capacitance_limits $output_load $mean_insertion]
 
 # ABSTRACT, NETLIST AND PARASITICS
 # The slice blocks every layer that it uses, so the top routes over it on M6

@@ -204,7 +204,12 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file ${stage_root}_congestion.rpt
 # The router runs on a pinned thread count, so that a run repeats exactly.
 # Its stubborn-tile passes took 10 minutes each without a change on the top
-# (run 011), so an ECO stops after six passes and reports what is left.
+# (run 011), so an ECO stops after twelve passes and reports what is left.
+# With six, run 041 kept 6 violations: the M6 clock trunk, which steps
+# between the supply vias of the spine's straps, spaced too close to
+# itself and to VSS at four of its steps, and one M2 short beside it. The
+# same stage with more passes on that database reached 0 in its seventh,
+# the first stubborn-tile pass, in 2 min 13 s.
 set_thread_count $::env(ROUTE_THREADS)
 
 # CLOCK SPACING RULES ON KEPT WIRES
@@ -232,7 +237,7 @@ puts "ECO [expr {[llength $kept_rules] / 2}] routed nets keep their wires withou
 # third pass, on a flop's scan input; run 017 on the slice). Every signal
 # net then loses its wires and is routed again from its guides, with as
 # many passes as the routing stage allows.
-if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 6} message]} {
+if {[catch {detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 12} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
