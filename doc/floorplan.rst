@@ -166,6 +166,16 @@ there from 116 ps to 49 ps (runs 019). The ECO of runs 017 could not add
 these buffers on the routed slice. The stage also puts a ``BUFx2`` at the
 two inputs that met logic directly, ``cfg_req`` and ``fmt_unload_valid``.
 
+The tree builder drives its root and a chain of delay buffers straight
+from the clock pin. In run 041 that net ran 115 um from the pin to the two
+buffers, and the pin loaded the top's H-tree leaf with 15.6 fF, which the
+slice's view can give only as a lumped load: through the view, the leaf's
+delay read 4.2 ps more than with the slice's own wires, and the lane
+outputs read 5.7 ps more setup slack than flat timing. The stage therefore
+puts a ``BUFx12`` (``clock_pin_buffer``) in the row under the pin, which
+drives that net, so that the pin loads the top with one buffer input and a
+short wire.
+
 The scan chains are stitched again on the built tree, so that neighbours
 on a chain share a clock leaf where they can (see the specification,
 section Scan). The chains were stitched by location before placement, so

@@ -543,6 +543,15 @@ derates and with ideal edges at the pins.
   slice, which had reached 6.7 ns at slice 7.
 - The clock pin is timed at 28 ps (SS), 21 ps (TT) and 16 ps (FF), about
   what the H-tree's leaves give.
+- Every output carries ``max_capacitance`` 10 fF, the load that its
+  clock-to-output arc is measured at and the slice's output budget. A
+  Liberty arc sees the wire beyond the pin as a lumped load, which reads a
+  weak driver on a long wire too fast: run 041's top loaded 553 slice
+  outputs with more than 10 fF (up to 35 fF), and on a 26.6 fF
+  ``cfg_rdata`` wire of slice 0 the view read 14.3 ps more setup slack than
+  flat timing. With the limit, the top's repair buffers such a net near the
+  pin: on run 041's slice with the limit, the top's placement stage added
+  484 cells (a trial of the top to global routing, in run 043's record).
 - Clock-to-output arcs stay nominal, because the top derates delay arcs
   itself. They are moved to the latest path in the SS and TT views, which
   serve setup, and to the earliest path in the FF view, which serves hold.

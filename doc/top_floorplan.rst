@@ -382,7 +382,14 @@ once when setup, hold, slew and capacitance are met and the router left
 no violation. Otherwise it repairs slew, setup and hold in that order,
 keeps every unchanged cell in place, and routes again the nets of every
 new, resized or moved cell, of every cell within 0.5 um of one, and of
-every violation in the routing stage's report.
+every violation in the routing stage's report. Its router stops after
+twelve passes. With six, run 041 kept 6 violations: the M6 clock trunk,
+which steps between the supply vias of the spine's M7 straps, came too
+close to itself and to VSS at four of its steps, and an M2 register clock
+net shorted a signal beside it. The same stage with more passes on run
+041's routed database reached 0 in its seventh pass, the first
+stubborn-tile pass (17 min 31 s of routing in all, 13.8 GB at most on
+eight threads).
 
 Hold repair at every stage sees the ``fmt_unload`` and core ``test_si``
 inputs 8 ps earlier than their constraints, and restores them afterwards.
