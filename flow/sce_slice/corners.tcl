@@ -66,4 +66,31 @@ proc report_stage {stage} {
         [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 }
 
+# PORT BUDGETS ON THE STAGE'S PARASITICS
+# The constraints count the port budgets from the register nearest the
+# mean clock arrival, which they pick when they are read. Read at the start
+# of a stage, before any parasitics, they picked a register 24 ps earlier
+# than the sign-off does on the extracted wires (run 043): the ECO stage
+# read +14.7 ps of setup where the sign-off found -9.3 ps on the
+# fmt_unload_valid input to the unload clock gate. So the constraints are
+# read again on the stage's parasitics, as the top's stages do, and the
+# parasitics again after them.
+proc read_budgets {parasitics} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    switch -- $parasitics {
+        placement {
+            estimate_parasitics -placement
+        }
+        global_routing {
+            estimate_parasitics -global_routing
+        }
+        default {
+            foreach corner {SS FF} {
+                read_spef -corner $corner $parasitics
+            }
+        }
+    }
+}
+
 source [file join [file dirname [info script]] .. scan_chains.tcl]

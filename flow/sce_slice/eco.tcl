@@ -10,6 +10,7 @@ set stage_root [file rootname $::env(STAGE_OUTPUT)]
 foreach corner {SS FF} {
     read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].spef
 }
+read_budgets [file rootname $::env(STAGE_INPUT)].spef
 report_stage ECO_BEFORE
 
 set_case_analysis 0 [get_ports test_se]
@@ -228,4 +229,5 @@ write_spef ${stage_root}.spef
 foreach corner {SS FF} {
     read_spef -corner $corner ${stage_root}.spef
 }
+read_budgets ${stage_root}.spef
 report_stage ECO

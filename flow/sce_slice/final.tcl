@@ -56,6 +56,7 @@ write_spef ${stage_root}.spef
 foreach corner {SS FF} {
     read_spef -corner $corner ${stage_root}.spef
 }
+read_budgets ${stage_root}.spef
 report_stage FINAL
 
 set_case_analysis 0 [get_ports test_se]

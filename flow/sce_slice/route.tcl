@@ -84,6 +84,7 @@ puts "ROUTE congestion_markers $overflow_total at_sram_pins $overflow_at_pins"
 # the 320 ps limit, run 041), so slew is repaired with a margin of 30%.
 # On run 041's global routes that buffers 30 nets.
 estimate_parasitics -global_routing
+read_budgets global_routing
 report_stage ROUTE_GLOBAL
 repair_design -slew_margin 30
 repair_timing -setup -setup_margin 10
@@ -98,6 +99,7 @@ puts "ROUTE after repair congestion_markers $repair_total at_sram_pins $repair_a
 set overflow_total $repair_total
 set overflow_at_pins $repair_at_pins
 estimate_parasitics -global_routing
+read_budgets global_routing
 report_stage ROUTE_REPAIRED
 report_hold_buffers ROUTE_REPAIRED
 write_db ${stage_root}_global.odb
@@ -149,4 +151,5 @@ write_spef ${stage_root}.spef
 foreach corner {SS FF} {
     read_spef -corner $corner ${stage_root}.spef
 }
+read_budgets ${stage_root}.spef
 report_stage ROUTE
