@@ -37,8 +37,14 @@ puts "ROUTE congestion_markers $overflow"
 read_budgets global_routing
 report_stage ROUTE_GLOBAL
 # Detailed routing adds to the global routes' capacitance, so the repair
-# keeps a margin below the slew and capacitance limits.
-repair_design -slew_margin 15 -cap_margin 15
+# keeps a margin below the slew and capacitance limits. With 15%, run 043's
+# extracted wires still had 75 slice outputs over their 10 fF limit (up to
+# 26.3 fF on cfg_rdata) and 48 pins over the 320 ps slew limit (up to
+# 339.6 ps, in a merge node); the ECO stage's repair of them moved 125
+# cells, its router stopped with DRT-1231, and the full reroute left 44
+# violations. The margin is 30%, as in the slice's routing stage since run
+# 042, whose global-route estimate read 275 ps where extraction gave 339 ps.
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 10
 repair_hold 10
 global_route -start_incremental
