@@ -541,8 +541,11 @@ derates and with ideal edges at the pins.
 - Every timed input carries ``max_transition`` 320 ps, which the top's
   repair holds. In the trial of run 034 it buffered ``test_se`` to each
   slice, which had reached 6.7 ns at slice 7.
-- The clock pin is timed at 28 ps (SS), 21 ps (TT) and 16 ps (FF), about
-  what the H-tree's leaves give.
+- The clock pin is timed at 10 ps (SS), 8 ps (TT) and 6 ps (FF), about
+  what the H-tree's leaves give it since the slice drives its tree from a
+  buffer under the pin (10.4 ps at SS and 6 ps at FF in run 043). The views
+  of releases 1.0 and 1.1 took 28, 21 and 16 ps, the slews of the earlier
+  pin load.
 - Every output carries ``max_capacitance`` 10 fF, the load that its
   clock-to-output arc is measured at and the slice's output budget. A
   Liberty arc sees the wire beyond the pin as a lumped load, which reads a

@@ -34,10 +34,15 @@ if {$routed} {
 }
 
 # PIN SLEWS
-# The top's H-tree leaf drives the clock pin at about 27 ps at SS and 16 ps
-# at FF (run 031). Data pins get constraint tables over their own slew up to
-# the pins' max_transition, which the top's repair then holds.
-set clock_slew [dict get {SS 28 TT 21 FF 16} $corner]
+# The clock pin takes the slew that the top's H-tree leaf gives it. Since
+# the slice drives its tree from a buffer under the pin, the pin loads the
+# leaf lightly, and run 043's top gave it 10.4 ps at SS and 6 ps at FF
+# (TT lies between). Timed at the 28 ps and 16 ps of the earlier load, the
+# view put the registers about 6 ps later than flat timing did, and read
+# every group of inputs 5 to 7 ps optimistic at SS setup (run 043).
+# Data pins get constraint tables over their own slew up to the pins'
+# max_transition, which the top's repair then holds.
+set clock_slew [dict get {SS 10 TT 8 FF 6} $corner]
 set data_slews {10 60 160 320}
 set data_slew_limit [lindex $data_slews end]
 set data_inputs [all_inputs -no_clocks]
