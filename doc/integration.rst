@@ -928,21 +928,35 @@ Open items
 The current sources are not signed off. Release 1.0 (run 036) is the last
 signed-off layout, and its figures are in :doc:`release`.
 
-- The slice of run 041 passes every sign-off check but slew: 45 pins at SS
-  and 90 at FF lie over the 320 ps limit, on long select nets of the step
-  table's read-out and of a decompressor (run 041). The routing stage now
-  repairs slew with a margin of 30%, and the slice routed that way gives
-  SIGNOFF PASS on its own (run 042). Both levels then need one clean
-  ``make signoff``, since the top reads the slice's views.
-- The top built on run 041's slice leaves six routing violations where
-  its clock trunk on M6 drops towards the slices' taps, and one short on a
-  leaf net on M2 (run 041).
-- The model check of run 041 fails: the slice's model reads 14.3 ps more
-  setup slack than flat timing on the ``cfg_`` outputs at SS, and 5.7 ps
-  on the lane outputs. Flat timing of that build passes with 0.0 ps of
-  hold in ``shift`` at FF.
-- The slice's setup margin at SS is +4.4 ps in run 041 (``fmt_unload_valid``
-  to the unload clock gate), against +11.9 ps in release 1.0.
+- Run 043, the ``make signoff`` of commit 6bc1a4a from an empty build,
+  failed at both levels (its record gives every figure):
+
+  - The slice passed every sign-off check but slack: setup -9.3 ps at SS
+    on ``fmt_unload_valid`` to the unload clock gate. Its stages counted
+    the port budgets from a register picked before any parasitics, 24 ps
+    earlier than the sign-off's. They now read the budgets again on their
+    parasitics, and the ECO and final stages run that way on run 043's
+    routing give SIGNOFF PASS with +18.5 ps (run 044). The routing stage
+    of the current flow, which also reads them again, has not run.
+  - The top's routing stage reached 0 violations, but 75 slice outputs
+    were still over their new 10 fF limit and 48 pins over the slew limit
+    on the extracted wires. The ECO stage's repair of them ended in
+    DRT-1231 and a full reroute that left 44 violations, and setup was
+    -13.4 ps (the ``fmt_unload_valid`` inputs against the slice view's
+    constraint of the path above). The routing stage now repairs at a 30%
+    margin; the top has not been built again.
+  - The model check failed with one slice's ``cfg_`` outputs 6.9 ps
+    optimistic (14.3 ps in run 041) and every input group 5.3 to 6.7 ps
+    optimistic at SS setup, because the views timed the clock pin at 28 ps
+    while the top now drives it at 10.4 ps. The views now take 10, 8 and
+    6 ps; not yet run.
+  - Flat timing failed at SS setup on the same inputs (-15.2 ps) and the
+    ``ctl_`` inputs (-4.7 ps), and at FF hold in ``shift`` (-7.4 ps) on
+    top inputs to the lane port registers, whose budget reference in flat
+    timing is a slice register. The top balances its register taps to the
+    slices at SS only, and at FF its registers are clocked later than the
+    slices' by tens of picoseconds. This item has no mend yet.
+
 - The top's setup margin is small: +3.8 ps at ``fmt_unload_valid[0]``,
   and flat setup +4.1 ps on the same inputs (run 036). The routed H-tree
   puts slices 0 and 1's clock pins about 20 ps before the others (228.6 to
@@ -957,17 +971,13 @@ signed-off layout, and its figures are in :doc:`release`.
 - One table per arc and corner leaves the views optimistic at SS hold and
   FF setup through the slice's outputs, by up to 21.7 ps (section Slice
   timing model against flat timing, run 036).
-- The slice's stages read their constraints before their parasitics, so
-  its repair counts the port budgets from a register picked without wires
-  (the top's stages were changed in run 035). In run 041 the slice's repair
-  on global routes reached +16.0 ps, and its sign-off read +4.4 ps.
 - Hold at FF is near 10 ps at both levels and across the boundary (+10.4 ps
   slice, +10.5 ps top, flat +7.9 ps in ``shift``, run 036; +8.5 ps in the
   slice of run 041).
 - The ECO stage's fallback after DRT-1231 (every signal net routed again
-  from its guides) ran once to its end, on run 041's slice, and left 56
-  violations (run 041). A slice whose ECO stage takes that path is not
-  usable, and its sign-off shows it.
+  from its guides) ran to its end on run 041's slice, which it left with
+  56 violations, and on run 043's top, with 44. A layout whose ECO stage
+  takes that path is not usable, and its sign-off shows it.
 - The four-state simulation covers the RTL, not a netlist.
 - The routing stage's gate and two of the re-stitching stage's checks have
   not been seen to fail (:doc:`checks`).

@@ -395,3 +395,21 @@ record beside this table.
      - 0
      - 0 (router 0)
      - 5,987.5 (cells)
+   * - :doc:`043-clean-make-signoff`
+     - both
+     - make signoff of 6bc1a4a from an empty build; slice fails slack only, top ECO leaves 44 router violations, model check and flat timing fail
+     - slice -9.3, top -13.4 (ECO stage)
+     - top -46.9 (ECO stage)
+     - slice +7.1 (FF, sign-off), top +2.3 (ECO stage)
+     - 0
+     - slice 0 (router 0); top 44 router violations
+     - slice 5,983.2 (cells); top 2,715.7 (cells)
+   * - :doc:`044-slice-budgets-on-parasitics`
+     - slice
+     - sign-off (ECO and final stages of 9b3412b on run 043's routed slice); SIGNOFF PASS
+     - +18.5 (sign-off)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 0
+     - 0 (router 0)
+     - 5,982.8 (cells)

@@ -15,13 +15,16 @@ The sources hold change 1.1, a compare disable for each logical chain
 three RTL defects found against the specification (`doc/design_review.rst`,
 rows D1 to D3). Both levels are laid out from these sources, from synthesis
 on, in the outlines of release 1.0. **The current sources are not signed
-off.** In run 041, the `make signoff` of these sources from an empty
-build, the slice passes every sign-off check but slew (45 pins over the
-320 ps limit at SS, on long select nets), and the top's routing leaves six
-violations by its clock trunk. With slew repaired at a margin in the
-routing stage, the slice alone gives SIGNOFF PASS (run 042, setup +6.7 ps,
-hold +9.0 ps). Both levels need one more clean `make signoff`. The open items are in the integration
-notes (`doc/integration.rst`, section Open items).
+off.** Run 043, the `make signoff` of commit 6bc1a4a from an empty build,
+failed at both levels: the slice missed setup by 9.3 ps on one input path
+(every other sign-off check passed), the top's ECO stage left 44 router
+violations and -13.4 ps of setup, and the model check and flat timing
+failed. The fixes that followed are committed: with the first, the slice's
+ECO and final stages on run 043's routing give SIGNOFF PASS (run 044, setup
++18.5 ps, hold +7.1 ps); the others (the top's routing margins and the
+views' clock slew) have not run in a whole flow yet. Each miss stands in
+`signoff/pending`, and the open items are in the integration notes
+(`doc/integration.rst`, section Open items).
 
 **Release 1.0** (tag `v1.0`) is made from run 036, the `make signoff` of
 commit 0a12e08 from a clean checkout (4 h 24 min). `signoff run --release`
@@ -42,10 +45,11 @@ no longer needs the ECO (section Use).
 The table gives the figures of release 1.0, the last signed-off layout.
 Figures name the run that made them (bench runs by their plusargs, flow
 runs by their record in `runs/`). Run 036 is the clean `make signoff` of
-commit 0a12e08, release 1.0. The current sources' figures from run 041
-are in its record: slice setup +4.4 ps and hold +8.5 ps at sign-off, 38,944
-placed cells, IR drop 0.84%, DRC 0, coverage 100% of lines and 99.55% of
-branches, and slew over the limit on 45 pins.
+commit 0a12e08, release 1.0. The current sources' slice in run 044 (its
+record): setup +18.5 ps and hold +7.1 ps at sign-off, 38,909 placed cells,
+IR drop 0.83%, DRC 0, coverage 100% of lines and 99.55% of branches,
+mutants 29 of 30 and 19 of 20; run 043's top and own checks are in its
+record.
 
 | target | limit | measured | run |
 |---|---|---|---|
