@@ -957,6 +957,22 @@ signed-off layout, and its figures are in :doc:`release`.
     slices at SS only, and at FF its registers are clocked later than the
     slices' by tens of picoseconds. This item has no mend yet.
 
+- A trial of the top on run 044's slice with the routing stage's 30%
+  margins (run 045) shows two faults that the current flow does not mend:
+
+  - The repair on global routes does not hold the slice outputs to their
+    10 fF limit: 69 pins were over a limit on the extracted wires after
+    it had inserted 368 buffers with 30% kept back. The slice outputs need
+    a buffer placed at the pin, or a repair on extracted wires that does
+    not start the router's fallback.
+  - The routed H-tree is not balanced: the trunk from the root to its two
+    level-1 buffers took 116.1 ps and 77.6 ps at FF (run 045), and 66.2 ps
+    and 93.2 ps in run 043. The M6 trunk steps between the supply vias of
+    the spine's straps, and the router gives the halves different paths,
+    which left hold at -27.0 ps between taps 3 and 4 before the ECO stage.
+    The trunk needs a path of its own, clear of those vias, or a trim on
+    the routed tree.
+
 - The top's setup margin is small: +3.8 ps at ``fmt_unload_valid[0]``,
   and flat setup +4.1 ps on the same inputs (run 036). The routed H-tree
   puts slices 0 and 1's clock pins about 20 ps before the others (228.6 to

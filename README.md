@@ -21,8 +21,10 @@ failed at both levels: the slice missed setup by 9.3 ps on one input path
 violations and -13.4 ps of setup, and the model check and flat timing
 failed. The fixes that followed are committed: with the first, the slice's
 ECO and final stages on run 043's routing give SIGNOFF PASS (run 044, setup
-+18.5 ps, hold +7.1 ps); the others (the top's routing margins and the
-views' clock slew) have not run in a whole flow yet. Each miss stands in
++18.5 ps, hold +7.1 ps); the top's routing margins did not hold the slice
+outputs to their load limit in a trial (run 045), whose routed clock trunk
+also came out 38 ps unbalanced at FF, and the views' new clock slew has
+not run in a whole flow yet. Each miss stands in
 `signoff/pending`, and the open items are in the integration notes
 (`doc/integration.rst`, section Open items).
 
