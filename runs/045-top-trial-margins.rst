@@ -38,4 +38,16 @@ extracted wires two things were off:
   between the supply vias of the spine's straps and its two halves come
   out 27 to 38 ps apart at FF, differently in each run.
 
-The ECO stage then resized or added 497 cells and rerouted 2,545 nets.
+The ECO stage then resized or added 497 cells and rerouted 2,545 nets. Its
+router reached 0 violations in its fourth pass (1,957, 111, 44, 0), without
+DRT-1231, but timing stayed open::
+
+    ECO drc_violations 0
+    ECO setup_wns_ps -9.2 setup_tns_ps -18.0 hold_wns_ps -1.7
+    FINAL cells 21638 area_um2 2744.1 slvt_pct 0.5
+
+The worst setup path is the ``fmt_unload_valid`` input of slice 5, whose
+budget counts from a register of tap 5 and whose capture is the slice's
+own pin, both on the late half of the trunk. No sign-off ran on this top.
+
+Picture: ``045-top-final.png``.

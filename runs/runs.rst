@@ -413,3 +413,12 @@ record beside this table.
      - 0
      - 0 (router 0)
      - 5,982.8 (cells)
+   * - :doc:`045-top-trial-margins`
+     - top
+     - final stage (trial: 30% routing margins on run 044's slice views); not signed off
+     - -9.2 (final stage)
+     - -18.0 (final stage)
+     - -1.7 (final stage)
+     - 0
+     - 0 (router 0)
+     - 2,744.1 (cells)
