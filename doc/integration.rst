@@ -949,7 +949,11 @@ signed-off layout, and its figures are in :doc:`release`.
     optimistic (14.3 ps in run 041) and every input group 5.3 to 6.7 ps
     optimistic at SS setup, because the views timed the clock pin at 28 ps
     while the top now drives it at 10.4 ps. The views now take 10, 8 and
-    6 ps; not yet run.
+    6 ps. On run 043's layout with such views (run 046) every input group
+    agrees within 1.6 ps and FF hold within 2 ps, but the check still
+    fails on slice 0's ``cfg_`` outputs (12.6 ps, a wire over the 10 fF
+    limit) and slice 3's ``lane_`` outputs (7.1 ps, ``lane_credit[0]`` at
+    10.4 fF, cause not found yet).
   - Flat timing failed at SS setup on the same inputs (-15.2 ps) and the
     ``ctl_`` inputs (-4.7 ps), and at FF hold in ``shift`` (-7.4 ps) on
     top inputs to the lane port registers, whose budget reference in flat

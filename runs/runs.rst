@@ -422,3 +422,12 @@ record beside this table.
      - 0
      - 0 (router 0)
      - 2,744.1 (cells)
+   * - :doc:`046-model-check-clock-slew`
+     - both
+     - model check on run 043's layout with views at 10 and 6 ps of clock slew; fails on two output rows
+     - not timed by sign-off
+     - not timed
+     - not timed
+     - 0
+     - as run 043
+     - as run 043
