@@ -5,7 +5,7 @@
 SPEF, with the SS and FF views of run 043's slice written again by
 ``flow/sce_slice/views.tcl`` of commit 3c62d74, which times the clock pin
 at 10 ps (SS) and 6 ps (FF) instead of 28 and 16 ps (its own folder, two
-sessions at a time, 12:55 of wall time beside other runs). The top was
+sessions at a time, 11:55 to 12:10 beside other runs). The top was
 built on the 28 ps views, so only the model's side of the comparison
 changed. The mean register insertion of the SS view went from 355.5 to
 349.8 ps.
