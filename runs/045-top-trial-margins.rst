@@ -1,10 +1,13 @@
 045: the top on run 044's slice with the routing stage's 30% margins (trial)
 ============================================================================
 
-The top's stages of commit 5d6e81d (placement to ECO) ran by hand with the
-flow's settings on run 044's slice views, from run 043's scan database of
-the top, in a copy of the build on a worktree of that commit (four
-threads, eight for the routers). The slice views are those of
+The top's stages from placement to final ran by hand with the flow's
+settings on run 044's slice views, from run 043's scan database of the
+top, in a copy of the build (four threads, eight for the routers). Their
+scripts are those of commit 5d6e81d: the worktree stood at 9b3412b for
+placement and the clock tree, whose scripts 5d6e81d leaves as they are,
+and at 3c62d74 from the routing stage on, whose top scripts are
+5d6e81d's. The slice views are those of
 ``flow/sce_slice/views.tcl`` at 9b3412b, which time the clock pin at 28 ps
 of slew.
 
