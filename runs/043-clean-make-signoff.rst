@@ -5,7 +5,7 @@
 6bc1a4a with an empty ``build/``, from 08:07 to 11:06 (2 h 59 min). Before it, on run
 041's databases:
 
-- The top's ECO stage with more router passes (sixteen, run by hand on
+- The top's ECO stage with more router passes (sixteen, run outside make on
   run 041's routed top, eight threads) reached 0 violations in its seventh
   pass, the first stubborn-tile pass, after six passes with 6 (17 min 31 s
   of routing, 13.8 GB at most). The stage now stops after twelve.
@@ -49,7 +49,7 @@ Parts as ``make signoff`` printed them::
     signoff top-scan       PASS 173 s
     signoff model-check    FAIL 924 s
 
-The top's sign-off was stopped by hand after 426 s, in its timing checks,
+The top's sign-off was ended after 426 s, in its timing checks,
 once its ECO stage had left 44 router violations and -13.4 ps of setup, so
 that a trial of the mends below could use the machine; it gave no verdict.
 The two cell reports read the netlist that it had exported by then.

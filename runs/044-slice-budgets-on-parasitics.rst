@@ -26,7 +26,7 @@ Commit 9b3412b reads the constraints again on each stage's parasitics in
 the slice's routing, ECO and final stages (``read_budgets``, as the top's
 stages have done since run 035). Run 044 ran the ECO and final stages of
 9b3412b on run 043's routed slice, in a copy of the build on a worktree of
-that commit, by hand with the flow's settings (four threads, fourteen for
+that commit, outside make with the flow's settings (four threads, fourteen for
 the ECO's router), then streamed the GDS. Its routing stage is run 043's,
 which read the budgets the old way; a clean run of 9b3412b also repairs on
 global routes with the new reference.

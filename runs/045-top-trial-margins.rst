@@ -1,7 +1,7 @@
 045: the top on run 044's slice with the routing stage's 30% margins (trial)
 ============================================================================
 
-The top's stages from placement to final ran by hand with the flow's
+The top's stages from placement to final ran outside make with the flow's
 settings on run 044's slice views, from run 043's scan database of the
 top, in a copy of the build (four threads, eight for the routers). Their
 scripts are those of commit 5d6e81d: the worktree stood at 9b3412b for
