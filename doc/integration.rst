@@ -912,7 +912,7 @@ integration:
 - Writes of ``STEP``, ``LOOP`` and ``PASSES`` are ignored while a run steps
   through the table, and a run takes ``CTRL.signature`` at its start.
   Software writes the table and the mode before the start, with
-  ``run_busy`` low.
+  ``run_busy`` and ``run_halted`` low.
 - An access cut by an APB reset is performed at most once.
 - Every figure of the layout in these notes that names run 036 is that of
   release 1.0. The figures of the current layout are in the record of

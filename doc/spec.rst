@@ -140,9 +140,10 @@ steps after ``last`` up to ``end`` once. A table in which ``last`` is below
 
 Writes of the table, ``LOOP`` and ``PASSES`` are ignored while the sequencer
 runs, which is from the start until the run's last advance or a flush, so
-a run keeps the table that it started with. A halted strip's sequencers run
-until its flush. The table of the next run is written once
-``run_busy`` is low. ``STEP``, ``LOOP`` and ``PASSES`` must hold the same values in every slice, so they are written
+a run keeps the table that it started with. A strip halted before its
+run's last advance holds its sequencers where they stopped, and its table
+ignores writes, until its flush. The table of the next run is written while
+the strip is idle (``run_busy`` and ``run_halted`` low). ``STEP``, ``LOOP`` and ``PASSES`` must hold the same values in every slice, so they are written
 through the broadcast window. A run whose slices' tables differ may not end
 before a flush.
 
