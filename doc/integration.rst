@@ -546,15 +546,27 @@ derates and with ideal edges at the pins.
   buffer under the pin (10.4 ps at SS and 6 ps at FF in run 043). The views
   of releases 1.0 and 1.1 took 28, 21 and 16 ps, the slews of the earlier
   pin load.
-- Every output carries ``max_capacitance`` 10 fF, the load that its
-  clock-to-output arc is measured at and the slice's output budget. A
+- Every output carries ``capacitance``, the slice's own wire and loads
+  behind the pin (0 to 16.2 fF), and ``max_capacitance``, that capacitance
+  plus 10 fF, the slice's output budget for the top's wire and loads. A
   Liberty arc sees the wire beyond the pin as a lumped load, which reads a
   weak driver on a long wire too fast: run 041's top loaded 553 slice
   outputs with more than 10 fF (up to 35 fF), and on a 26.6 fF
   ``cfg_rdata`` wire of slice 0 the view read 14.3 ps more setup slack than
   flat timing. With the limit, the top's repair buffers such a net near the
-  pin: on run 041's slice with the limit, the top's placement stage added
-  484 cells (a trial of the top to global routing, in run 043's record).
+  pin. A limit of 10 fF in all, the pin's own capacitance included, could
+  not be met on outputs whose own capacitance is near or over it, and run
+  045's top ended with 69 pins over it on extracted wires. With the pin's
+  own capacitance added, run 048's top had 3 before its ECO stage.
+- Each clock-to-output table is moved so that its value at 10 fF is the
+  slice's own arrival with 10 fF of output load. The table's index is the
+  total load, so for an output with capacitance of its own this reads the
+  output later than the slice's own timing does at that load. Flat timing
+  reads it later still, since it sees the resistance of the slice's wire
+  in front of the top's. Moved at the total load, the model read the
+  ``cfg``, ``ctl`` and ``lane`` outputs up to 36.1 ps more optimistic than
+  flat timing (run 047). Moved at 10 fF on a top that holds the limit, it
+  agreed within 3.3 ps on every group (run 048).
 - Clock-to-output arcs stay nominal, because the top derates delay arcs
   itself. They are moved to the latest path in the SS and TT views, which
   serve setup, and to the earliest path in the FF view, which serves hold.

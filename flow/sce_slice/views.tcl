@@ -137,8 +137,9 @@ set mean_insertion [expr {$total / $count}]
 # LIBERTY EDITS
 # Scalar constraints become tables over the data pin's slew, each input
 # takes the slew limit, and the library comment carries the mean insertion.
-# Each output takes the load that its clock-to-output was measured at, which
-# is also the slice's output budget, as its capacitance limit. A Liberty
+# Each output takes as its capacitance limit its own capacitance plus the
+# load that its clock-to-output was measured at, which is also the slice's
+# output budget for the top's wire and loads. A Liberty
 # arc sees a wire as a lumped load: in run 041 the top loaded 553 slice
 # outputs with more than that, up to 35 fF, and on the longest cfg_rdata
 # wires the view read 14.3 ps more setup slack than flat timing of the same
@@ -161,6 +162,35 @@ proc table_at {index values load} {
 set channel [open $liberty_file]
 set lines [split [read $channel] \n]
 close $channel
+
+# OUTPUT PIN CAPACITANCE
+# write_timing_model gives each output the capacitance of the slice's own
+# wire and loads behind it, and indexes the output's tables by the total
+# load, that capacitance included, as the top's timer does (run 045's top
+# timed cfg_rdata[4] of slice 4 at 23.9 fF, of which 15.7 fF were the
+# pin's own). The capacitance limit therefore counts the output load on
+# top of the pin's own capacitance.
+#
+# The move still takes the table at the output load alone, which puts an
+# output with capacitance of its own later than the slice's own timing at
+# that load, by the table's rise from the output load to the total. Moved
+# at the total instead, the model check on run 043's layout read the cfg,
+# ctl and lane outputs 36.1, 24.2 and 17.7 ps more optimistic than flat
+# timing (run 047), against 12.6, 1.1 and 7.1 ps with the move at the
+# output load (run 046). Flat timing puts these outputs later than the
+# slice's own timing does: on run 046's worst lane path (lane_credit[0] of
+# slice 3) it gave 11.4 ps of wire from the slice's inverter to the top's
+# gate, where the model put 0.5 ps of top wire behind its arc.
+set own_capacitance [dict create]
+set pin ""
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> value]} {
+        dict set own_capacitance $pin $value
+    }
+}
 set slew_index [join [lmap slew $data_slews {format %.5f $slew}] ", "]
 set pin ""
 set timing_type ""
@@ -217,7 +247,10 @@ foreach line $lines {
         lappend written "${indent}max_transition : $data_slew_limit;"
     }
     if {[regexp {^(\s*)direction : output;} $line -> indent] && $pin ne ""} {
-        lappend written "${indent}max_capacitance : $output_load;"
+        if {![dict exists $own_capacitance $pin]} {
+            error "output $pin has no capacitance in $liberty_file"
+        }
+        lappend written [format "%smax_capacitance : %.4f;" $indent [expr {[dict get $own_capacitance $pin] + $output_load}]]
         incr capacitance_limits
     }
 }
@@ -227,7 +260,7 @@ if {$tables == 0 || [llength $moves] == 0 || $capacitance_limits == 0} {
 set channel [open $liberty_file w]
 puts -nonewline $channel [join $written \n]
 close $channel
-puts [format "VIEWS sce_slice_%s.lib: %d constraint tables over slews %s ps, %d output tables moved %.1f to %.1f ps, %d outputs limited to %.1f fF, mean register insertion %.1f ps" \
+puts [format "VIEWS sce_slice_%s.lib: %d constraint tables over slews %s ps, %d output tables moved %.1f to %.1f ps, %d outputs limited to their own capacitance plus %.1f fF, mean register insertion %.1f ps" \
     $corner $tables [join $data_slews /] [llength $moves] \
     [tcl::mathfunc::min {*}$moves] [tcl::mathfunc::max {*}$moves] $capacitance_limits $output_load $mean_insertion]
 
