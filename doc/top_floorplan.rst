@@ -45,7 +45,9 @@ ends at 703.296 um, on the east edge of the core.
 
 Rows are cut 0.432 um beside and 0.54 um above and below each slice, so the
 top has rows in the band, in the channels (5.18 um wide) and in the spine.
-Every row gets ``TAPCELL_ASAP7_75t_R`` every 25 um and at both ends.
+Five rows across the middle of the spine (165.24 to 166.59 um) are left
+out, as a corridor for the clock trunk (section Clock tree). Every row gets
+``TAPCELL_ASAP7_75t_R`` every 25 um and at both ends.
 
 Pins
 ----
@@ -306,7 +308,24 @@ only the register trees below it.
 
 The slices stand on one pitch, so the branches of a level have the same
 length and every leaf drives the same load. The buffers are legalized next
-to their places and then fixed. Each of the top's registers joins the tap
+to their places, in the row under the trunk corridor for the root and
+levels 1 and 2, and then fixed.
+
+The H-tree's nets are three M6 tracks wide (96 nm) and route on M6 and
+M7. A wire that wide keeps 72 nm from any other M6 shape, and under each
+M7 strap pair of the grid the via stacks to the rails put M6 pads one row
+apart with 216 nm between them, so no trunk wire passes a strap pair on M6
+where there are rows. In run 045 the root's net stepped down to M4 under
+each pair (302 vias), and the two halves of the trunk came out 116.1 and
+77.6 ps at FF. The corridor has no row, no rail and no via stack, which
+leaves 1.296 um of M6 clear across every strap pair. The H-tree's seven
+nets are routed alone at the end of the clock tree stage, with every other
+net set aside, so that no signal wire takes the corridor's tracks before
+them (run 048), and the routing stage starts from their wires. Its router
+still reroutes parts of them: in run 049 the root's net ended with 34.8 um
+of M4, the half branches with about 96 um each, and the slice clock pins
+came out 231.4 to 243.8 ps at SS after routing (201.9 to 256.7 ps in run
+048). Each of the top's registers joins the tap
 above the nearest slice, and the tree builder grows a tree below each tap
 and a small ``apb_clk`` tree at the west end.
 

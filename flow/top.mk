@@ -99,7 +99,8 @@ $(TOP)/netlist.sha: $(TOP)/1_synth_flat.v $(SLICE_LEF) $(SCE_ROOT)/flow/sce_top/
 $(TOP)/1_synth.odb: $(TOP)/netlist.sha
 	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/netlist.tcl,$(TOP)/1_synth_flat.v,$@)
 
-$(TOP)/floorplan.sha: $(TOP)/1_synth.odb $(TOP_LOAD) $(SCE_ROOT)/flow/sce_top/floorplan.tcl FORCE
+$(TOP)/floorplan.sha: $(TOP)/1_synth.odb $(TOP_LOAD) $(SCE_ROOT)/flow/sce_top/floorplan.tcl \
+	$(SCE_ROOT)/flow/sce_top/trunk.tcl FORCE
 	$(call content_stamp)
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha
@@ -135,7 +136,8 @@ TOP_STAGE_TCL := $(SCE_ROOT)/flow/sce_top/corners.tcl $(SCE_ROOT)/flow/scan_chai
 	$(SLICE_LIBERTY) $(SLICE_LIBERTY_FAST) $(TOP_SDC) $(DONT_USE)
 TOP_CORNERS := SLICE_LIBERTY_FAST=$(SLICE_LIBERTY_FAST) SCE_SCAN_FREE=1
 
-$(TOP)/tree.sha: $(TOP)/5_place.odb $(SCE_ROOT)/flow/sce_top/tree.tcl $(TOP_STAGE_TCL) FORCE
+$(TOP)/tree.sha: $(TOP)/5_place.odb $(SCE_ROOT)/flow/sce_top/tree.tcl $(SCE_ROOT)/flow/sce_top/trunk.tcl \
+	$(TOP_STAGE_TCL) FORCE
 	$(call content_stamp)
 
 $(TOP)/5_0_tree.odb: $(TOP)/tree.sha
@@ -145,7 +147,7 @@ $(TOP)/cts.sha: $(TOP)/5_0_tree.odb $(SCE_ROOT)/flow/sce_top/cts.tcl $(TOP_STAGE
 	$(call content_stamp)
 
 $(TOP)/5_1_cts.odb: $(TOP)/cts.sha
-	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/cts.tcl,$(TOP)/5_0_tree.odb,$@,$(TOP_CORNERS))
+	$(call run_top_stage,$(SCE_ROOT)/flow/sce_top/cts.tcl,$(TOP)/5_0_tree.odb,$@,$(TOP_CORNERS) ROUTE_THREADS=$(TOP_ROUTE_THREADS))
 
 $(TOP)/route.sha: $(TOP)/5_1_cts.odb $(SCE_ROOT)/flow/sce_top/route.tcl $(TOP_STAGE_TCL) FORCE
 	$(call content_stamp)

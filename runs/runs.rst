@@ -431,3 +431,21 @@ record beside this table.
      - 0
      - as run 043
      - as run 043
+   * - :doc:`047-model-check-output-load`
+     - both
+     - model check on run 043's layout with the output tables moved at the total load; outputs up to 36.1 ps optimistic
+     - not timed by sign-off
+     - not timed
+     - not timed
+     - 0
+     - as run 043
+     - as run 043
+   * - :doc:`048-top-trial-trunk-corridor`
+     - top
+     - final stage (trial: trunk corridor of three rows, views limited to their own load); model check within 3.3 ps; not signed off
+     - +2.0 (final stage)
+     - 0 (final stage)
+     - +10.5 (final stage)
+     - 0
+     - 0 (router 0)
+     - 2,819.2 (cells)

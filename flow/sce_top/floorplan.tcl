@@ -66,6 +66,24 @@ dict for {index inst} $slices {
     $inst setPlacementStatus FIRM
 }
 
+# CLOCK TRUNK CORRIDOR
+# The five rows around the H-tree's trunk line are left out, so they get
+# no rail and no via stack (flow/sce_top/trunk.tcl gives the reason).
+source [file join [file dirname [info script]] trunk.tcl]
+lassign [trunk_corridor $slice_top $die_height $row_height] corridor_low corridor_high
+set removed 0
+foreach row [$block getRows] {
+    set y [expr {double([[$row getBBox] yMin]) / $dbu}]
+    if {$y > $corridor_low - 0.01 && $y < $corridor_high - 0.01} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+if {$removed != $trunk_corridor_rows} {
+    error "the clock trunk corridor from $corridor_low to $corridor_high um held $removed rows, not $trunk_corridor_rows"
+}
+puts [format "FLOORPLAN clock trunk corridor %.3f to %.3f um, %d rows removed" $corridor_low $corridor_high $removed]
+
 # ROWS AND TAPS
 # Rows are cut around the slices, which leaves them in the band, the
 # channels and the spine.

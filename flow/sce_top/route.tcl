@@ -27,6 +27,23 @@ proc overflow_markers {report} {
     return $count
 }
 
+# H-TREE WIRES
+# The clock tree stage routed the H-tree's nets alone, and the detailed
+# router starts from those wires. It may still rip up and reroute parts of
+# them in its later passes: in run 049 the root's net ended with 34.8 um of
+# M4 and the half branches with about 96 um each (354 um of M6 and no M4
+# after the clock tree stage), and the slice clock pins came out 231.4 to
+# 243.8 ps at SS, where run 048, without the first routing, gave 201.9 to
+# 256.7 ps.
+set htree_nets {}
+foreach name {clock_trunk clock_half_0 clock_half_1 clock_pair_0 clock_pair_1 clock_pair_2 clock_pair_3} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "H-tree net $name is missing or has no wires"
+    }
+    lappend htree_nets $net
+}
+
 set congestion_report ${stage_root}_congestion.rpt
 file delete -force $congestion_report ${stage_root}_congestion_repair.rpt
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
@@ -86,8 +103,23 @@ if {[info exists ::env(SCE_GLOBAL_ONLY)]} {
 # wires and the supply vias of the bottom row (run 012), which routing
 # cannot move. The router stops after pass 5.
 set_thread_count $::env(ROUTE_THREADS)
+#
+# The router reads the H-tree's stored wires back without their tapers,
+# so it would check the trunk rule at each of their pins; they lose the
+# rule while the router runs and get it back after, as in the ECO stage.
+# The rule's spacing on M6 and M7 (64 nm) is below what the layers' tables
+# ask of a wire that wide (72 nm), so no shape that the router draws next
+# to a stored wire depends on it.
+set htree_rules {}
+foreach net $htree_nets {
+    lappend htree_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+}
 detailed_route -output_drc ${stage_root}_drc.rpt -verbose 1 -droute_end_iter 5
 puts "ROUTE drc_violations [detailed_route_num_drvs]"
+foreach {net rule} $htree_rules {
+    $net setNonDefaultRule $rule
+}
 
 # The router prints the wire length by layer at its end. (A loop over the
 # nets' dbWire getLength stopped the stage in run 012: OpenROAD's Tcl

@@ -57,7 +57,18 @@ foreach iterm [dict values $slice_pins] {
 }
 set spine_bottom [expr {double($spine_bottom) / $dbu}]
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set trunk_y [expr {$spine_bottom + ($die_top - $spine_bottom) / 2}]
+# The trunk's buffers stand in the row under the floorplan's trunk
+# corridor, and its wires run in the corridor.
+source [file join [file dirname [info script]] trunk.tcl]
+set row_height 0.27
+lassign [trunk_corridor $spine_bottom $die_top $row_height] corridor_low corridor_high
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > round($corridor_low * $dbu) && [$box yMin] < round($corridor_high * $dbu)} {
+        error "row [$row getName] lies in the clock trunk corridor from $corridor_low to $corridor_high um"
+    }
+}
+set trunk_row_y [expr {$corridor_low - $row_height}]
 set leaf_y [expr {$spine_bottom + 1.0}]
 set slice_x {}
 for {set k 0} {$k < 8} {incr k} {
@@ -81,7 +92,7 @@ set trunk_cell BUFx16f_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L
 set tree_cells {}
 
-set root [place_buffer $trunk_cell clock_tree_root $root_x $trunk_y]
+set root [place_buffer $trunk_cell clock_tree_root $root_x $trunk_row_y]
 [$root findITerm A] connect $clock_net
 set level1_net [new_clock_net clock_trunk]
 [$root findITerm Y] connect $level1_net
@@ -92,7 +103,7 @@ set leaf_nets {}
 foreach half {0 1} {
     set first [expr {4 * $half}]
     set level1_x [expr {([lindex $slice_x [expr {$first + 1}]] + [lindex $slice_x [expr {$first + 2}]]) / 2}]
-    set level1 [place_buffer $trunk_cell clock_tree_level1_$half $level1_x $trunk_y]
+    set level1 [place_buffer $trunk_cell clock_tree_level1_$half $level1_x $trunk_row_y]
     [$level1 findITerm A] connect $level1_net
     set level2_net [new_clock_net clock_half_$half]
     [$level1 findITerm Y] connect $level2_net
@@ -101,7 +112,7 @@ foreach half {0 1} {
     foreach pair {0 1} {
         set left [expr {$first + 2 * $pair}]
         set level2_x [expr {([lindex $slice_x $left] + [lindex $slice_x [expr {$left + 1}]]) / 2}]
-        set level2 [place_buffer $branch_cell clock_tree_level2_[expr {$left / 2}] $level2_x $trunk_y]
+        set level2 [place_buffer $branch_cell clock_tree_level2_[expr {$left / 2}] $level2_x $trunk_row_y]
         [$level2 findITerm A] connect $level2_net
         set level3_net [new_clock_net clock_pair_[expr {$left / 2}]]
         [$level2 findITerm Y] connect $level3_net
