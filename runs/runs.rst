@@ -449,3 +449,12 @@ record beside this table.
      - 0
      - 0 (router 0)
      - 2,819.2 (cells)
+   * - :doc:`049-top-trial-htree-first`
+     - top
+     - final stage (trial: corridor of five rows, H-tree routed alone first); not signed off
+     - +14.2 (final stage)
+     - 0 (final stage)
+     - +4.9 (final stage)
+     - 0
+     - 0 (router 0)
+     - 2,730.7 (cells)
