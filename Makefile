@@ -51,7 +51,8 @@ floorplan-check: slice-place
 # SIGN-OFF
 # The slice's sign-off and its own checks run while the top is built on the
 # slice's views. The top's sign-off follows both, because its levels check
-# reads the slice's report. Each part writes its result and time to a file
+# reads the slice's report, and flat timing and the model check follow the
+# top's sign-off. Each part writes its result and time to a file
 # of its own, every part runs even when another fails (make -k), and the
 # target fails at the end if any part failed or never ran. The cell reports
 # read the final netlists that the sign-off runs write. Sign-off runs take
@@ -112,11 +113,15 @@ $(SIGNOFF_STATUS)/top-offlist: $(SIGNOFF_STATUS)/top-signoff
 $(SIGNOFF_STATUS)/top-vt: $(SIGNOFF_STATUS)/top-signoff
 	$(call signoff_part,tclsh scripts/vt_mix.tcl build/signoff/sce_top/layout/final.v)
 
-$(SIGNOFF_STATUS)/flat-timing: top-final slice-final
+# Flat timing and the model check hold four timer sessions of about 6 GB
+# each. In run 050 the top's sign-off ran beside them and beside a second
+# run of the slice's sign-off, the machine ran out of memory and the top's
+# sign-off was killed, so they wait for it.
+$(SIGNOFF_STATUS)/flat-timing: top-final slice-final | $(SIGNOFF_STATUS)/top-signoff
 	$(call signoff_part,scripts/flat_timing.sh)
 
 $(SIGNOFF_STATUS)/top-scan: $(SIGNOFF_STATUS)/slice-scan top-final
 	$(call signoff_part,scripts/scan_shift.sh sce_top build/sce_top/6_final.odb)
 
-$(SIGNOFF_STATUS)/model-check: slice-views top-final
+$(SIGNOFF_STATUS)/model-check: slice-views top-final | $(SIGNOFF_STATUS)/top-signoff
 	$(call signoff_part,scripts/model_check.sh)
