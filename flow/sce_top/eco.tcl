@@ -111,6 +111,41 @@ foreach inst [$block getInsts] {
 puts "ECO upsized $upsized drivers"
 
 global_route -start_incremental
+
+# SLICE OUTPUTS OVER THEIR LIMIT
+# Each slice output that is over its capacitance limit on the extracted
+# wires gets a buffer next to its pin, which then drives the net's loads.
+# repair_design found 16 such nets in run 050's ECO stage but buffered none
+# of them, and three slice outputs were still over their limit at the top's
+# sign-off (ctl_ready of slice 0 at 22.9 fF against 18.6 fF).
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set slice_outputs {}
+foreach line [split $capacitance_report \n] {
+    if {[regexp {^\s*(u_slice_[0-9]+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend slice_outputs $pin
+    }
+}
+set slice_outputs [lsort -unique $slice_outputs]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach pin_name $slice_outputs {
+    lassign [split $pin_name /] inst_name mterm_name
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        error "$pin_name is over its capacitance limit but is no slice output"
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMax] / double($dbu) + 1.0}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
+        -location [list $x $y] -buffer_name slice_output_buffer_$buffered -net_name slice_output_$buffered
+    puts "ECO buffered $pin_name at its pin"
+    incr buffered
+}
+puts "ECO $buffered slice outputs over their capacitance limit buffered at the pin"
+
 # Slew repair on the routed wires first: run 015 left 28 pins in one merge
 # node up to 0.332 ns against the 0.32 ns limit at SS.
 repair_design -slew_margin 10 -cap_margin 10
@@ -270,3 +305,4 @@ foreach corner {SS FF} {
 }
 read_budgets ${stage_root}.spef
 report_stage ECO
+puts "ECO capacitance_violations [sta::max_capacitance_violation_count] slew_violations [sta::max_slew_violation_count]"
