@@ -112,39 +112,58 @@ puts "ECO upsized $upsized drivers"
 
 global_route -start_incremental
 
-# SLICE OUTPUTS OVER THEIR LIMIT
-# Each slice output that is over its capacitance limit on the extracted
-# wires gets a buffer next to its pin, which then drives the net's loads.
-# repair_design found 16 such nets in run 050's ECO stage but buffered none
-# of them, and three slice outputs were still over their limit at the top's
-# sign-off (ctl_ready of slice 0 at 22.9 fF against 18.6 fF).
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set capacitance_report [sta::redirect_string_end]
+# SLICE OUTPUTS NEAR THEIR LIMIT
+# Each slice output may drive its own capacitance (the view's pin
+# capacitance) plus the slice's output budget of 10 fF (the views script's
+# output load). An output whose wire and loads in the top come within 10% of
+# that budget on the extracted wires gets a buffer next to its pin, which
+# then drives the net's loads. repair_design found 16 slice outputs over
+# their limit in run 050's ECO stage but buffered none, and three were still
+# over at the top's sign-off (ctl_ready of slice 0 at 22.9 fF against
+# 18.6 fF). Buffered only where they were over, the ECO stage's rerouting
+# left another 0.5 fF over at sign-off (cfg_rdata[2] of slice 5, 26.99 fF
+# against 26.47 fF), hence the margin.
+set output_budget_ff 10.0
+set budget_margin 0.9
+proc external_load_ff {pin} {
+    set net [get_nets -of_objects $pin]
+    set own [[$pin liberty_port] capacitance NULL max]
+    set worst 0.0
+    foreach scene {SS FF} {
+        set total [$net capacitance [sta::find_scene $scene] max]
+        set worst [expr {max($worst, ($total - $own) * 1e15)}]
+    }
+    return $worst
+}
 set slice_outputs {}
-foreach line [split $capacitance_report \n] {
-    if {[regexp {^\s*(u_slice_[0-9]+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-        lappend slice_outputs $pin
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sce_slice"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[external_load_ff $pin] > $budget_margin * $output_budget_ff} {
+            lappend slice_outputs $iterm
+        }
     }
 }
-set slice_outputs [lsort -unique $slice_outputs]
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
-foreach pin_name $slice_outputs {
-    lassign [split $pin_name /] inst_name mterm_name
-    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-        error "$pin_name is over its capacitance limit but is no slice output"
-    }
+foreach iterm $slice_outputs {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set load [external_load_ff [get_pins $pin_name]]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {[$box yMax] / double($dbu) + 1.0}]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
         -location [list $x $y] -buffer_name slice_output_buffer_$buffered -net_name slice_output_$buffered
-    puts "ECO buffered $pin_name at its pin"
+    puts [format "ECO buffered %s at its pin (%.2f fF beyond its own)" $pin_name $load]
     incr buffered
 }
-puts "ECO $buffered slice outputs over their capacitance limit buffered at the pin"
+puts "ECO $buffered slice outputs within 10% of their output budget buffered at the pin"
 
 # Slew repair on the routed wires first: run 015 left 28 pins in one merge
 # node up to 0.332 ns against the 0.32 ns limit at SS.
@@ -305,4 +324,16 @@ foreach corner {SS FF} {
 }
 read_budgets ${stage_root}.spef
 report_stage ECO
-puts "ECO capacitance_violations [sta::max_capacitance_violation_count] slew_violations [sta::max_slew_violation_count]"
+set over_budget 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sce_slice"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                && [external_load_ff [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]] > $output_budget_ff} {
+            incr over_budget
+        }
+    }
+}
+puts "ECO slice_outputs_over_budget $over_budget slew_violations [sta::max_slew_violation_count]"
