@@ -458,3 +458,12 @@ record beside this table.
      - 0
      - 0 (router 0)
      - 2,730.7 (cells)
+   * - :doc:`050-clean-make-signoff`
+     - both
+     - make signoff from an empty build; slice SIGNOFF PASS; top ECO stage run again for slice output loads
+     - slice +25.7 (sign-off); top +12.6 (final stage)
+     - 0
+     - slice +6.3 (FF, sign-off); top +7.2 (final stage)
+     - 0
+     - slice 0 (router 0); top router 0
+     - slice 5,975.5 (cells); top 2,753.4 (cells)

@@ -14,19 +14,18 @@ The sources hold change 1.1, a compare disable for each logical chain
 (`DISABLE_LO` and `DISABLE_HI`, see `doc/interface.rst`), and the mends of
 three RTL defects found against the specification (`doc/design_review.rst`,
 rows D1 to D3). Both levels are laid out from these sources, from synthesis
-on, in the outlines of release 1.0. **The current sources are not signed
-off.** Run 043, the `make signoff` of commit 6bc1a4a from an empty build,
-failed at both levels: the slice missed setup by 9.3 ps on one input path
-(every other sign-off check passed), the top's ECO stage left 44 router
-violations and -13.4 ps of setup, and the model check and flat timing
-failed. The fixes that followed are committed: with the first, the slice's
-ECO and final stages on run 043's routing give SIGNOFF PASS (run 044, setup
-+18.5 ps, hold +7.1 ps); the top's routing margins did not hold the slice
-outputs to their load limit in a trial (run 045), whose routed clock trunk
-also came out 38 ps unbalanced at FF, and the views' new clock slew has
-not run in a whole flow yet. Each miss stands in
-`signoff/pending`, and the open items are in the integration notes
-(`doc/integration.rst`, section Open items).
+on, in the outlines of release 1.0. Run 050 is the `make signoff` of the
+current flow from an empty build (its record gives the commits, times and
+every figure). The slice gives SIGNOFF PASS (28 passed, setup +25.7 ps,
+hold +6.3 ps, the lock compared). The top's sign-off failed only its electrical check in its first two
+tries on run 050's layout, on slice outputs over their load limit (the last
+by 0.5 fF); the ECO stage now buffers every slice output near its budget at
+the pin, and the sign-off of that layout is in run 050's record. Flat timing passes (setup
++10.7 ps at SS, hold +3.2 ps at FF in `shift`). The model check fails on one
+row: the `lane` outputs of slice 3 read 7.3 ps more setup slack on the
+slice's model than flat timing, against a tolerance of 5 ps. Each miss
+stands in `signoff/pending`, and the open items are in the integration
+notes (`doc/integration.rst`, section Open items).
 
 **Release 1.0** (tag `v1.0`) is made from run 036, the `make signoff` of
 commit 0a12e08 from a clean checkout (4 h 24 min). `signoff run --release`
