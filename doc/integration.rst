@@ -928,7 +928,8 @@ integration:
 - An access cut by an APB reset is performed at most once.
 - Every figure of the layout in these notes that names run 036 is that of
   release 1.0. The figures of the current layout are in the record of
-  run 041, which also gives the chain lengths of its flow tables.
+  run 050. The record of run 041 gives the chain lengths of the flow
+  tables of that earlier layout.
 
 Change 1.1 was first made as a functional ECO on the 1.0 layout (run 039,
 SIGNOFF PASS at both levels, release not made). Its stages, patch and
@@ -937,75 +938,41 @@ configurations stay in ``eco/`` and run at commit 68c3608.
 Open items
 ----------
 
-The current sources are not signed off. Release 1.0 (run 036) is the last
-signed-off layout, and its figures are in :doc:`release`.
+Release 1.0 (run 036) is the last release made, and its figures are in
+:doc:`release`. Run 050 is the ``make signoff`` of the current flow from an
+empty build; its record gives every figure.
 
-- Run 043, the ``make signoff`` of commit 6bc1a4a from an empty build,
-  failed at both levels (its record gives every figure):
-
-  - The slice passed every sign-off check but slack: setup -9.3 ps at SS
-    on ``fmt_unload_valid`` to the unload clock gate. Its stages counted
-    the port budgets from a register picked before any parasitics, 24 ps
-    earlier than the sign-off's. They now read the budgets again on their
-    parasitics, and the ECO and final stages run that way on run 043's
-    routing give SIGNOFF PASS with +18.5 ps (run 044). The routing stage
-    of the current flow, which also reads them again, has not run.
-  - The top's routing stage reached 0 violations, but 75 slice outputs
-    were still over their new 10 fF limit and 48 pins over the slew limit
-    on the extracted wires. The ECO stage's repair of them ended in
-    DRT-1231 and a full reroute that left 44 violations, and setup was
-    -13.4 ps (the ``fmt_unload_valid`` inputs against the slice view's
-    constraint of the path above). The routing stage now repairs at a 30%
-    margin; the top has not been built again.
-  - The model check failed with one slice's ``cfg_`` outputs 6.9 ps
-    optimistic (14.3 ps in run 041) and every input group 5.3 to 6.7 ps
-    optimistic at SS setup, because the views timed the clock pin at 28 ps
-    while the top now drives it at 10.4 ps. The views now take 10, 8 and
-    6 ps. On run 043's layout with such views (run 046) every input group
-    agrees within 1.6 ps and FF hold within 2 ps, but the check still
-    fails on slice 0's ``cfg_`` outputs (12.6 ps, a wire over the 10 fF
-    limit) and slice 3's ``lane_`` outputs (7.1 ps, ``lane_credit[0]`` at
-    10.4 fF, cause not found yet).
-  - Flat timing failed at SS setup on the same inputs (-15.2 ps) and the
-    ``ctl_`` inputs (-4.7 ps), and at FF hold in ``shift`` (-7.4 ps) on
-    top inputs to the lane port registers, whose budget reference in flat
-    timing is a slice register. The top balances its register taps to the
-    slices at SS only, and at FF its registers are clocked later than the
-    slices' by tens of picoseconds. This item has no mend yet.
-
-- A trial of the top on run 044's slice with the routing stage's 30%
-  margins (run 045) shows two faults that the current flow does not mend:
-
-  - The repair on global routes does not hold the slice outputs to their
-    10 fF limit: 69 pins were over a limit on the extracted wires after
-    it had inserted 368 buffers with 30% kept back. The slice outputs need
-    a buffer placed at the pin, or a repair on extracted wires that does
-    not start the router's fallback.
-  - The routed H-tree is not balanced: the trunk from the root to its two
-    level-1 buffers took 116.1 ps and 77.6 ps at FF (run 045), and 66.2 ps
-    and 93.2 ps in run 043. The M6 trunk steps between the supply vias of
-    the spine's straps, and the router gives the halves different paths,
-    which left hold at -27.0 ps between taps 3 and 4 before the ECO stage.
-    The trunk needs a path of its own, clear of those vias, or a trim on
-    the routed tree.
-
-- The top's setup margin is small: +3.8 ps at ``fmt_unload_valid[0]``,
-  and flat setup +4.1 ps on the same inputs (run 036). The routed H-tree
-  puts slices 0 and 1's clock pins about 20 ps before the others (228.6 to
-  250.9 ps at SS against 247.3 to 248.8 ps on the placement estimate), and
-  these inputs are captured there. The tap balance is made on placement
-  parasitics and has no trim on the routed top.
+- The slice gives SIGNOFF PASS (setup +25.7 ps, hold +6.3 ps at FF).
+- The top's sign-off failed its electrical check on slice outputs over
+  their load limit in two tries on run 050's layout. The ECO stage now
+  buffers every slice output near its budget at the pin, and that layout's
+  sign-off is in run 050's record.
+- The model check fails on one row: the ``lane`` outputs of slice 3 read
+  7.3 ps more setup slack on the model than flat timing at SS, against a
+  tolerance of 5 ps; every other group agrees within 3.1 ps (run 050).
+  The output is ``lane_credit[0]``, an INVx2 inside the slice behind 8.1 fF
+  of the slice's own wire, where flat timing sees 12.1 ps of wire up to the
+  top's gate. A buffer at each slice output pin inside the slice would
+  shorten such wires; that needs a new slice layout.
+- The routed H-tree: the clock tree stage routes the H-tree's nets alone
+  in the trunk corridor, but the routing stage's router still reroutes
+  parts of them (run 049: 34.8 um of M4 on the root's net). The slice clock
+  pins spread 12.3 ps at SS at run 050's final stage.
+  The tap balance is made on placement parasitics and has no trim on the
+  routed top.
 - The top's port budgets in its sign-off count from a reference among the
-  top's registers only, which lies 7 ps (``func``) and 17 ps (``shift``)
-  after flat timing's at SS (run 035). On the formatter and scan ports the
-  sign-off's slack differs from flat timing by as much; flat timing in
+  top's registers only. In run 050's model check it lay 0.9 ps (``func``,
+  SS) and 6.3 ps (``shift``, FF) after flat timing's. Flat timing in
   ``make signoff`` covers those ports.
 - One table per arc and corner leaves the views optimistic at SS hold and
-  FF setup through the slice's outputs, by up to 21.7 ps (section Slice
-  timing model against flat timing, run 036).
-- Hold at FF is near 10 ps at both levels and across the boundary (+10.4 ps
-  slice, +10.5 ps top, flat +7.9 ps in ``shift``, run 036; +8.5 ps in the
-  slice of run 041).
+  FF setup through the slice's outputs (section Slice timing model against
+  flat timing).
+- Hold at FF is under 10 ps at both levels and across the boundary: +6.3 ps
+  in the slice's sign-off, +7.9 ps at the top's final stage, +3.5 ps in flat
+  timing in ``shift`` (run 050).
+- ``make signoff`` ran the top's sign-off beside flat timing and the model
+  check, and the machine ran out of memory (run 050). The two checks now
+  wait for the top's sign-off; no whole ``make signoff`` has run that way.
 - The ECO stage's fallback after DRT-1231 (every signal net routed again
   from its guides) ran to its end on run 041's slice, which it left with
   56 violations, and on run 043's top, with 44. A layout whose ECO stage

@@ -87,22 +87,32 @@ The sign-off of that layout had not ended when this record was written.
 Own checks
 ----------
 
+In ``make signoff`` every own check but the model check passed on the
+layout of its first ECO stage (flat timing: ``func`` SS setup +10.7 ps,
+FF hold +6.3 ps; ``shift`` FF hold +3.2 ps). On the final layout, after
+the second change to the ECO stage, the checks that read the top's layout
+ran again outside make, one after the other, beside the top's sign-off
+(``scripts/scan_shift.sh``, ``scripts/model_check.sh``,
+``scripts/flat_timing.sh``, 18:58 to 19:23):
+
 .. list-table::
    :header-rows: 1
 
    * - part
      - result
-   * - floorplan, four-state, slice and top scan shift
+   * - floorplan, four-state, slice scan shift (``make signoff``)
      - PASS
-   * - off-list cells, Vt mix (both levels)
+   * - top scan shift
      - PASS
+   * - off-list cells, Vt mix, slice
+     - PASS (SLVT 0.2% of 38,809 cells)
    * - flat timing
-     - PASS: ``func`` SS setup +10.7 ps, FF hold +6.3 ps; ``shift`` FF hold
-       +3.2 ps, SS hold +22.6 ps
+     - PASS: ``func`` SS setup +14.8 ps, FF hold +6.3 ps; ``shift`` FF hold
+       +3.5 ps, SS hold +22.5 ps
    * - model check
      - FAIL on one row: the ``lane`` outputs of slice 3, 7.3 ps over flat at
        SS setup, against a tolerance of 5 ps. Every other group agrees within
-       4.4 ps (``ctl`` outputs), and FF hold within 3.1 ps.
+       3.1 ps at SS setup and FF hold.
 
 The model check's miss is ``lane_credit[0]``, the same output as in run
 046. An INVx2 inside the slice drives it over 8.1 fF of the slice's own

@@ -20,8 +20,8 @@ every figure). The slice gives SIGNOFF PASS (28 passed, setup +25.7 ps,
 hold +6.3 ps, the lock compared). The top's sign-off failed only its electrical check in its first two
 tries on run 050's layout, on slice outputs over their load limit (the last
 by 0.5 fF); the ECO stage now buffers every slice output near its budget at
-the pin, and the sign-off of that layout is in run 050's record. Flat timing passes (setup
-+10.7 ps at SS, hold +3.2 ps at FF in `shift`). The model check fails on one
+the pin, and the sign-off of that layout is in run 050's record. Flat timing passes on the final layout (setup
++14.8 ps at SS, hold +3.5 ps at FF in `shift`). The model check fails on one
 row: the `lane` outputs of slice 3 read 7.3 ps more setup slack on the
 slice's model than flat timing, against a tolerance of 5 ps. Each miss
 stands in `signoff/pending`, and the open items are in the integration
