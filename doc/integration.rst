@@ -943,10 +943,10 @@ Release 1.0 (run 036) is the last release made, and its figures are in
 empty build; its record gives every figure.
 
 - The slice gives SIGNOFF PASS (setup +25.7 ps, hold +6.3 ps at FF).
-- The top's sign-off failed its electrical check on slice outputs over
-  their load limit in two tries on run 050's layout. The ECO stage now
-  buffers every slice output near its budget at the pin, and that layout's
-  sign-off is in run 050's record.
+- The top gives SIGNOFF PASS (setup +13.3 ps, hold +8.0 ps at FF) on the
+  layout of its ECO stage run again: in two earlier tries its electrical
+  check failed on slice outputs over their load limit, and the ECO stage
+  now buffers every slice output near its budget at the pin.
 - The model check fails on one row: the ``lane`` outputs of slice 3 read
   7.3 ps more setup slack on the model than flat timing at SS, against a
   tolerance of 5 ps; every other group agrees within 3.1 ps (run 050).
@@ -968,7 +968,7 @@ empty build; its record gives every figure.
   FF setup through the slice's outputs (section Slice timing model against
   flat timing).
 - Hold at FF is under 10 ps at both levels and across the boundary: +6.3 ps
-  in the slice's sign-off, +7.9 ps at the top's final stage, +3.5 ps in flat
+  in the slice's sign-off, +8.0 ps in the top's sign-off, +3.5 ps in flat
   timing in ``shift`` (run 050).
 - ``make signoff`` ran the top's sign-off beside flat timing and the model
   check, and the machine ran out of memory (run 050). The two checks now

@@ -9,7 +9,8 @@ router, eight for the top's):
   to 16:35. Its router was killed once by the machine running out of
   memory, while two trial tops and a model check ran beside it; the stage
   ran again from its clock tree database, 15:13 to 16:28.
-- ``make signoff`` then ran at commit 9a014e6, 16:37 to 17:41. The slice's
+- ``make signoff`` then ran at commit 9a014e6, 16:37 to 17:41, and
+  parts of it ran again at later commits (below). The slice's
   scripts are the same at both commits except its views script, so make's
   content stamps left every slice stage as it was and wrote the views
   again. The top was built from its netlist on, 16:38 to 17:27.
@@ -82,7 +83,20 @@ Commit 5000222 buffers every slice output whose wire and loads in the top
 come within 10% of the 10 fF budget, measured net by net, and reports the
 outputs over the budget after extraction. ``make top-final`` redid the
 ECO, final and GDS stages from 18:41; the ECO stage buffered 14 outputs.
-The sign-off of that layout had not ended when this record was written.
+The stage ended with 0 router violations, setup +13.2 ps and hold +7.9 ps,
+and no slice output over its budget (final stage: 21,664 cells,
+2,755.0 um2). The top's sign-off then ran alone (``signoff run -j 8
+--record``, 18:58 to 19:43)::
+
+    SIGNOFF PASS sce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +13.3 ps (SS, ``func``), +567.7 ps (``shift``); hold +8.0 ps (FF),
++35.8 ps (SS), on the slice's model; 21,664 placed cells (14,418 at
+synthesis), 2,755.0 um2 of cells, IR drop 0.70%, DRC 0 (256 of 1,278
+windows), router 0, clock slew 24.7 ps; coverage 100% of lines and 99.7%
+of branches; mutants 30 of 30 and 18 of 20. The lock was compared. The
+off-list and Vt reports on its final netlist pass (0 of 21,672 instances
+off the list, SLVT 0.5%).
 
 Own checks
 ----------

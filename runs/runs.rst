@@ -460,10 +460,10 @@ record beside this table.
      - 2,730.7 (cells)
    * - :doc:`050-clean-make-signoff`
      - both
-     - make signoff from an empty build; slice SIGNOFF PASS; top ECO stage run again for slice output loads
-     - slice +25.7 (sign-off); top +12.6 (final stage)
+     - sign-off of both levels (make signoff from an empty build, top ECO stage run again for slice output loads); SIGNOFF PASS at both levels; model check fails on one row
+     - slice +25.7, top +13.3 (sign-off)
      - 0
-     - slice +6.3 (FF, sign-off); top +7.2 (final stage)
+     - slice +6.3, top +8.0 (FF, sign-off)
      - 0
-     - slice 0 (router 0); top router 0
-     - slice 5,975.5 (cells); top 2,753.4 (cells)
+     - 0 (router 0) at both levels
+     - slice 5,975.5 (cells); top 2,755.0 (cells)

@@ -8,7 +8,7 @@ records. It is a 4:1 strip of eight hardened slices of 64 channels
 (`sce_slice`) under a spine of top logic (`sce_top`), built only from the
 yield-approved cell list.
 
-![routed top](runs/036-top-final.png)
+![routed top](runs/050-top-final.png)
 
 The sources hold change 1.1, a compare disable for each logical chain
 (`DISABLE_LO` and `DISABLE_HI`, see `doc/interface.rst`), and the mends of
@@ -17,10 +17,13 @@ rows D1 to D3). Both levels are laid out from these sources, from synthesis
 on, in the outlines of release 1.0. Run 050 is the `make signoff` of the
 current flow from an empty build (its record gives the commits, times and
 every figure). The slice gives SIGNOFF PASS (28 passed, setup +25.7 ps,
-hold +6.3 ps, the lock compared). The top's sign-off failed only its electrical check in its first two
-tries on run 050's layout, on slice outputs over their load limit (the last
-by 0.5 fF); the ECO stage now buffers every slice output near its budget at
-the pin, and the sign-off of that layout is in run 050's record. Flat timing passes on the final layout (setup
+hold +6.3 ps, the lock compared). The top gives SIGNOFF PASS on the layout of
+its ECO stage run again (29 passed, setup +13.3 ps, hold +8.0 ps at FF, the
+lock compared). Within `make signoff` the slice's sign-off failed on a
+stale pending row and the top's was killed when the machine ran out of
+memory; both ran again alone, and the top's ECO stage was changed twice
+and run again by `make top-final` before its sign-off passed. Flat timing
+passes on the final layout (setup
 +14.8 ps at SS, hold +3.5 ps at FF in `shift`). The model check fails on one
 row: the `lane` outputs of slice 3 read 7.3 ps more setup slack on the
 slice's model than flat timing, against a tolerance of 5 ps. Each miss
@@ -43,46 +46,42 @@ no longer needs the ECO (section Use).
 
 ## Targets
 
-The table gives the figures of release 1.0, the last signed-off layout.
-Figures name the run that made them (bench runs by their plusargs, flow
-runs by their record in `runs/`). Run 036 is the clean `make signoff` of
-commit 0a12e08, release 1.0. The current sources' slice in run 044 (its
-record): setup +18.5 ps and hold +7.1 ps at sign-off, 38,909 placed cells,
-IR drop 0.83%, DRC 0, coverage 100% of lines and 99.55% of branches,
-mutants 29 of 30 and 19 of 20; run 043's top and own checks are in its
-record.
+The table gives the figures of run 050, the `make signoff` of the current
+flow from an empty build, in which both levels give SIGNOFF PASS (its record
+gives the commits and the stages that ran again). Figures name the run that
+made them (bench runs by their plusargs, flow runs by their record in
+`runs/`). The figures of release 1.0 (run 036) are in the release notes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| shift rate, workload | 1000 per 1000 clocks | 1000 | bench `test=workload`, run 036 |
-| literal-only rate | about 333 | 332 | bench `test=literal`, run 036 |
-| halt on fail | at most 10 clocks | 6 | bench `test=halt`, run 036 |
-| setup at SS, slice | WNS >= 0, both modes | +11.9 ps (func), +5,443 ps (shift), sign-off | run 036 |
-| hold at SS and FF, slice | >= 0, both modes | +10.4 ps at FF, +42.9 ps at SS, sign-off | run 036 |
-| setup at SS, top | WNS >= 0, both modes | +3.8 ps (func), +596.8 ps (shift), sign-off on the slice's model | run 036 |
-| hold at SS and FF, top | >= 0, both modes | +10.5 ps at FF, +30.4 ps at SS, sign-off on the slice's model | run 036 |
-| flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +4.1 ps at SS across the slice boundary, hold +10.4 ps (func) and +7.9 ps (shift) at FF | run 036 |
-| detailed routing | no violation | slice 0; top 0 | run 036 |
-| DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 (36 of 144 windows); top 0 (256 of 1,278 windows) | run 036 |
-| cells off the list | 0 | 0 in the final netlists of both levels | run 036 |
-| SLVT share | at most 25% per level | slice 0.2%, top 0.1% (final netlists) | run 036 |
-| clock slew | at most 60 ps | slice 27.0 ps; top 26.1 ps | run 036 |
-| slice cells | 35,250 planned (specification, Slice size), 54,000 ceiling | 35,245 at synthesis, 38,674 placed | run 036 |
-| top cells (own) | 14,000 planned, 28,000 ceiling | 14,413 at synthesis, 20,391 placed | run 036 |
+| shift rate, workload | 1000 per 1000 clocks | 1000 | bench `test=workload`, run 050 |
+| literal-only rate | about 333 | 332 | bench `test=literal`, run 050 |
+| halt on fail | at most 10 clocks | 6 | bench `test=halt`, run 050 |
+| setup at SS, slice | WNS >= 0, both modes | +25.7 ps (func), +5,446.1 ps (shift), sign-off | run 050 |
+| hold at SS and FF, slice | >= 0, both modes | +6.3 ps at FF, +23.0 ps at SS, sign-off | run 050 |
+| setup at SS, top | WNS >= 0, both modes | +13.3 ps (func), +567.7 ps (shift), sign-off on the slice's model | run 050 |
+| hold at SS and FF, top | >= 0, both modes | +8.0 ps at FF, +35.8 ps at SS, sign-off on the slice's model | run 050 |
+| flat timing across the hierarchy | >= 0, both modes and corners | pass: setup +14.8 ps at SS, hold +6.3 ps (func) and +3.5 ps (shift) at FF | run 050 |
+| detailed routing | no violation | slice 0; top 0 | run 050 |
+| DRC (ASAP7 deck) | no class beyond a stock block's | slice 0 (36 of 144 windows); top 0 (256 of 1,278 windows) | run 050 |
+| cells off the list | 0 | 0 in the final netlists of both levels | run 050 |
+| SLVT share | at most 25% per level | slice 0.2%, top 0.5% (final netlists) | run 050 |
+| clock slew | at most 60 ps | slice 27.1 ps; top 24.7 ps | run 050 |
+| slice cells | 35,250 planned (specification, Slice size), 54,000 ceiling | 35,407 at synthesis, 38,809 placed | run 050 |
+| top cells (own) | 14,000 planned, 28,000 ceiling | 14,418 at synthesis, 21,664 placed | run 050 |
 | channels between slices | at most 12 um | 6.048 um | runs 015, 022 |
-| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.82%, top 0.70% (worst rail) | run 036 |
-| coverage | 90% of lines and branches | slice 100% and 99.5%, top 100% and 99.7% | run 036 |
-| mutants | 85% all, 70% control | slice 96.7% (29 of 30) and 100% (20 of 20); top 100% (30 of 30) and 90% (18 of 20); the three survivors change nothing that the specification states (`doc/checks.rst`) | run 036 |
+| static IR drop | 2% per rail, shared 1% slice and 1% top | slice 0.83%, top 0.70% (worst rail) | run 050 |
+| coverage | 90% of lines and branches | slice 100% and 99.55%, top 100% and 99.7% | run 050 |
+| mutants | 85% all, 70% control | slice 96.7% (29 of 30) and 95% (19 of 20); top 100% (30 of 30) and 90% (18 of 20); the survivors change nothing that the specification states (`doc/checks.rst`) | run 050 |
 
 Slack at the top rests on the slice's Liberty model. The model check of
-run 036 times the routed top with the model and flat with both netlists and
-SPEF, and the two agree within 4.4 ps at SS setup and FF hold on every group
-of slice ports, with the port budgets counted from the clock source. SS hold
-and FF setup through the slice's outputs read up to 21.7 ps more slack on
-the model (one table per arc serves one of the two), where flat timing has
-+98.7 ps and +458.8 ps. Flat timing is part of `make signoff` and passes.
-The SRAM has a typical-only model, and DRC checks a drawn sample of windows
-at each level.
+run 050 times the routed top with the model and flat with both netlists and
+SPEF, with the port budgets counted from the clock source. It fails on one
+row: the `lane` outputs of slice 3 read 7.3 ps more setup slack on the
+model than flat at SS, against its tolerance of 5 ps; every other group
+agrees within 3.1 ps at SS setup and FF hold. Flat timing is part of `make
+signoff` and passes. The SRAM has a typical-only model, and DRC checks a
+drawn sample of windows at each level.
 
 ## RTL freeze
 
