@@ -112,7 +112,7 @@ with the model's self-tests, the slice flow through placement followed by
 its early check and the floorplan check, and the top's synthesis followed by
 its early check. Each step keeps its log in `build/ci/` and prints its time.
 A trial of `.ci/run` with an empty `HOME` on a clean clone of commit
-e601afa passed in 708 s (longest step: the top's mutants, 705 s).
+570fd2c passed in 688 s (longest step: the top's mutants, 685 s).
 
 `make signoff` builds both levels from the sources to GDS and runs the
 sign-off of every level with the own checks. It runs the slice's sign-off
